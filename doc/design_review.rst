@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of
+cases was found later by reading the plan. Each row below is a fault shown with a concrete case, the fix that went into
+the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Noise variances lived only in the ingest. The next UE's ingest runs during the current search, so the last
+       resources of a UE were regularized with the next UE's noise.
+     - The pass writes each group's noise variance into the imaginary half of covariance element 0, so the noise
+       moves with its UE.
+     - test=noise_stream, checked bit-exact against the model
+   * - DR-2
+     - high
+     - With a covariance store for one UE, the next pass waited for the whole search, and a stream ran at pass plus
+       search per UE with the lanes idle a third of the time.
+     - The covariance store is released by resource once the search's last round reading it is broadcast. The bench
+       prints stream_cycles, which the locked limits bound.
+     - test=workload, FIGURE stream_cycles
+   * - DR-3
+     - high
+     - About 3.5 W/mm2 over the core. A stock mesh fed at one point per bump drops about 6%, more over the channel
+       store.
+     - Bumps are modelled as 16 um pads with source points on the M9 straps under each. M8 and M9 are sized by hand
+       calculation, densest over the channel store.
+     - The calculation in the power-grid page; the sign-off ir check at the first full pass (not run yet)
+   * - DR-4
+     - high
+     - A core reset in the middle of a UE made its tail look like a new UE, and every later request was paired with
+       the wrong data.
+     - ch_first and ch_tag frame every UE. After a core reset the ingest discards beats until ch_first, and pairing
+       compares tag and resource count.
+     - test=malformed, test=reset_core
+   * - DR-5
+     - medium
+     - With ch_valid held high, a ready formed from registered inputs stayed high for one beat after ch_last, and the
+       next UE overwrote the reference resource before the pass had read it.
+     - ch_ready's next value is formed from the ch_valid and ch_last pins, so it falls in the cycle after ch_last. An
+       assertion in the channel store fails on a write into a bank with unread data.
+     - test=backtoback and the channel store's bank assertion
+   * - DR-6
+     - medium
+     - A rank override after a four-resource and then a two-resource search returned a resource-3 capacity of the
+       older UE.
+     - Every search writes all 248 capacity words with a valid bit. The override reads only valid words.
+     - test=override
+   * - DR-7
+     - medium
+     - Toggle handshakes across a one-sided reset lost or invented configuration transfers.
+     - Four-phase level handshakes that capture only on a rising request. The core pulls CONFIG after its own reset
+       and whenever the ring marks it changed. During a core reset the ring reports CORE_IN_RESET.
+     - test=reset_xfer (a reset in each cycle of a pull and of a snapshot), test=reset_ring
+   * - DR-8
+     - medium
+     - A request for four resources paired with a two-resource UE searched unwritten entries or hung both ports.
+     - Pairing checks the resource count and answers error, dropping the UE. Reserved codes answer error at once.
+     - test=malformed
+   * - DR-9
+     - medium
+     - In func mode the scan outputs had no output delay and the reset ports no bound.
+     - scan_out is ANDed with scan_en. scan_in, scan_en and test_mode are held at 0 by case analysis in func. Both
+       reset ports get set_max_delay -ignore_clock_latency and set_false_path -hold, each with its reason.
+     - signoff --early on the placed design in CI, both modes
+   * - DR-10
+     - medium
+     - The covariance store at the middle of the die left about 830 um2 for the alignment fit and covariance engine,
+       which need about 5,000 um2.
+     - Those units take the pockets north and south of the channel-store columns and a strip at its east face. The
+       covariance store sits about 15 um east of the middle. The floorplan script reports region densities.
+     - The floorplan check at placement, and the layout picture
+   * - DR-11
+     - medium
+     - Derotating the 40-bit correlation by a 16-bit phase needs two wide products and a 55-bit add, about 980 ps
+       at SS, so the loop would need a seventh cycle.
+     - The loop works on angles. The correlation is block-normalized, a pipelined CORDIC takes its angle, and the phase
+       detector is a wrapped subtraction. The bound of 6 counts from the normalized correlation's register.
+     - The recursion assertion in align_fit, exercised by every bench run with two or more resources; placed timing
+       at SS
+   * - DR-12
+     - medium
+     - At 6 lanes the search takes 42 rounds plus the fill, about 5,440 cycles, 2.7% over the ideal.
+     - No change. Packing the last round would add a partial-sum path to the sequencer to gain 80 cycles. The limit
+       bounds search cycles times lanes at 33,400.
+     - test=workload, FIGURE search_cycles
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2-1
+     - high
+     - One lost UE made every later request fail: request A took UE B, answered error and dropped B, and so on down
+       the stream.
+     - Tags count up modulo 256. A UE older than the request is dropped and the request waits for the next UE. A
+       request older than the UE is answered error and the UE is kept.
+     - test=malformed (a UE lost by framing, then requests A to D)
+   * - R2-2
+     - high
+     - With searches A and B queued, a rank override for A ran after B and answered with B's precoder and status ok.
+     - The sequencer keeps the tag of the last completed search, and an override with another tag answers error.
+     - test=override
+   * - R2-3
+     - medium
+     - The asynchronous assertion of core_rst_n dropped ch_ready and sch_req_ready at any time in the cycle, inside
+       the setup window of the neighbours' flops.
+     - Both edges of each reset are synchronized. The ready registers take the synchronizer's second stage, so they
+       fall on a clock edge, one cycle before the logic behind them is reset.
+     - test=reset_core (ready checked at every edge around the reset)
+   * - R2-4
+     - high
+     - If a search waited for all covariances of its UE, a stream ran about 6,076 cycles per response, 36,456
+       lane-cycles against 33,400. If it started on ch_last alone, early rounds read the previous UE's covariances.
+     - A search starts once its UE is complete. Each round's broadcast waits until every resource it reads is
+       written for this UE, and the covariance-store slots are handed from UE to UE by resource.
+     - test=workload (FIGURE stream_cycles), test=noise_stream
+
+Changes from the plan made in the specification
+-----------------------------------------------
+
+* The pass starts on a UE only once it is complete, instead of as soon as its first resource is written. A UE dropped
+  by framing then never has a pass to cancel, and throughput is unchanged because the pass is paced by the covariance
+  store's release.
+* The covariance engine takes one beat every three cycles (four complex MACs for 10 products), about 800 cycles per
+  resource as the plan estimated.
+* The lanes compute in a 16-bit-mantissa floating-point format and take the per-layer SINR from the diagonal of K^-1
+  via the LDL factors. Pivots are clamped to the noise, so a singular matrix gives a defined result.
+* Every legal request allows at least the non-coherent rank-1 precoders, so "no candidate" is answered only by a rank
+  override.
