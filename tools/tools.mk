@@ -1,0 +1,17 @@
+# Tool commands, included by the Makefile
+
+# Synthesis: gatesyn runs tools/synth.tcl, which reads its inputs from the environment
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Layout: laypnr runs the flow's Tcl stages, which keep to OpenROAD's commands
+PNR_TOOL := laypnr
+PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Simulation and equivalence
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Versions, part of every stage's input stamp
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null) $(shell $(PNR_TOOL) --version 2>/dev/null)
