@@ -1,0 +1,118 @@
+# Sunshiner-SRS build: synthesis and the physical flow through placement, and the project's checks
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+LANES ?= 6
+THREADS := 8
+TOP := sunshiner_srs
+BUILD := build/flow
+PLATFORM_DIR := $(BUILD)/platform/asap7
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+PDN_DB := $(BUILD)/pdn/$(TOP).odb
+PLACE_DB := $(BUILD)/place/$(TOP).odb
+
+.PHONY: all flow setup synth floorplan pdn place checks check-selftest clean FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+flow: place
+
+# Input stamps
+# A stage reruns when the content of its inputs changes, not their dates: each stamp holds a hash of
+# the inputs and settings, and is rewritten only when that hash changes.
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Platform copy without the withdrawn SRAM shape
+setup: $(BUILD)/setup/done
+
+$(BUILD)/setup/inputs.sha: FORCE
+	$(call stamp,flow/setup.sh,$(FLOW_HOME))
+
+$(BUILD)/setup/done: $(BUILD)/setup/inputs.sha
+	flow/setup.sh $(PLATFORM_DIR) | tee $(BUILD)/setup/setup.log
+	touch $@
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/synth/inputs.sha: $(BUILD)/setup/done FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SDC_HELPER) $(BUILD)/setup/inputs.sha,LANES=$(LANES) $(RTL_FILES) $(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha $(BUILD)/setup/done
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(BUILD)/synth LANES=$(LANES) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) $(SYNTH) 2>&1 | tee $(BUILD)/synth/synth.log
+
+# Floorplan: scan flops, die, macros, pins, taps
+floorplan: $(FLOORPLAN_DB)
+
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/libraries.tcl $(FUNC_SDC) $(SDC_HELPER) $(BUILD)/setup/inputs.sha,$(TOOL_VERSIONS))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha $(SYNTH_NETLIST)
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/floorplan NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
+	THREADS=$(THREADS) $(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
+
+# Power grid
+pdn: $(PDN_DB)
+
+$(BUILD)/pdn/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) flow/pdn.tcl,$(TOOL_VERSIONS))
+
+$(PDN_DB): $(BUILD)/pdn/inputs.sha $(FLOORPLAN_DB)
+	STAGE_DIR=$(BUILD)/pdn FLOORPLAN_DB=$(FLOORPLAN_DB) THREADS=$(THREADS) \
+	$(PNR) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn/pdn.log
+
+# Placement
+place: $(PLACE_DB)
+
+$(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
+	$(call stamp,$(PDN_DB) $(BUILD)/floorplan/regions.txt flow/place.tcl flow/libraries.tcl flow/layers.tcl $(FUNC_SDC) $(SDC_HELPER),$(TOOL_VERSIONS))
+
+$(PLACE_DB): $(BUILD)/place/inputs.sha $(PDN_DB)
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/place PDN_DB=$(PDN_DB) REGIONS=$(BUILD)/floorplan/regions.txt \
+	SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) $(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
+
+# Project checks
+checks: $(PLACE_DB)
+	$(PYTHON) scripts/check_slvt.py $(SYNTH_NETLIST) $(BUILD)/place/$(TOP).def
+	$(PYTHON) scripts/check_withdrawn.py $(SYNTH_NETLIST) $(BUILD)/place/$(TOP).def
+	$(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --regions $(BUILD)/floorplan/regions.txt \
+	    --first-placement $(BUILD)/place/$(TOP)_global_place.def --settings $(wildcard flow/*.tcl) \
+	    -- $(BUILD)/place/$(TOP).def
+
+# Each check must fail on its bad input, the floorplan check in every part
+FLOORPLAN_PARTS := aspect utilization orientation halo inside grid edge_rows keep_out pin_sides pin_middle \
+    routing_layers power_layers region_density
+
+check-selftest: $(BUILD)/setup/done
+	@mkdir -p $(BUILD)/selftest
+	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
+	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
+	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.v
+	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.def
+	! $(PYTHON) scripts/check_withdrawn.py $(BUILD)/selftest/withdrawn.gds
+	! $(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --regions tests/cases/floorplan_regions.txt \
+	    --first-placement tests/cases/floorplan_bad.def --settings tests/cases/layers_bad.tcl \
+	    -- tests/cases/floorplan_bad.def | tee $(BUILD)/selftest/floorplan.log
+	@for part in $(FLOORPLAN_PARTS); do \
+	    grep -q "^FAIL $$part:" $(BUILD)/selftest/floorplan.log || { echo "check-selftest: $$part did not fail"; exit 1; }; \
+	done
+	@echo "check-selftest: every check failed on its bad input"
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,106 @@
+# Power grid: M1/M2 rails, M8/M9 mesh over via stacks, SRAM straps on M5
+
+set stage_dir $::env(STAGE_DIR)
+set top sunshiner_srs
+
+set_thread_count $::env(THREADS)
+read_db $::env(FLOORPLAN_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The mesh is sized in the power grid document. Straps of 1.6 um on M8 and M9 alternate VSS and VDD
+# 5.4 um apart, so a net has a strap every 10.8 um. Over the channel store, where 16 of the 20 macros
+# draw their current, they stand 2.7 um apart, which halves the mesh resistance there. The M9 straps
+# are the block's supply pins. The stacks from the rails land on 0.288 um M7 straps under the M9 ones:
+# the tool joins rails only to a layer that crosses them, and M8 runs along them.
+set strap_width 1.6
+set landing_width 0.288
+set slot 2.7
+set first_slot 2.0
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+set store_x0 1e9
+set store_y0 1e9
+set store_x1 -1e9
+set store_y1 -1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64" || ![string match *u_chan_store* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set store_x0 [expr {min($store_x0, double([$box xMin]) / $dbu)}]
+    set store_y0 [expr {min($store_y0, double([$box yMin]) / $dbu)}]
+    set store_x1 [expr {max($store_x1, double([$box xMax]) / $dbu)}]
+    set store_y1 [expr {max($store_y1, double([$box yMax]) / $dbu)}]
+}
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+# Straps sit on slots 2.7 um apart from the core's corner: every slot over the store's span (from
+# and to, as core offsets), every other slot before and after it. At each join one slot stays free,
+# since the tool keeps straps of two sets further apart than those of one.
+proc add_mesh_layer {layer width length from to} {
+    global slot first_slot
+    set last [expr {int(floor(($length - $first_slot - $width) / $slot))}]
+    set dense_first [expr {max(0, int(floor(($from - $first_slot) / $slot)))}]
+    set dense_last [expr {min($last, int(ceil(($to - $first_slot) / $slot)))}]
+    set dense_count [expr {($dense_last - $dense_first) / 2 + 1}]
+    set before [expr {$dense_first / 4}]
+    if {$before > 0} {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {2 * $slot - $width}] -pitch [expr {4 * $slot}] \
+            -offset $first_slot -number_of_straps $before
+    }
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$slot - $width}] -pitch [expr {2 * $slot}] \
+        -offset [expr {$first_slot + $dense_first * $slot}] -number_of_straps $dense_count
+    set after [expr {$dense_first + 2 * $dense_count + 1}]
+    if {$after <= $last} {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {2 * $slot - $width}] -pitch [expr {4 * $slot}] \
+            -offset [expr {$first_slot + $after * $slot}]
+    }
+    puts [format "pdn: %s straps of %.3f um, every slot from %.2f to %.2f um" $layer $width \
+        [expr {$first_slot + $dense_first * $slot}] [expr {$first_slot + ($after - 2) * $slot}]]
+}
+
+set store_from_x [expr {$store_x0 - $core_x0}]
+set store_to_x [expr {$store_x1 - $core_x0}]
+add_mesh_layer M7 $landing_width $core_width $store_from_x $store_to_x
+add_mesh_layer M8 $strap_width $core_height [expr {$store_y0 - $core_y0}] [expr {$store_y1 - $core_y0}]
+add_mesh_layer M9 $strap_width $core_width $store_from_x $store_to_x
+
+# Connections
+# Cut pitches keep the V6 and V8 spacing rules of the deck.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# M5 straps across the macros' M4 supply pins, at least 1.2 um from either edge so that the signal
+# pins stay free, joined to the M8 straps above by stacks through M6 and M7.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} -halo 2.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.2 -number_of_straps 7
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.114}
+
+pdngen -failed_via_report $stage_dir/failed_vias.rpt
+
+# Checks
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $stage_dir/$net.grid.rpt
+}
+
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def

@@ -1,0 +1,107 @@
+# Placement: global (timing driven), design repair, detailed, with timing and region densities
+
+set flow_dir [file dirname [file normalize [info script]]]
+set stage_dir $::env(STAGE_DIR)
+set top sunshiner_srs
+
+set_thread_count $::env(THREADS)
+read_db $::env(PDN_DB)
+source $flow_dir/libraries.tcl
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+source $flow_dir/layers.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Region densities
+# Cell area whose centre lies in a region of the floorplan, over the area of the rows in it, which
+# leaves out the macros and their halos.
+set regions {}
+set stream [open $::env(REGIONS) r]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lappend regions {*}$line
+}
+close $stream
+
+proc box_overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
+    set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    expr {$width > 0 && $height > 0 ? $width * $height : 0.0}
+}
+
+proc report_densities {stage} {
+    global block dbu regions stage_dir
+    set rows [lmap row [$block getRows] {
+        set box [$row getBBox]
+        list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+    }]
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        lappend cells [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+            [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set lines [list "region density at $stage"]
+    set worst 0.0
+    foreach {name x0 y0 x1 y1} $regions {
+        set free 0.0
+        foreach row $rows {
+            set free [expr {$free + [box_overlap $x0 $y0 $x1 $y1 {*}$row]}]
+        }
+        set used 0.0
+        foreach {x y area} $cells {
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set used [expr {$used + $area}]
+            }
+        }
+        set density [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]
+        set worst [expr {max($worst, $density)}]
+        lappend lines [format "%-20s %9.1f um2 of %9.1f um2 of rows %6.1f%%" $name $used $free $density]
+    }
+    lappend lines [format "worst %.1f%%" $worst]
+    set stream [open $stage_dir/densities_$stage.rpt w]
+    puts $stream [join $lines \n]
+    close $stream
+    puts [join $lines \n]
+}
+
+proc report_stage {stage} {
+    global stage_dir top
+    puts "== $stage"
+    report_design_area
+    report_wns -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/paths_$stage.rpt
+    report_checks -path_delay max -digits 1 >> $stage_dir/paths_$stage.rpt
+    write_db $stage_dir/${top}_$stage.odb
+    write_def $stage_dir/${top}_$stage.def
+}
+
+# Global placement
+# The target density sits below the 80% that any region may reach, since the placer lets bins run
+# over it by the overflow it ends at.
+global_placement -timing_driven -density 0.68
+estimate_parasitics -placement
+report_stage global_place
+report_densities global_place
+
+# Design repair
+repair_design
+estimate_parasitics -placement
+report_stage repair_design
+
+# Detailed placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage detail_place
+report_densities detail_place
+
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def

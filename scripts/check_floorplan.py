@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+"""The placed design and the flow's settings against the floorplan rules of the specification."""
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+from layout_files import PHYSICAL_ONLY, FileError, read_def, read_lef_sizes
+
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+UTILIZATION_PCT = 63.0
+UTILIZATION_TOLERANCE = 2.0
+HALO = 2.0
+LEAST_ROW = 14.0
+REGION_DENSITY_PCT = 80.0
+MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
+SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
+POWER_LAYERS = {"M8", "M9"}
+EDGE_TOLERANCE = 1.0
+
+# Pin sides, first match wins
+PIN_SIDES = [
+    ("ch_*", "west"),
+    ("sch_*", "east"),
+    ("ring_*", "north"),
+    ("core_clk", "south"),
+    ("core_rst_n", "south"),
+    ("test_mode", "south"),
+    ("scan_en", "south"),
+    ("scan_in*", "south"),
+    ("scan_out*", "south"),
+]
+# Pins at the middle of their edge: the clock exactly, other ports within a third of the edge
+MIDDLE_PINS = [("core_clk", EDGE_TOLERANCE), ("ring_clk", EDGE_TOLERANCE), ("ring_*", None)]
+
+
+class Results:
+    def __init__(self):
+        self.failed = []
+
+    def record(self, name, good, text):
+        print(f"{'PASS' if good else 'FAIL'} {name}: {text}")
+        if not good:
+            self.failed.append(name)
+
+
+def box_overlap(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def cell_area(design, sizes):
+    """Standard-cell area without fill and decap, macro area, and the names of masters without a LEF size."""
+    cells = macros = 0.0
+    unknown = set()
+    for component in design["components"].values():
+        master = component["master"]
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height, kind = sizes[master]
+        if kind.startswith("BLOCK"):
+            macros += width * height
+        elif not PHYSICAL_ONLY.match(master) or master.startswith("TAPCELL"):
+            cells += width * height
+    return cells, macros, unknown
+
+
+def row_boxes(design, sizes):
+    boxes = []
+    for row in design["rows"]:
+        if row["site"] not in sizes:
+            raise FileError(f"site {row['site']} has no LEF size")
+        width, height, _ = sizes[row["site"]]
+        boxes.append((row["x"], row["y"], row["x"] + row["count_x"] * max(row["step_x"], width),
+                      row["y"] + row["count_y"] * max(row["step_y"], height)))
+    return boxes
+
+
+def core_of(rows):
+    return (min(box[0] for box in rows), min(box[1] for box in rows), max(box[2] for box in rows), max(box[3] for box in rows))
+
+
+def macro_boxes(design, sizes):
+    found = {}
+    for name, component in design["components"].items():
+        master = sizes.get(component["master"])
+        if master and master[2].startswith("BLOCK"):
+            width, height = master[:2]
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            found[name] = (component, (component["x"], component["y"], component["x"] + width, component["y"] + height))
+    return found
+
+
+def check_outline(results, design, first, sizes):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    results.record("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+                   f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.4f} east-west to north-south (want {ASPECT:g})")
+
+    rows = row_boxes(first, sizes)
+    if not rows:
+        raise FileError("the first placement has no rows")
+    core = core_of(rows)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells, macros, unknown = cell_area(first, sizes)
+    if unknown:
+        raise FileError(f"masters without a LEF size: {', '.join(sorted(unknown)[:5])}")
+    utilization = 100.0 * (cells + macros) / core_area
+    results.record("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                   f"({cells:.1f} um2 cells + {macros:.1f} um2 macros) / {core_area:.1f} um2 core = {utilization:.2f}% "
+                   f"at first placement (want {UTILIZATION_PCT:g} +-{UTILIZATION_TOLERANCE:g})")
+
+
+def check_macros(results, design, sizes, grid):
+    rows = row_boxes(design, sizes)
+    core = core_of(rows)
+    macros = macro_boxes(design, sizes)
+    if not macros:
+        results.record("macros", False, "no macro found")
+        return
+    turned, haloless, outside, off_grid, stranded, crowded, covered = [], [], [], [], [], [], []
+    for name, (component, box) in sorted(macros.items()):
+        if component["orient"] not in MACRO_ORIENTATIONS:
+            turned.append(f"{name} {component['orient']}")
+        halo = component["halo"]
+        if not halo or min(halo) < HALO - 1e-6:
+            haloless.append(f"{name} {halo or 'none'}")
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            outside.append(name)
+        if any(abs(value / grid - round(value / grid)) > 1e-6 for value in box[:2]):
+            off_grid.append(name)
+        gaps = [box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3]]
+        if any(1e-6 < gap < HALO + LEAST_ROW - 1e-3 for gap in gaps):
+            stranded.append(f"{name} ({', '.join(f'{gap:.2f}' for gap in gaps)})")
+        keep_out = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
+        for row in rows:
+            if box_overlap(row, keep_out) > 1e-6:
+                covered.append(f"row at {row[0]:.2f} {row[1]:.2f} under {name}")
+                break
+        for other, cell in design["components"].items():
+            size = sizes.get(cell["master"])
+            if not size or size[2].startswith("BLOCK") or cell["x"] is None:
+                continue
+            if box_overlap((cell["x"], cell["y"], cell["x"] + size[0], cell["y"] + size[1]), keep_out) > 1e-6:
+                crowded.append(f"{other} in the halo of {name}")
+    count = len(macros)
+    results.record("orientation", not turned, f"{count} macros in R0 or MY" + (f"; not: {', '.join(turned[:5])}" if turned else ""))
+    results.record("halo", not haloless, f"{count} macros with a {HALO:g} um halo" + (f"; without: {', '.join(haloless[:5])}" if haloless else ""))
+    results.record("inside", not outside, f"{count} macros inside the core" + (f"; outside: {', '.join(outside[:5])}" if outside else ""))
+    results.record("grid", not off_grid, f"{count} macros on the {grid:g} um grid" + (f"; off: {', '.join(off_grid[:5])}" if off_grid else ""))
+    results.record("edge_rows", not stranded,
+                   f"no macro leaves rows under {LEAST_ROW:g} um to the core edge" + (f"; does: {', '.join(stranded[:5])}" if stranded else ""))
+    results.record("keep_out", not covered and not crowded,
+                   "no row or cell in a halo" + (f"; found: {', '.join((covered + crowded)[:5])}" if covered or crowded else ""))
+
+
+def check_pins(results, design):
+    x0, y0, x1, y1 = design["die"]
+    middle = (x0 + x1) / 2.0
+    wrong, unknown, unplaced, off_middle = [], [], [], []
+    count = 0
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"]:
+            continue
+        count += 1
+        if pin["x"] is None:
+            unplaced.append(name)
+            continue
+        distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
+        side = min(distances, key=distances.get)
+        if distances[side] > EDGE_TOLERANCE:
+            side = "inside"
+        wanted = next((edge for pattern, edge in PIN_SIDES if fnmatch.fnmatchcase(name, pattern)), None)
+        if wanted is None:
+            unknown.append(name)
+        elif side != wanted:
+            wrong.append(f"{name} {side} (want {wanted})")
+        bound = next((tolerance for pattern, tolerance in MIDDLE_PINS if fnmatch.fnmatchcase(name, pattern)), False)
+        if bound is not False:
+            limit = bound if bound is not None else (x1 - x0) / 6.0
+            if abs(pin["x"] - middle) > limit:
+                off_middle.append(f"{name} at {pin['x']:.2f} ({abs(pin['x'] - middle):.2f} um from the middle, at most {limit:.2f})")
+    results.record("pin_sides", not (wrong or unknown or unplaced),
+                   f"{count} signal pins on their edges" + "".join(
+                       f"; {label}: {', '.join(names[:5])}" for label, names in
+                       (("wrong", wrong), ("not in the table", unknown), ("unplaced", unplaced)) if names))
+    results.record("pin_middle", not off_middle,
+                   "clock and ring pins at the middle of their edges" + (f"; not: {', '.join(off_middle[:5])}" if off_middle else ""))
+
+
+def check_layers(results, design, settings):
+    ranges = []
+    for path in settings:
+        text = Path(path).read_text() if Path(path).is_file() else None
+        if text is None:
+            raise FileError(f"{path}: no such file")
+        for command in re.findall(r"^\s*set_routing_layers\b([^\n]*)", text, re.M):
+            for kind, low, high in re.findall(r"-(signal|clock)\s+(M\d+)-(M\d+)", command):
+                ranges.append((path, kind, low, high))
+    if not ranges:
+        results.record("routing_layers", False, f"no set_routing_layers in {', '.join(settings)}")
+    else:
+        bad = [f"{path}: -{kind} {low}-{high}" for path, kind, low, high in ranges
+               if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS]
+        top = [high for _, kind, _, high in ranges if kind == "signal"]
+        good = not bad and top and all(layer == SIGNAL_LAYERS[-1] for layer in top)
+        results.record("routing_layers", good,
+                       f"{len(ranges)} ranges in the settings, signals up to {', '.join(sorted(set(top))) or 'none'} "
+                       f"(want M1 to M7, topmost M7)" + (f"; outside: {', '.join(bad)}" if bad else ""))
+
+    on_power = sorted(design["signal_layers"] & POWER_LAYERS)
+    mesh = {layer for net in design["special_nets"].values() if net["use"] in ("POWER", "GROUND") for layer in net["layers"]}
+    others = sorted(name for name, net in design["special_nets"].items()
+                    if net["use"] not in ("POWER", "GROUND") and net["layers"] & POWER_LAYERS)
+    good = not on_power and not others and POWER_LAYERS <= mesh
+    results.record("power_layers", good,
+                   f"M8 and M9 carry {', '.join(sorted(mesh & POWER_LAYERS)) or 'no'} power straps"
+                   + (f"; signal wires on {', '.join(on_power)}" if on_power else "")
+                   + (f"; other special nets: {', '.join(others[:5])}" if others else ""))
+
+
+def check_regions(results, design, sizes, path):
+    if not Path(path).is_file():
+        raise FileError(f"{path}: no such file")
+    regions = []
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 5:
+            raise FileError(f"{path}: can't read the line {line!r}")
+        regions.append((fields[0], tuple(float(value) for value in fields[1:])))
+    if not regions:
+        raise FileError(f"{path}: no region")
+    rows = row_boxes(design, sizes)
+    worst = []
+    for name, box in regions:
+        free = sum(box_overlap(row, box) for row in rows)
+        used = 0.0
+        for component in design["components"].values():
+            size = sizes.get(component["master"])
+            if not size or size[2].startswith("BLOCK") or component["x"] is None:
+                continue
+            x, y = component["x"] + size[0] / 2.0, component["y"] + size[1] / 2.0
+            if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                used += size[0] * size[1]
+        density = 100.0 * used / free if free > 0 else (0.0 if used == 0 else float("inf"))
+        print(f"     {name:<20} {used:9.1f} um2 of {free:9.1f} um2 of rows, {density:6.1f}%")
+        worst.append((density, name))
+    density, name = max(worst)
+    results.record("region_density", density <= REGION_DENSITY_PCT,
+                   f"{len(regions)} regions, the densest {name} at {density:.1f}% (at most {REGION_DENSITY_PCT:g}%)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed", help="DEF of the placed design")
+    parser.add_argument("--first-placement", required=True, help="DEF of the first (global) placement, for utilization")
+    parser.add_argument("--lef-dir", required=True, help="folder of the technology, cell and macro LEF files")
+    parser.add_argument("--regions", required=True, help="regions of the floorplan: name x0 y0 x1 y1 (um) a line")
+    parser.add_argument("--settings", nargs="+", required=True, help="the flow's Tcl settings with set_routing_layers")
+    arguments = parser.parse_args()
+
+    results = Results()
+    try:
+        sizes, grid = read_lef_sizes(arguments.lef_dir)
+        if grid is None:
+            raise FileError(f"{arguments.lef_dir}: no MANUFACTURINGGRID")
+        design = read_def(arguments.placed)
+        first = read_def(arguments.first_placement)
+        print(f"read {arguments.placed}: {len(design['components'])} components, {len(design['pins'])} pins, "
+              f"{len(design['rows'])} rows; {arguments.first_placement}: {len(first['components'])} components; "
+              f"{len(sizes)} LEF sizes from {arguments.lef_dir}")
+        check_outline(results, design, first, sizes)
+        check_macros(results, design, sizes, grid)
+        check_pins(results, design)
+        check_layers(results, design, arguments.settings)
+        check_regions(results, design, sizes, arguments.regions)
+    except (FileError, OSError, ValueError, TypeError) as error:
+        print(f"FAIL read: {error}")
+        return 1
+    print(f"{'FAIL' if results.failed else 'PASS'} floorplan: {len(results.failed)} of the checks failed"
+          + (f" ({', '.join(results.failed)})" if results.failed else ""))
+    return 1 if results.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
