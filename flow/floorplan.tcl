@@ -158,15 +158,18 @@ set ram_height [expr {double([[[lindex $channel_store 0] getMaster] getHeight]) 
 # pair 1 banks 4 to 7, with the two halves of a bank side by side.
 # A channel is 12 um, which leaves 8 um of rows between the halos. Its rows end in tap cells on both
 # sides, so they need not be 14 um long, and the wide buses cross the macros on M5 to M7.
+# Neighbouring macros stand two halos apart, so that no halo lies over another macro, where the grid
+# would leave that macro's supply pins without straps.
 set west_strip 16.0
 set channel 12.0
-set store_height [expr {4 * $ram_height}]
+set gap [expr {2.0 * $halo}]
+set store_height [expr {4 * $ram_height + 3 * $gap}]
 set store_y [expr {$core_y0 + round(($core_y1 - $core_y0 - $store_height) / 2.0 / $row_height) * $row_height}]
 set column_x {}
 set x [expr {$core_x0 + $west_strip}]
 foreach pair {0 1} {
     lappend column_x $x [expr {$x + $ram_width + $channel}]
-    set x [expr {$x + 2.0 * $ram_width + $channel}]
+    set x [expr {$x + 2.0 * $ram_width + $channel + $gap}]
 }
 set store_east [expr {[lindex $column_x 3] + $ram_width}]
 foreach inst $channel_store index [lsearch -all $channel_store *] {
@@ -174,7 +177,7 @@ foreach inst $channel_store index [lsearch -all $channel_store *] {
     set side [expr {$index % 2}]
     set level [expr {($index % 8) / 2}]
     set orientation [expr {$side == 0 ? "MY" : "R0"}]
-    place_at $inst [lindex $column_x [expr {2 * $pair + $side}]] [expr {$store_y + $level * $ram_height}] $orientation
+    place_at $inst [lindex $column_x [expr {2 * $pair + $side}]] [expr {$store_y + $level * ($ram_height + $gap)}] $orientation
 }
 
 # Covariance store: a column of three about 15 um east of the middle, pins east towards the lanes
@@ -185,9 +188,9 @@ if {$covariance_x < $least_covariance_x} {
     puts "floorplan: covariance store moved east from $covariance_x to $least_covariance_x to leave a strip after the channel store"
     set covariance_x $least_covariance_x
 }
-set covariance_y [expr {$core_y0 + round(($core_y1 - $core_y0 - 3 * $ram_height) / 2.0 / $row_height) * $row_height}]
+set covariance_y [expr {$core_y0 + round(($core_y1 - $core_y0 - 3 * $ram_height - 2 * $gap) / 2.0 / $row_height) * $row_height}]
 foreach inst $covariance_store level {0 1 2} {
-    place_at $inst $covariance_x [expr {$covariance_y + $level * $ram_height}] MY
+    place_at $inst $covariance_x [expr {$covariance_y + $level * ($ram_height + $gap)}] MY
 }
 
 # Capacity store: east of the lanes, pins west towards the sequencer, leaving a strip along the east
