@@ -1,0 +1,2 @@
++incdir+model
+model/srs_model_pkg.sv

@@ -1,0 +1,2 @@
+-f model/srs_model.f
+tests/model/model_selftest.sv
