@@ -13,5 +13,8 @@ PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# Four-state simulation of a file list: $(call SIM_RUN,SOURCES,TOP,SEED,PLUSARGS)
+SIM_RUN = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3) $(4)
+
 # Versions, part of every stage's input stamp
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null) $(shell $(PNR_TOOL) --version 2>/dev/null)
