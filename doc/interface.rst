@@ -179,11 +179,12 @@ receive port 0 to 31, so beat b carries resource b[9:8], group b[7:5] and receiv
 resources has 256N beats. Resource 0 is the reference. A two-port resource carries zeros in slots 2 and 3.
 
 * The UE is *complete* when ch_last is taken on beat 255, 511, 767 or 1023. Its resource count is then known.
-* A UE whose ch_last falls on any other beat, or that reaches beat 1024 without ch_last, is dropped whole. The
+* A UE whose ch_last falls on any other beat, or whose 1,024th beat has no ch_last, is dropped whole, on that beat. The
   framing error counter counts it. Beats that follow, up to the next ch_first, are taken and discarded.
 * A beat with ch_first while a UE is in progress drops that UE (framing error) and starts a new one with this beat.
 * ch_first and ch_last on one beat is a one-beat UE, which is dropped.
-* After a core reset, beats are taken and discarded until the next ch_first.
+* After a core reset, and after a complete UE, beats are taken and discarded until the next ch_first. Such beats
+  are not counted as framing errors.
 * ch_ready falls in the cycle after ch_last is taken and stays low until the alignment and covariance pass has read
   the whole UE. After a dropped UE it rises again in the next cycle. ch_ready is low while the core is in reset.
 
@@ -213,7 +214,7 @@ d = (sch_req_tag - UE tag) mod 256.
    * - d = 0 and sch_req_num_res + 1 equals the UE's resource count
      - The search runs and is answered *ok*.
    * - d = 0 and the resource counts differ
-     - Answered *error*. The UE is dropped (pairing error counter).
+     - Answered *error*. The UE is dropped (pairing error counter, and the request error counter for the response).
    * - d in 1 to 127 (the UE is older than the request)
      - The UE is dropped (pairing error counter). The request stays at the head and is paired with the next UE.
    * - d in 128 to 255 (the request is older than the UE)

@@ -139,8 +139,10 @@ For each non-reference resource the loop starts with phase p_0 = 0 and slope v_0
 
   p_(g+1) = (p_g + v_(g+1) + (e_g >>> KP)) mod 2^16
 
-KP and KI come from CONFIG and are latched at the start of the resource. With ALIGN_EN = 0 every p_g is 0. The final
-p_8 and v_8 of each resource go to the ALIGN registers.
+KP and KI come from CONFIG and are latched at the start of the resource. With ALIGN_EN = 0 every p_g and v_g is 0.
+The final p_8 and v_8 of each resource go to the ALIGN registers. A resource that the last pass did not have reads 0
+there, and a core reset clears all four. CONFIG should change only while no complete UE waits for its pass, because
+a change during a pass applies from the next resource on.
 
 Group g of resource k is derotated by p_g. p_(g+1) must be in the derotator before the first beat of group g+1 reaches
 it, at most 6 cycles after the correlation of group g enters the loop (3 CORDIC stages, the phase detector and loop
@@ -439,7 +441,7 @@ Capacity store words
 Job (r, L, TPMI) has word index r * 62 + base(L) + TPMI, with base = 0, 28, 50, 57 for ranks 1 to 4. A two-port
 resource uses words r * 62 + 0 to 5 (rank 1) and r * 62 + 28 to 30 (rank 2). A word holds the valid bit in [31] and
 the capacity in [19:0], other bits 0. Every search writes words 0 to 247, the valid bit set only for allowed jobs of
-resources that exist.
+resources that exist. An invalid word is written as 0.
 
 Units
 -----
