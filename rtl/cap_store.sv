@@ -77,11 +77,11 @@ module cap_store (
   end
 
   // Read latency: read data is registered exactly 2 cycles after the request register held the read
-  read_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  read_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_valid == ($past(request_valid && !request_we, 2) && $past(rst_n, 2) && $past(rst_n, 1)));
 
   // Only the 248 words of the capacity table are addressed
-  address_range: assert property (@(posedge clk) disable iff (!rst_n)
+  address_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     req |-> addr < WORDS);
 
 endmodule

@@ -170,19 +170,19 @@ module chan_store (
   end
 
   // Read latency: the read register holds a read exactly 3 cycles after the issue register did
-  read_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  read_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_valid == ($past(issue_valid, 3) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1)));
 
   // Bank select of the macro cycle is the issued bank
-  read_bank_select: assert property (@(posedge clk) disable iff (!rst_n)
+  read_bank_select: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     macro_select == ($past(read_select, 2) & {BANKS{$past(rst_n, 2) && $past(rst_n, 1)}}));
 
   // A write never lands in a bank that holds unread data
-  write_over_unread: assert property (@(posedge clk) disable iff (!rst_n)
+  write_over_unread: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wr_en |-> !unread[wr_bank]);
 
   // A read and a write never meet on one bank at a macro edge
-  read_write_same_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  read_write_same_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (read_select & write_select) == '0);
 
 endmodule

@@ -114,14 +114,14 @@ module cov_store (
   end
 
   // Broadcast latency: the broadcast register holds a read exactly 2 cycles after the issue register did
-  broadcast_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  broadcast_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bc_valid == ($past(issue_read, 2) && $past(rst_n, 2) && $past(rst_n, 1)));
 
   // Entries and words in range
-  write_entry_range: assert property (@(posedge clk) disable iff (!rst_n)
+  write_entry_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_take |-> wr_entry < ENTRIES);
 
-  read_word_range: assert property (@(posedge clk) disable iff (!rst_n)
+  read_word_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_en |-> rd_addr < WORDS);
 
 endmodule

@@ -277,10 +277,10 @@ module ring_node #(
   end
 
   // Checks: each word is held while the other side may capture it
-  config_offer_held: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  config_offer_held: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     config_ack && $past(config_ack) |-> $stable(config_offer));
 
-  status_offer_held: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  status_offer_held: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     snapshot_ack && $past(snapshot_ack) |-> $stable(status_offer));
 
 endmodule
