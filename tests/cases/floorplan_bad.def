@@ -1,3 +1,4 @@
+# Bad input for the floorplan check: square die, a turned macro without halo off the grid and over the core edge, rows and a cell in its keep-out, pins on wrong edges, no power mesh, a signal on M8
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

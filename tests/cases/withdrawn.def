@@ -1,3 +1,4 @@
+# Bad input for the withdrawn-shape check: a placed 256x64 macro
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
