@@ -101,6 +101,7 @@ check-selftest: $(BUILD)/setup/done
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
+	! $(PYTHON) scripts/flow_gate.py tests/cases/gate_bad.rpt --pending /dev/null
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.v
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.def
 	! $(PYTHON) scripts/check_withdrawn.py $(BUILD)/selftest/withdrawn.gds
@@ -111,6 +112,37 @@ check-selftest: $(BUILD)/setup/done
 	    grep -q "^FAIL $$part:" $(BUILD)/selftest/floorplan.log || { echo "check-selftest: $$part did not fail"; exit 1; }; \
 	done
 	@echo "check-selftest: every check failed on its bad input"
+
+# Verification: unit benches, reference model self-test, top-level bench
+include tests/unit/unit.mk
+include tests/unit/ctrl.mk
+include tests/model/model.mk
+include tests/bench.mk
+
+# Continuous integration: the README's test command
+SIGNOFF_CONFIG := signoff/sunshiner_srs.toml
+SIGNOFF_OUT := build/signoff
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-flow ci-early gate
+
+ci: check-selftest ci-function ci-flow ci-early
+	@echo "ci: every step passed"
+
+ci-function:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci-function | tee $(SIGNOFF_OUT)/ci-function.log
+	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-function.log
+
+gate: $(PLACE_DB)
+	$(PYTHON) scripts/flow_gate.py $(BUILD)/place/gate.rpt --pending signoff/pending
+
+ci-flow: gate checks
+
+ci-early: $(PLACE_DB)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(SIGNOFF_OUT)/ci-early | tee $(SIGNOFF_OUT)/ci-early.log
+	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-early.log
 
 clean:
 	rm -rf $(BUILD)

@@ -105,3 +105,7 @@ report_densities detail_place
 
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def
+
+# Figures for continuous integration
+source $flow_dir/gate.tcl
+write_gate_report $stage_dir
