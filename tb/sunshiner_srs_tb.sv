@@ -1386,11 +1386,13 @@ module sunshiner_srs_tb;
     expect_status(2, STATUS_OK, "a UE offered across the release of a core reset");
     check_registers("after a core reset during a search");
 
-    // Ring reset during a search, with ring reads before, during and right after it
+    // Ring reset during a search, with ring reads before, during and right after it. The search starts after the
+    // pass, since the reset takes CONFIG back to its defaults and a pass would follow them from its next resource.
     u = make_ue(2, 4'h3, CHANNEL_RANDOM, 256, 2048);
     queue_ue(u);
-    queue_request(search_request(u.tag, 2, 4'h3, 4, 2, 2));
     wait_beats();
+    wait_cov_complete();
+    queue_request(search_request(u.tag, 2, 4'h3, 4, 2, 2));
     wait_search_busy();
     ring_reads(REG_STATUS, 40);
     ring_cycles(12);
