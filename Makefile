@@ -116,6 +116,7 @@ check-selftest: $(BUILD)/setup/done
 # Verification: unit benches, reference model self-test, top-level bench
 include tests/unit/unit.mk
 include tests/unit/ctrl.mk
+include tests/unit/front.mk
 include tests/model/model.mk
 include tests/bench.mk
 

@@ -561,8 +561,9 @@ ceil(248 / 6) = 42 rounds of 128 cycles = 5,376 cycles at 6 lanes, plus the fill
 lane latency of the last group and the answer). The limit is 33,400 lane-cycles, which leaves 190 cycles of fill at 6
 lanes (and 207 at 8). The lane latency of a group is therefore held to 150 cycles.
 
-**Pass time.** One beat every three cycles gives 768 cycles per resource plus the loop's wait between groups, about
-3,300 cycles for four resources. It overlaps the previous search and is paced by the covariance-store release, so it
+**Pass time.** One beat every three cycles gives 768 cycles per resource. Between groups the pass waits for the
+accumulators to drain and for the loop's next phase, about 24 cycles, so a resource takes about 960 cycles and four
+resources about 3,850. It overlaps the previous search and is paced by the covariance-store release, so it
 does not set the stream interval.
 
 **Ingest.** 1,024 beats at one beat a cycle.
