@@ -179,17 +179,18 @@ module ring_node #(
   end
 
   // Register read
+  // The snapshot is cleared one cycle after the core is seen in reset, so a read in that cycle masks it.
   always_comb begin
     case (in_address)
       ADDR_CAPABILITY: read_value = {28'd0, 4'(LANES)};
       ADDR_CONFIG: read_value = {23'd0, config_align_en, config_ki, config_kp};
-      ADDR_STATUS: read_value = {28'd0, snapshot_flags, !core_running};
-      ADDR_UE_COUNT: read_value = {16'd0, snapshot_ue_count};
-      ADDR_ERROR_COUNT: read_value = {8'd0, snapshot_error_count};
-      ADDR_RESPONSE_COUNT: read_value = {16'd0, snapshot_response_count};
-      ADDR_ALIGN_R1: read_value = snapshot_align[31:0];
-      ADDR_ALIGN_R2: read_value = snapshot_align[63:32];
-      ADDR_ALIGN_R3: read_value = snapshot_align[95:64];
+      ADDR_STATUS: read_value = {28'd0, snapshot_flags & {3{core_running}}, !core_running};
+      ADDR_UE_COUNT: read_value = {16'd0, snapshot_ue_count & {16{core_running}}};
+      ADDR_ERROR_COUNT: read_value = {8'd0, snapshot_error_count & {24{core_running}}};
+      ADDR_RESPONSE_COUNT: read_value = {16'd0, snapshot_response_count & {16{core_running}}};
+      ADDR_ALIGN_R1: read_value = snapshot_align[31:0] & {32{core_running}};
+      ADDR_ALIGN_R2: read_value = snapshot_align[63:32] & {32{core_running}};
+      ADDR_ALIGN_R3: read_value = snapshot_align[95:64] & {32{core_running}};
       default: read_value = 32'd0;
     endcase
   end
