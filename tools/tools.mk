@@ -15,6 +15,8 @@ EQUIV_TOOL := eqcheck
 
 # Four-state simulation of a file list: $(call SIM_RUN,SOURCES,TOP,SEED,PLUSARGS)
 SIM_RUN = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3) $(4)
+# The same from a random two-state start of every register and memory of the block
+SIM_RUN_RANDOM_START = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module sunshiner_srs $(4)
 
 # Versions, part of every stage's input stamp
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null) $(shell $(PNR_TOOL) --version 2>/dev/null)
