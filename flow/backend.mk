@@ -1,0 +1,112 @@
+# Back half of the physical flow: clock tree, routing, final layout, GDS, hand-off views, pictures.
+# Included by the Makefile, whose stamp, build folder and tool variables it uses.
+
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+VIEWS_DIR := $(BUILD)/views
+PICTURE_DIR := $(BUILD)/pictures
+
+# Each layout run may be pinned to a set of cores, PIN_CPUS=8-15 say, as many as THREADS. CTS_ARGS,
+# the tree builder's own options, comes from the tool layer.
+CTS_ARGS ?=
+PIN_CPUS ?=
+PINNED := $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
+
+LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_128x64.lef fakeram7_256x32.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+    asap7sc7p5t_28_R_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+BACKEND_TCL := flow/corners.tcl flow/layers.tcl $(FUNC_SDC) $(SDC_HELPER)
+
+.PHONY: cts route final gds views picture backend-selftest
+
+# Clock tree
+cts: $(CTS_DB)
+
+$(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/reports.tcl $(BACKEND_TCL),$(TOOL_VERSIONS) $(CTS_ARGS))
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha $(PLACE_DB)
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/cts PLACE_DB=$(PLACE_DB) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) \
+	CTS_ARGS="$(CTS_ARGS)" $(PINNED) $(PNR) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+
+# Routing
+route: $(ROUTE_DB)
+
+$(BUILD)/route/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/reports.tcl $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(ROUTE_DB): $(BUILD)/route/inputs.sha $(CTS_DB)
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/route CTS_DB=$(CTS_DB) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) \
+	$(PINNED) $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+
+# Final layout, netlist and parasitics
+final: $(FINAL_DB)
+
+$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/reports.tcl $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(FINAL_DB): $(BUILD)/final/inputs.sha $(ROUTE_DB)
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/final ROUTE_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) \
+	$(PINNED) $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
+
+# GDS
+# The SRAMs have no layout in the kit, so they stay empty cells, which sign-off reads as black boxes.
+gds: $(FINAL_GDS)
+
+$(BUILD)/final/gds_inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(BUILD)/final/$(TOP).def scripts/gds_merge.py $(LAYER_MAP) $(LAYOUT_LEFS) $(CELL_GDS),)
+
+$(FINAL_GDS): $(BUILD)/final/gds_inputs.sha $(FINAL_DB)
+	$(PYTHON) scripts/gds_merge.py --def $(BUILD)/final/$(TOP).def --tech $(LAYER_MAP) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --black-box 'fakeram7_.*' \
+	    --top $(TOP) --output $@ 2>&1 | tee $(BUILD)/final/gds.log
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, from constraints without the port
+# driver, and the SDC from the committed constraints.
+views: $(VIEWS_DIR)/done
+
+$(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/views.tcl scripts/sdc_without_drivers.py $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha $(FINAL_DB)
+	rm -f $@
+	$(PYTHON) scripts/sdc_without_drivers.py $(FUNC_SDC) $(VIEWS_DIR)/views.sdc
+	set -e; for view in "slow liberty lef" "fast liberty" "slow sdc"; do \
+	    set -- $$view; corner=$$1; shift; \
+	    sdc=$$([ "$$*" = sdc ] && echo $(FUNC_SDC) || echo $(VIEWS_DIR)/views.sdc); \
+	    PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(BUILD)/final CORNERS=$$corner VIEWS="$$*" \
+	    VIEWS_SDC=$$sdc THREADS=$(THREADS) $(PINNED) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$${corner}_$$1.log; \
+	done
+	cp $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef $(VIEWS_DIR)/
+	touch $@
+
+# Layout pictures of the placed and the routed block
+picture: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/routed.png
+
+$(PICTURE_DIR)/placed.png: $(PLACE_DB) scripts/layout_picture.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/layout_picture.py --def $(PLACE_DB:.odb=.def) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --top $(TOP) --output $@
+
+$(PICTURE_DIR)/routed.png: $(FINAL_DB) scripts/layout_picture.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/final/$(TOP).def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --top $(TOP) --wires --output $@
+
+# The back end's own checks must fail on their bad inputs
+backend-selftest: $(BUILD)/setup/done
+	@mkdir -p $(BUILD)/selftest
+	! $(PYTHON) scripts/sdc_without_drivers.py tests/cases/sdc_no_driver.sdc $(BUILD)/selftest/no_driver.sdc \
+	    2>&1 | tee $(BUILD)/selftest/no_driver.log
+	grep -q "no set_driving_cell command" $(BUILD)/selftest/no_driver.log
+	! $(PYTHON) scripts/gds_merge.py --def tests/cases/gds_missing_cell.def --tech $(LAYER_MAP) \
+	    $(addprefix --lef ,$(filter %tech_1x_201209.lef %_L_1x_220121a.lef %_SL_1x_220121a.lef,$(LAYOUT_LEFS))) \
+	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --top gds_missing_cell \
+	    --output $(BUILD)/selftest/missing_cell.gds 2>&1 | tee $(BUILD)/selftest/missing_cell.log
+	grep -q "no layout for 1 cells" $(BUILD)/selftest/missing_cell.log
+	@echo "backend-selftest: every check failed on its bad input"

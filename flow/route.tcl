@@ -1,0 +1,127 @@
+# Routing: global route with timing repair, antennas, detailed route, fill and the router's rule check
+
+set flow_dir [file dirname [file normalize [info script]]]
+set stage_dir $::env(STAGE_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set top sunshiner_srs
+
+set_thread_count $::env(THREADS)
+read_db $::env(CTS_DB)
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $flow_dir/layers.tcl
+source $flow_dir/reports.tcl
+set_wire_rc -clock -layer M5
+
+# Overflow of the last global route: the sum over the congested gcell edges of the congestion report
+proc global_overflow {report} {
+    if {![file exists $report]} {
+        error "route: the global router wrote no congestion report $report"
+    }
+    set stream [open $report r]
+    set text [read $stream]
+    close $stream
+    set overflow 0
+    foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} $text] {
+        incr overflow $tracks
+    }
+    return $overflow
+}
+
+# Worst setup slack at SS in ps, read from the path groups of the slow corner
+proc slow_setup_slack {} {
+    with_output_to_variable text {report_checks -path_delay max -scenes slow -format slack_only -digits 3}
+    set slacks [lmap {-> slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)\s*$} $text] {set slack}]
+    if {[llength $slacks] == 0} {
+        error "route: no setup slack found at SS"
+    }
+    tcl::mathfunc::min {*}$slacks
+}
+
+# Global route
+# Over the SRAMs M1 to M4 are blocked, so every signal that crosses the channel store east to west
+# runs on M6. That layer and M7 keep less in reserve than the lower ones.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+set congestion_report $stage_dir/congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair on global routes
+# Routes of the nets that repair changes are updated at the end of the incremental session.
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+estimate_parasitics -global_routing
+report_stage global_route_repair
+write_db $stage_dir/${top}_global_route.odb
+
+# Gate to detailed routing
+# Detailed routing takes most of the stage, so a global route with overflow, or setup at SS off by
+# more than 5% of the period, stops here with the database of the global route written.
+set overflow [global_overflow $congestion_report]
+set setup_slack [slow_setup_slack]
+puts [format "route: global route overflow %d tracks, setup slack at SS %.1f ps" $overflow $setup_slack]
+if {$overflow > 0} {
+    error "route: global route ends with an overflow of $overflow tracks (see $congestion_report)"
+}
+if {$setup_slack < -0.05 * $core_period} {
+    error "route: setup slack at SS is $setup_slack ps after global routing, too far off to route in detail"
+}
+
+# Antennas
+# The kit's technology LEF has no antenna rules and no diode cell, so the count is expected to be 0.
+# Any violation would be mended by jumpers, since no diode is available.
+set antenna_violations [check_antennas -report_file $stage_dir/antenna_global_route.rpt]
+puts "route: $antenna_violations antenna violations on the global routes"
+if {$antenna_violations > 0} {
+    repair_antennas -jumper_only
+}
+
+# Fill
+# Filler cells only, in every threshold voltage, since a gap takes the filler of its neighbours'
+# implant. They carry nothing but the M1 rails, so they go in before detailed routing, whose final
+# rule check then covers the filled rows.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# Detailed route
+set drc_report $stage_dir/drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Rule check and antennas on the final wires
+if {![file exists $drc_report]} {
+    error "route: the router wrote no rule check report $drc_report"
+}
+set stream [open $drc_report r]
+set drc_count [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+set antenna_violations [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "route: $drc_count rule violations and $antenna_violations antenna violations after detailed routing"
+
+# Results
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$top.spef
+read_spef $stage_dir/$top.spef
+report_stage detail_route
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+if {$drc_count > 0 || $antenna_violations > 0} {
+    error "route: $drc_count rule violations and $antenna_violations antenna violations remain"
+}
