@@ -25,3 +25,21 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - not routed
      - not routed
      - 20,948 (64%)
+   * - backend-1
+     - c61fffe
+     - global route, stopped by the overflow gate (trial netlist)
+     - +15.6
+     - 0
+     - +6.3 (FF)
+     - 29 (M6)
+     - not routed
+     - 21,202 (65%)
+   * - backend-1, gate lifted
+     - c61fffe
+     - GDS and views (trial netlist)
+     - +18.3
+     - 0
+     - +6.8 (FF)
+     - 29 (M6)
+     - 0
+     - 21,307 (66%)
