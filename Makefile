@@ -97,7 +97,7 @@ checks: $(PLACE_DB)
 FLOORPLAN_PARTS := aspect utilization orientation halo inside grid edge_rows keep_out pin_sides pin_middle \
     routing_layers power_layers region_density
 
-check-selftest: $(BUILD)/setup/done
+check-selftest: $(BUILD)/setup/done backend-selftest
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
@@ -112,6 +112,9 @@ check-selftest: $(BUILD)/setup/done
 	    grep -q "^FAIL $$part:" $(BUILD)/selftest/floorplan.log || { echo "check-selftest: $$part did not fail"; exit 1; }; \
 	done
 	@echo "check-selftest: every check failed on its bad input"
+
+# Clock tree, routing, final layout, GDS and hand-off views
+include flow/backend.mk
 
 # Verification: unit benches, reference model self-test, top-level bench
 include tests/unit/unit.mk

@@ -5,7 +5,7 @@ patience = 2
 
 [files]
 synth = "build/flow/synth/sunshiner_srs.v"
-def = "build/flow/place/sunshiner_srs.def"
+def = "build/flow/final/sunshiner_srs.def"
 gds = "build/flow/final/sunshiner_srs.gds"
 
 # Modes
