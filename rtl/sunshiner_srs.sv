@@ -2,7 +2,7 @@
 // covariances per resource and group, and a row of LANES candidate lanes evaluates every allowed precoder for the
 // scheduler. The top holds only the reset synchronizers and the wiring between the units.
 module sunshiner_srs #(
-  parameter int LANES = 6
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -619,9 +619,11 @@ module sunshiner_srs_tb;
     end
   endtask
 
+  // Limits are set for six lanes; a search takes longer in proportion with fewer.
   task automatic wait_responses(int count, int limit = 30000);
     int waited;
     waited = 0;
+    limit = lanes > 0 ? limit * 6 / lanes : limit * 3;
     while (response_log.size() < count) begin
       @(posedge core_clk);
       waited++;
@@ -1717,9 +1719,9 @@ module sunshiner_srs_tb;
       default: ring_id = 6'h15;
     endcase
     case (test_name)
-      "workload": watchdog_us = 150.0;
-      "reset_sweep": watchdog_us = 300.0;
-      default: watchdog_us = 100.0;
+      "workload": watchdog_us = 400.0;
+      "reset_sweep": watchdog_us = 600.0;
+      default: watchdog_us = 300.0;
     endcase
     void'($value$plusargs("ring_ns=%f", ring_period));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));

@@ -44,7 +44,7 @@ bench_random_plusarg = $(if $(filter $(1),$(BENCH_RANDOM_START)),+verilator+rand
 define bench_verdict
 last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^[[:space:]]*$$' $(2) | tail -n 1); \
 cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(2)); \
-figures=$$(grep '^FIGURE ' $(2) | cut -d' ' -f2- | tr '\n' ' '); \
+figures=$$({ grep '^FIGURE ' $(2) || true; } | cut -d' ' -f2- | tr '\n' ' '); \
 if [ "$(3)" -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(2); then \
   verdict=PASS; else verdict=FAIL; fi; \
 printf '%-13s %s%s %s\n' $(1) $$verdict "$${cpu:+ (cpu $$cpu s)}" "$$figures" | tee $@; \
