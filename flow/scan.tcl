@@ -167,7 +167,7 @@ proc fanout_registers {net depth} {
     return [lrange $ends 0 1]
 }
 
-# Source of a net, back through buffers and inverters: a register or port name, or "logic"
+# Source of a net, back through buffers and inverters: a port or an instance
 proc source_through_repeaters {net} {
     lassign [net_driver $net] kind object
     if {$kind eq "port"} {
