@@ -91,6 +91,12 @@ estimate_parasitics -placement
 report_stage global_place
 report_densities global_place
 
+# Scan chains
+# Stitched by location on the first global placement, with the scan_en tree, so that repair and
+# legalisation see the chain wires and the enable buffers.
+source $flow_dir/scan.tcl
+estimate_parasitics -placement
+
 # Design repair
 repair_design
 estimate_parasitics -placement
