@@ -1,6 +1,7 @@
 # Sunshiner-SRS build: synthesis and the physical flow through placement, and the project's checks
 
 include tools/tools.mk
+include tools/scan.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -97,7 +98,7 @@ checks: $(PLACE_DB)
 FLOORPLAN_PARTS := aspect utilization orientation halo inside grid edge_rows keep_out pin_sides pin_middle \
     routing_layers power_layers region_density
 
-check-selftest: $(BUILD)/setup/done backend-selftest
+check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
@@ -122,6 +123,7 @@ include tests/unit/ctrl.mk
 include tests/unit/front.mk
 include tests/model/model.mk
 include tests/bench.mk
+include tests/scan/scan.mk
 
 # Continuous integration: the README's test command
 SIGNOFF_CONFIG := signoff/sunshiner_srs.toml
