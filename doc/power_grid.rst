@@ -38,9 +38,9 @@ Structure
      - 10.8, 5.4 over the channel store
 
 VSS and VDD straps alternate 5.4 um apart on M8 and M9, and 2.7 um apart over the channel store's span. The rails
-join the M7 landing straps through a stack of single cuts at every crossing, M7 joins M8, and M8 joins M9. Over an
+join the M7 landing straps through a stack of single cuts at every crossing, placed on the M4 and M6 tracks, M7 joins M8, and M8 joins M9. Over an
 SRAM the M5 straps stay at least 1.2 um from both edges, so that the signal pins stay free, and join M8 by stacks
-through M6 and M7. Those stacks have at most two rows of cuts, so their M6 and M7 pads are 0.17 um tall rather than
+through M6 and M7. Those stacks have one row of cuts, so their M6 and M7 pads are 0.05 um tall rather than
 the 1.6 um of the M8 strap above. A full-height pad breaks M6's maximum width of 0.64 um, and a row of them under
 each M8 strap closed most M6 tracks over the SRAMs, which is where the signals that cross the channel store east to
 west run. Neighbouring SRAMs stand two halos (4 um) apart, because the grid leaves no strap on a macro
@@ -110,8 +110,8 @@ Under the mesh the current passes a stack, a landing strap and a stretch of rail
   2.3 uA/um x (10.8 um)^2 x 28 ohm/um / 8 = 0.9 mV.
 * An SRAM draws 5 mA through its 7 M5 straps (3.86 ohm/um), which meet M8 every 5.4 um over the channel store:
   0.18 mA x 3.86 ohm/um x 5.4 um / 8 = 0.5 mV.
-* Each of those 28 crossings carries 0.18 mA through a stack of two cuts on V5, V6 and V7
-  ((11.8 + 8.2 + 8.2) ohm / 2 = 14.1 ohm), which drops 2.5 mV.
+* Each of those 28 crossings carries 0.18 mA through a stack of single cuts on V5, V6 and V7
+  (11.8 + 8.2 + 8.2 = 28.2 ohm), which drops 5.1 mV.
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +124,10 @@ Under the mesh the current passes a stack, a landing strap and a stretch of rail
      - 6.1 mV
    * - stacks and straps below the mesh
      - 3.5 mV
-     - 3.0 mV
+     - 5.6 mV
    * - total
      - 10.4 mV (1.5%)
-     - 9.1 mV (1.3%)
+     - 11.7 mV (1.7%)
 
 Both stay within the 21 mV of each rail with a margin of two, which covers crowding of logic near a bump's corner
 and the error of the disc model. The figures rest on the estimated logic power and on the SRAMs' estimated

@@ -81,21 +81,22 @@ add_mesh_layer M8 $strap_width $core_height [expr {$store_y0 - $core_y0}] [expr 
 add_mesh_layer M9 $strap_width $core_width $store_from_x $store_to_x
 
 # Connections
-# Cut pitches keep the V6 and V8 spacing rules of the deck.
+# Cut pitches keep the V6 and V8 spacing rules of the deck. The rail stacks sit on the M4 and M6
+# tracks, so that each pad closes one horizontal track rather than two.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08} -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # M5 straps across the macros' M4 supply pins, at least 1.2 um from either edge so that the signal
-# pins stay free, joined to the M8 straps above by stacks through M6 and M7. The stacks keep to two
-# rows of cuts: one as tall as the M8 strap leaves an M6 pad over the 0.64 um maximum width, and a row
+# pins stay free, joined to the M8 straps above by stacks through M6 and M7. The stacks keep to one
+# row of cuts: one as tall as the M8 strap leaves an M6 pad over the 0.64 um maximum width, and a row
 # of such pads under each strap closes the M6 tracks that cross the SRAMs east to west.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} -halo 0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.2 -number_of_straps 7
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 2
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 1
 
 pdngen -failed_via_report $stage_dir/failed_vias.rpt
 
