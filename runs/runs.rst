@@ -43,3 +43,30 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 29 (M6)
      - 0
      - 21,307 (66%)
+   * - pd-1 r0, old grid
+     - 1fff117
+     - global route, stopped by the overflow gate
+     - +19.2
+     - 0
+     - +5.1 (FF)
+     - 26 (M6)
+     - not routed
+     - 23,405 (66%)
+   * - pd-1 r1, gate lifted
+     - 1fff117
+     - GDS, drc
+     - +17.0
+     - 0
+     - +4.8 (FF)
+     - 8
+     - 0
+     - 23,404 (66%)
+   * - pd-1 r6
+     - f4c2ac6
+     - global route, stopped by the overflow gate
+     - +16.0
+     - 0
+     - +5.1 (FF)
+     - 1 (M6)
+     - not routed
+     - 23,415 (66%)
