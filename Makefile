@@ -6,7 +6,7 @@ include tools/scan.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-LANES ?= 6
+LANES ?= 2
 THREADS := 8
 TOP := sunshiner_srs
 BUILD := build/flow

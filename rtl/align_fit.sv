@@ -469,8 +469,18 @@ module align_fit (
     end
   end
 
+  // The checks below relate registers of several units, which hold any value until the first reset has
+  // reached them, so they wait for it. Only the assertions read this flag.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every beat leaves the read register with its tag
-  beat_tag_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_tag_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
     rd_valid == beat_tag_valid);
 
   // Alignment bound: the phase predicted from a group's correlation is in the derotator 6 cycles after the
