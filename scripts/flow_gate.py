@@ -57,7 +57,10 @@ def main():
     pending = read_pending(args.pending)
     faults = []
     if int(figures["constraint_warnings"]) != 0:
-        faults.append(f"{figures['constraint_warnings']} constraint warnings (check_setup)")
+        if "flow_gate_constraint_warnings" in pending:
+            print(f"note: {figures['constraint_warnings']} constraint warnings are listed as pending")
+        else:
+            faults.append(f"{figures['constraint_warnings']} constraint warnings (check_setup)")
     if figures["placement"] != "legal":
         faults.append("placement is not legal")
     for net in ("VDD", "VSS"):

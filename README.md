@@ -18,7 +18,7 @@ Figures from commit named in each row's run (runs/ has the records).
 | search cycles x lanes | <= 33,400 | 15,966 x 2 = 31,932 | bench workload (signoff fn1, lane commit) |
 | stream interval x lanes | <= 33,400 | 15,964 x 2 = 31,928 | bench workload (signoff fn1) |
 | decisions bit-exact to the model | all runs | 11 of 11 bench runs pass in Verilator | `make bench` |
-| setup at SS, func, placed | >= -48 ps (issue bound), 0 at sign-off | -41.1 ps (open) | flow through placement, lane commit |
+| setup at SS, func, placed | >= -48 ps (issue bound), 0 at sign-off | -2.2 ps, LANES 2, scan stitched (open) | `make flow` at commit fb29dc1 |
 | hold, placed, ideal clocks | >= 0 | -6.8 ps (open, repaired at clock tree) | same |
 | cells (planned about 85,000) | <= 170,000 | 100,324 at LANES = 2 | runs/synth-1.rst |
 | SLVT share | <= 35% | checked by `make checks` | flow |
