@@ -116,6 +116,7 @@ check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest
 
 # Clock tree, routing, final layout, GDS and hand-off views
 include flow/backend.mk
+include tools/equiv.mk
 
 # Verification: unit benches, reference model self-test, top-level bench
 include tests/unit/unit.mk
@@ -143,7 +144,7 @@ ci-function:
 gate: $(PLACE_DB)
 	$(PYTHON) scripts/flow_gate.py $(BUILD)/place/gate.rpt --pending signoff/pending
 
-ci-flow: gate checks
+ci-flow: gate checks equiv-place
 
 ci-early: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
