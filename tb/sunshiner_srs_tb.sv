@@ -868,6 +868,7 @@ module sunshiner_srs_tb;
       length = 10.0 * ring_period;
     end
     #(length + RESET_SKEW);
+    $asserton;
     core_rst_n = 1'b1;
     #(0.7 * ring_period);
     ring_rst_n = 1'b1;
@@ -1701,6 +1702,9 @@ module sunshiner_srs_tb;
   endfunction
 
   initial begin
+    // From a random start, no state means anything until the first reset has acted: the design's assertions
+    // stay off until then
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("steps=%d", steps));

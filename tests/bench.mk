@@ -21,7 +21,8 @@ BENCH_RTL ?= $(BENCH_CELL_MODELS) $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out 
 BENCH_FILES := $(shell grep -v '^+' tb/bench.f)
 BENCH_SOURCES := $(BENCH_RTL) -f tb/bench.f
 
-# Runs and their plusargs; the period of core_clk is added last
+# Runs and their plusargs; Verilator's seed comes first, as sign-off's bench check gives it, and the period of
+# core_clk is added last
 BENCH_RUNS := workload mix1 mix2 override malformed noise back_to_back resets reset_sweep reset_start ring
 bench_args_workload := +test=workload
 bench_args_mix1 := +test=mix +seed=1
@@ -73,7 +74,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/bench.f
 
 $(BENCH_VERILATOR)/%.verdict: $(BENCH_BIN) FORCE
 	@log=$(BENCH_VERILATOR)/$*.log; \
-	timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $(bench_args_$*) $(call bench_random_plusarg,$*) \
+	timeout $(BENCH_TIMEOUT) $(BENCH_BIN) +verilator+seed+$(BENCH_SEED) $(bench_args_$*) $(call bench_random_plusarg,$*) \
 	  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	code=$$?; $(call bench_verdict,$*,$$log,$$code)
 
