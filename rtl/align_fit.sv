@@ -376,9 +376,15 @@ module align_fit (
         slope <= slope_next;
       end
       table_group <= 4'(angle_group) + 4'd1;
+      // One word for each resource, written under a constant index: a part-select at a variable base on
+      // the left-hand side reached the mutant simulation as a select at a negative base, which read as 0
       if (angle_group == 3'd7) begin
-        align_phase[16 * loop_res +: 16] <= align_en ? phase_next : 16'h0000;
-        align_slope[16 * loop_res +: 16] <= align_en ? slope_next : 16'h0000;
+        for (int r = 0; r < 4; r++) begin
+          if (loop_res == 2'(r)) begin
+            align_phase[16 * r +: 16] <= align_en ? phase_next : 16'h0000;
+            align_slope[16 * r +: 16] <= align_en ? slope_next : 16'h0000;
+          end
+        end
       end
     end
   end
