@@ -80,7 +80,7 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(BUILD)/floorplan/regions.txt flow/place.tcl flow/libraries.tcl flow/layers.tcl $(FUNC_SDC) $(SDC_HELPER),$(TOOL_VERSIONS))
+	$(call stamp,$(PDN_DB) $(BUILD)/floorplan/regions.txt flow/place.tcl flow/scan.tcl flow/gate.tcl flow/libraries.tcl flow/layers.tcl $(FUNC_SDC) $(SDC_HELPER),$(TOOL_VERSIONS))
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha $(PDN_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/place PDN_DB=$(PDN_DB) REGIONS=$(BUILD)/floorplan/regions.txt \
@@ -126,10 +126,35 @@ include tests/model/model.mk
 include tests/bench.mk
 include tests/scan/scan.mk
 
+# Checks on the final layout
+# The power sources for the drop analysis are generated from the final DEF and committed, so the
+# committed file must still match the grid.
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+
+.PHONY: final-checks power-sources signoff
+
+final-checks: $(FINAL_GDS)
+	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST) $(FINAL_DEF)
+	$(PYTHON) scripts/check_withdrawn.py $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) $(BUILD)/final/power_sources.toml
+	cmp signoff/power_sources.toml $(BUILD)/final/power_sources.toml
+	$(MAKE) --no-print-directory scan-check scan-shift xprop xprop-netlist
+
+power-sources: $(FINAL_DB)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+
+# Sign-off: every result rebuilt to GDS and the hand-off views, the project's checks on the final
+# layout, then the whole sign-off run, whose verdict is the target's
+signoff: checks final-checks views picture
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	    status=$$?; cat $(SIGNOFF_OUT)/full.log; exit $$status
+
 # Continuous integration: the README's test command
 SIGNOFF_CONFIG := signoff/sunshiner_srs.toml
 SIGNOFF_OUT := build/signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early gate
 
@@ -144,7 +169,8 @@ ci-function:
 gate: $(PLACE_DB)
 	$(PYTHON) scripts/flow_gate.py $(BUILD)/place/gate.rpt --pending signoff/pending
 
-ci-flow: gate checks equiv-place
+# The flow at full size through detailed routing and the final netlist, which must equal the RTL
+ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route
 
 ci-early: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)

@@ -69,8 +69,10 @@ set_output_delay {*}$core_outside -min 0 $sch_outputs
 # scan_out is scan_en ANDed in the design, so it is constant in this mode and needs no budget.
 
 # core_clk: reset
-# core_rst_n is asserted asynchronously and released through its two-flop synchronizer, so only
-# its arrival within one core period is bounded and it has no hold check.
+# core_rst_n may change at any time: both its edges pass the reset synchronizer, so only its arrival
+# within one core period is bounded and it has no hold check. The input delay of 0 makes the port a
+# startpoint of that bound, which then sets the requirement in place of the clock.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -83,8 +85,10 @@ set_output_delay {*}$ring_outside -max 1800 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # ring_clk: reset
-# ring_rst_n is released through its own two-flop synchronizer, so like core_rst_n it is bounded
-# to one core period, the shorter of the two, and has no hold check.
+# ring_rst_n passes its own reset synchronizer on both edges, so like core_rst_n it is bounded to one
+# core period, the shorter of the two, and has no hold check. The input delay of 0 makes the port a
+# startpoint of that bound.
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

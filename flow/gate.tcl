@@ -5,6 +5,9 @@ proc write_gate_report {stage_dir} {
 
     # Constraints
     with_output_to_variable text { check_setup -verbose }
+    set stream [open $stage_dir/check_setup.rpt w]
+    puts $stream $text
+    close $stream
     set unconstrained 0
     foreach line [split $text \n] {
         if {[regexp {^\s*Warning: There (?:is|are) (\d+)} $line -> count]} {

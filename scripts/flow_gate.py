@@ -5,32 +5,23 @@ A stage fails on a constraint warning, an illegal placement, an open supply net,
 markers, and on negative slack that the pending list does not name.
 """
 import argparse
-import fnmatch
 import sys
 
 
 def read_pending(path):
     keys = []
-    try:
-        with open(path) as stream:
-            for line in stream:
-                line = line.strip()
-                if line and not line.startswith("#"):
-                    keys.append(line.split()[0])
-    except FileNotFoundError:
-        pass
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
     return keys
-
-
-def listed(keys, item):
-    return any(fnmatch.fnmatchcase(item, key) or fnmatch.fnmatchcase(key, item) for key in keys)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="gate.rpt written by flow/gate.tcl")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--design", default="sunshiner_srs")
     args = parser.parse_args()
 
     figures = {}
@@ -69,11 +60,12 @@ def main():
     for name in ("unrouted_nets", "router_violations"):
         if name in figures and int(figures[name]) != 0:
             faults.append(f"{name} {figures[name]}")
-    for kind, item in (("setup", "slack:setup/*"), ("hold", "slack:hold/*")):
+    # The placed design's slack has project keys of its own: sign-off's slack rows are for the routed layout
+    for kind in ("setup", "hold"):
         slack = float(figures[f"{kind}_slack_ps"])
         if slack < 0:
-            key = f"{args.design}:{item}"
-            if listed(pending, key):
+            key = f"flow_gate_placed_{kind}"
+            if key in pending:
                 print(f"note: {kind} slack {slack} ps is listed as pending ({key})")
             else:
                 faults.append(f"{kind} slack {slack} ps, not listed in {args.pending}")
