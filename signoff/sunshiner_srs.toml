@@ -1,4 +1,4 @@
-include = "signoff/sunshiner_srs.limits.toml"
+include = ["signoff/sunshiner_srs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # About 85,000 cells and 20 macros: every tool gets twice its usual time.
 patience = 2
