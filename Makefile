@@ -106,6 +106,7 @@ check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.v
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.def
 	! $(PYTHON) scripts/check_withdrawn.py $(BUILD)/selftest/withdrawn.gds
+	! $(PYTHON) scripts/power_sources.py tests/cases/power_no_m9.def $(BUILD)/selftest/power_sources.toml
 	! $(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --regions tests/cases/floorplan_regions.txt \
 	    --first-placement tests/cases/floorplan_bad.def --settings tests/cases/layers_bad.tcl \
 	    -- tests/cases/floorplan_bad.def | tee $(BUILD)/selftest/floorplan.log
