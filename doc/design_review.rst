@@ -23,7 +23,8 @@ First review
        resources of a UE were regularized with the next UE's noise.
      - The pass writes each group's noise variance into the imaginary half of covariance element 0, so the noise
        moves with its UE.
-     - test=noise_stream, checked bit-exact against the model
+     - test=noise (two UEs of different noise, the second ingested during the first one's search), checked
+       bit-exact against the model
    * - DR-2
      - high
      - With a covariance store for one UE, the next pass waited for the whole search, and a stream ran at pass plus
@@ -44,14 +45,16 @@ First review
        the wrong data.
      - ch_first and ch_tag frame every UE. After a core reset the ingest discards beats until ch_first, and pairing
        compares tag and resource count.
-     - test=malformed, test=reset_core
+     - test=malformed and test=resets (a core reset after 200 and after 300 beats of a two-resource UE, the rest of
+       its beats offered after the release, then the next UE and its request)
    * - DR-5
      - medium
      - With ch_valid held high, a ready formed from registered inputs stayed high for one beat after ch_last, and the
        next UE overwrote the reference resource before the pass had read it.
      - ch_ready's next value is formed from the ch_valid and ch_last pins, so it falls in the cycle after ch_last. An
        assertion in the channel store fails on a write into a bank with unread data.
-     - test=backtoback and the channel store's bank assertion
+     - test=back_to_back (four UEs with ch_valid held high across each ch_last) and the channel store's
+       write_over_unread assertion
    * - DR-6
      - medium
      - A rank override after a four-resource and then a two-resource search returned a resource-3 capacity of the
@@ -63,12 +66,15 @@ First review
      - Toggle handshakes across a one-sided reset lost or invented configuration transfers.
      - Four-phase level handshakes that capture only on a rising request. The core pulls CONFIG after its own reset
        and whenever the ring marks it changed. During a core reset the ring reports CORE_IN_RESET.
-     - test=reset_xfer (a reset in each cycle of a pull and of a snapshot), test=reset_ring
+     - test=reset_sweep (a core, ring or joint reset stepped through a configuration pull, and a core or ring
+       reset through a status read), test=resets (each reset alone and both together in mid-traffic, and
+       CORE_IN_RESET during a long core reset), test=reset_start (from a random start state). Apart from the long
+       core reset, every reset is at its minimum length.
    * - DR-8
      - medium
      - A request for four resources paired with a two-resource UE searched unwritten entries or hung both ports.
      - Pairing checks the resource count and answers error, dropping the UE. Reserved codes answer error at once.
-     - test=malformed
+     - test=malformed (resource counts that differ both ways, and reserved codes)
    * - DR-9
      - medium
      - In func mode the scan outputs had no output delay and the reset ports no bound.
@@ -88,8 +94,8 @@ First review
        at SS, so the loop would need a seventh cycle.
      - The loop works on angles. The correlation is block-normalized, a pipelined CORDIC takes its angle, and the phase
        detector is a wrapped subtraction. The bound of 6 counts from the normalized correlation's register.
-     - The recursion assertion in align_fit, exercised by every bench run with two or more resources; placed timing
-       at SS
+     - The alignment_bound assertion in align_fit, exercised by every bench run but test=reset_start, whose UEs
+       have one resource; placed timing at SS
    * - DR-12
      - medium
      - At 6 lanes the search takes 42 rounds plus the fill, about 5,440 cycles, 2.7% over the ideal.
@@ -127,14 +133,17 @@ Second review
        the setup window of the neighbours' flops.
      - Both edges of each reset are synchronized. The ready registers take the synchronizer's second stage, so they
        fall on a clock edge, one cycle before the logic behind them is reset.
-     - test=reset_core (ready checked at every edge around the reset)
+     - test=resets and test=reset_start (both readies checked in every cycle around each reset, asserted off the
+       clock grid with transfers waiting). The bench samples once a cycle, so no run sees a ready that falls inside
+       a cycle.
    * - R2-4
      - high
      - If a search waited for all covariances of its UE, a stream ran about 6,076 cycles per response, 36,456
        lane-cycles against 33,400. If it started on ch_last alone, early rounds read the previous UE's covariances.
      - A search starts once its UE is complete. Each round's broadcast waits until every resource it reads is
        written for this UE, and the covariance-store slots are handed from UE to UE by resource.
-     - test=workload (FIGURE stream_cycles), test=noise_stream
+     - test=workload (FIGURE stream_cycles), test=noise (the second UE's pass and search behind the first one's,
+       checked bit-exact)
 
 Changes from the plan made in the specification
 -----------------------------------------------

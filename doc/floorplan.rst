@@ -1,0 +1,229 @@
+Floorplan
+=========
+
+The block is a rectangle 1.6 times as wide (east-west) as it is high, and its units are placed in data-flow order
+from west to east. Channel estimates enter on the west edge and go straight into the channel store, four columns of
+SRAMs that fill most of the west half. The covariance store stands just east of the middle and broadcasts to the
+candidate lanes east of it. The sequencer, the capacity store and the scheduler port registers take the east end,
+next to the scheduler's pins. The ring's pins are at the middle of the north edge, and clock, resets and scan come
+in on the south edge.
+
+The floorplan stage (``flow/floorplan.tcl``) builds all of this from the synthesized netlist. It finds macros by
+master and instance name and ports by name pattern, so no list of instances is kept anywhere. The figures on this
+page come from the flow's floorplan and placement stages at LANES 2, built from commit 11209a3.
+
+Outline
+-------
+
+Before sizing anything, the stage swaps every flop for its scan twin (DFFHQNx1 to x3 become SDFHx1 to x3, 13,916
+flops at LANES 2), so that the core is sized for the scan netlist. The core area is the cell and macro area over the
+starting utilization of 63%:
+
+    (14,407.5 um2 of cells + 7,213.0 um2 of macros) / 0.63 = 34,318 um2
+
+The macros are 19 fakeram7_128x64 of 16.72 x 21.6 um and one fakeram7_256x32 of 8.36 x 42.0 um. The die keeps a
+margin of 2.16 um (eight rows) around the core for the pins, so its height h solves
+(1.6 h - 4.32)(h - 4.32) = 34,318 um2, which gives h = 150.0 um. Rounded to whole rows of 0.27 um and sites of
+0.054 um, the core is 539 rows of 4,360 sites, 235.44 x 145.53 um (34,263.6 um2), and the die is
+239.76 x 149.85 um. The utilization comes out at 63.1%, and the outline is fixed at RTL freeze.
+
+Macros
+------
+
+Every macro is fixed in R0 (pins west) or MY (pins east), with a 2 um halo on each side. Neighbouring macros stand
+two halos (4 um) apart, because the power grid leaves no strap on a macro under another macro's halo. A macro that
+would leave a strip of rows under 14 um between its halo and the core edge is moved flush to that edge, since such a
+strip holds too little logic to be worth its rails and taps. The stage stops with an error unless it finds exactly
+16 channel-store, 3 covariance-store and 1 capacity-store macros.
+
+The channel store is four columns of four macros, 16 um from the west core edge and centred north-south, 94.88 um
+wide and 98.4 um high. The columns form two back-to-back pairs. The west column of a pair is MY and the east column
+R0, so both face a 12 um logic channel between them, which holds the per-bank address and write registers and the
+first level of the bank mux for its eight macros. The channel leaves 8 um of rows between the halos. Those rows end
+in tap cells on both sides, so they need not be 14 um long, and the wide buses cross the macros on M5 to M7. The two
+halves of a bank sit side by side across the channel: macro 2b holds the low 64 bits of bank b and macro 2b+1 the
+high 64 bits. A bank is {resource, group[2]}, so the west pair holds resources 0 and 1 and the east pair resources
+2 and 3, with bank 0 (and 4) at the south end.
+
+The covariance store is a column of three, 15 um east of the core's middle and centred north-south, in MY so that
+its pins face the lanes. The stage moves it further east if it would leave under 14 um of rows after the channel
+store's east halo. At LANES 2 that strip is 17.84 um wide and the column stays where it is. The capacity store is in
+R0 with its pins west towards the sequencer, 16 um from the east core edge so that a strip stays free for the
+scheduler port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - orientation
+     - lower left x (um)
+     - lower left y (um)
+   * - channel store, pair 0 west column
+     - u_chan_store g_macro 0, 2, 4, 6 (banks 0 to 3, low halves)
+     - MY
+     - 18.160
+     - 25.680, 51.264, 76.896, 102.480
+   * - channel store, pair 0 east column
+     - u_chan_store g_macro 1, 3, 5, 7 (banks 0 to 3, high halves)
+     - R0
+     - 46.880
+     - as above
+   * - channel store, pair 1 west column
+     - u_chan_store g_macro 8, 10, 12, 14 (banks 4 to 7, low halves)
+     - MY
+     - 67.600
+     - as above
+   * - channel store, pair 1 east column
+     - u_chan_store g_macro 9, 11, 13, 15 (banks 4 to 7, high halves)
+     - R0
+     - 96.320
+     - as above
+   * - covariance store
+     - u_cov_store g_way 0, 1, 2
+     - MY
+     - 134.880
+     - 38.640, 64.224, 89.856
+   * - capacity store
+     - u_cap_store (fakeram7_256x32)
+     - R0
+     - 213.240
+     - 54.000
+
+The rows are cut around the macros and their halos, and tap cells go in every 25 um with end caps at each cut.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - placement
+   * - west
+     - ch\_ (channel ingest)
+     - 156
+     - M4
+     - along the edge
+   * - east
+     - sch\_ (scheduler port)
+     - 65
+     - M4
+     - along the edge
+   * - north
+     - ring_clk, ring_rst_n, ring_id, ring_in\_, ring_out\_
+     - 106
+     - M5
+     - ring_clk at the middle, the others within 30 um of it
+   * - south
+     - core_clk, core_rst_n, test_mode, scan_en, scan_in, scan_out
+     - 52
+     - M5
+     - core_clk at the middle, the others along the edge
+
+Pins keep 4.32 um from the corners and stand at least two tracks apart. Both clock pins land at x = 119.87 um, 10 nm
+off the middle of the die, where the pin snaps to a track.
+
+Regions and placement
+---------------------
+
+The floorplan stage also writes ten regions, bands in data-flow order from west to east, for a density report at
+placement. They are not fences. The placer puts cells wherever timing and wire length take them, and the regions
+only measure the result. A region's density is the area of the cells whose centre lies inside it over the area of
+its rows, which leaves out the macros and their halos. No region may exceed 80%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - meant for
+     - density at detailed placement
+   * - ingest_strip
+     - 2.16 to 16.16
+     - channel ingest registers, next to the ch\_ pins
+     - 63.8%
+   * - store_channel_0, store_channel_1
+     - 36.88 to 44.88, 86.32 to 94.32 (y 23.65 to 126.05)
+     - bank address and write registers, first bank mux level
+     - 61.6%, 57.8%
+   * - store_north, store_south
+     - 16.16 to 115.04, above and below the channel store
+     - alignment fit and covariance engine
+     - 62.9%, 65.7%
+   * - store_east_face
+     - 115.04 to 132.88
+     - last bank mux level, read register, correlator and derotator
+     - 62.1%
+   * - covariance_column
+     - 132.88 to 153.60
+     - covariance store and broadcast register
+     - 64.2%
+   * - lane_array
+     - 153.60 to 193.24
+     - candidate lanes
+     - 64.3%
+   * - sequencer
+     - 193.24 to 223.60
+     - sequencer and capacity store
+     - 65.7%
+   * - scheduler_strip
+     - 223.60 to 237.60
+     - scheduler port registers, next to the sch\_ pins
+     - 60.0%
+
+Global placement (``flow/place.tcl``) is timing-driven and routability-driven, with a target density of 0.68. The
+target sits below the 80% region limit because the placer lets bins run over it by the overflow it ends at, which was
+0.0995 here. Routability is on because with timing alone the global route overflowed on M2, M4 and M6 in the
+logic beside the scheduler pins, while the die as a whole used a quarter of its tracks. Timing repair during
+global placement added 479 um2 (3.3%) of cells, so the first placement holds 22,194 um2 in the core, macros and taps
+included, which is 64.8%. Detailed placement ends at 22,188 um2, and the densest regions are store_south and
+sequencer at 65.7%.
+
+Routing layers and power grid
+-----------------------------
+
+Signals route on M2 to M7, with M1 left to the cells' own pins, and clock nets on M4 to M7 (``flow/layers.tcl``,
+read by every stage from placement on). M8 and M9 carry only the power mesh. Its straps are 1.6 um wide, VDD and
+VSS alternate, and each net has a strap every 10.8 um, or every 5.4 um over the channel store's span, where 16 of the
+20 macros draw their current. The M9 straps are the block's supply pins. Cell rails on M1 and M2 reach the mesh
+through via stacks and M7 landing straps, and each SRAM's M4 supply pins are strapped on M5 and joined to M8. The
+Power grid document gives the structure and derives it from the IR-drop budget.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds the placed design and the flow's settings to the rules below. CI runs it on the
+placed DEF (``make checks``), and ``make check-selftest`` runs it on a bad DEF, where every rule must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds
+   * - aspect
+     - die width over height is 1.6, within 1%
+   * - utilization
+     - standard cells (taps included, fill and decap left out) plus macros over the core's rows is 63 +-2% at the
+       first global placement, which already carries the timing repair's buffers
+   * - orientation, halo, inside, grid
+     - every macro is in R0 or MY, has a halo of at least 2 um, lies inside the core and stands on the
+       manufacturing grid
+   * - edge rows
+     - no macro stands between 0 and 16 um (halo and 14 um of rows) from a core edge
+   * - keep-out
+     - no row and no cell lies in a macro's halo
+   * - pin sides
+     - every signal pin is placed, and on its edge as in the pin table
+   * - pin middle
+     - core_clk and ring_clk lie within 1 um of the middle of their edge, the other ring\_ pins within a sixth of
+       the die width
+   * - routing layers
+     - every set_routing_layers in the flow's Tcl stays within M1 to M7, and every signal range ends at M7
+   * - power layers
+     - no signal wire is on M8 or M9, and both carry power straps
+   * - region density
+     - no region of the floorplan is above 80%
