@@ -20,3 +20,11 @@ SIM_RUN_RANDOM_START = $(SIM_TOOL) sim $(1) --top $(2) --seed $(3) --two-state=r
 
 # Versions, part of every stage's input stamp
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null) $(shell $(PNR_TOOL) --version 2>/dev/null)
+
+# Every tool the build and CI call, for CI's check that the machine has them
+CI_TOOLS := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad verilator yosys klayout
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(CI_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools-present: $(CI_TOOLS)"
