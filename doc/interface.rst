@@ -4,7 +4,7 @@ Sunshiner-SRS interface
 Sunshiner-SRS talks to three neighbours: the channel estimator on the west edge, the uplink scheduler on the east
 edge and the register ring on the north edge. The south edge carries clocks, resets and scan. This page gives every
 port and every ring register, and what happens wherever two requests meet on one resource. The arithmetic behind the
-results is in the block specification (doc/spec.rst).
+results is in the Sunshiner-SRS block specification.
 
 All transfers on the west and east edges are in core_clk, on the rising edge. A *transfer* happens at a rising edge
 where both valid and ready are high. The ring ports are in ring_clk.

@@ -8,9 +8,9 @@ Hermitian covariance per frequency group. A row of candidate lanes then evaluate
 group, and the scheduler on the east edge gets SRI, TPMI, rank and capacity back.
 
 The block is one flat level, ``sunshiner_srs``, on ASAP7 at 1.05 GHz, and is one of four instances in the baseband SoC,
-one per 100 MHz carrier. Ports, ring registers and the outcome of every collision are in the interface page
-(doc/interface.rst). This page covers operation, number formats, the units and the budgets. The floorplan and power
-grid are in doc/floorplan.rst and doc/power_grid.rst.
+one per 100 MHz carrier. Ports, ring registers and the outcome of every collision are in the Sunshiner-SRS interface document. This page
+covers operation, number formats, the units and the budgets. The floorplan and power grid have documents of their
+own (Floorplan, Power grid).
 
 Clocks, resets and modes
 ------------------------
