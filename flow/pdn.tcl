@@ -81,10 +81,11 @@ add_mesh_layer M8 $strap_width $core_height [expr {$store_y0 - $core_y0}] [expr 
 add_mesh_layer M9 $strap_width $core_width $store_from_x $store_to_x
 
 # Connections
-# Cut pitches keep the V6 and V8 spacing rules of the deck. The rail stacks sit on the M4 and M6
-# tracks, so that each pad closes one horizontal track rather than two.
+# Cut pitches keep the V6 and V8 spacing rules of the deck. The rail stacks stay on the rail's centre
+# line: moved onto the M4 and M6 tracks, V4 and V5 stood up to 52 nm apart on every 32nd rail, and the
+# M5 pad between them became an L shape, which breaks M5's rule of rectangles only (339 markers).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08} -ongrid {M3 M4 M5 M6}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

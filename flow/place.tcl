@@ -85,8 +85,10 @@ proc report_stage {stage} {
 
 # Global placement
 # The target density sits below the 80% that any region may reach, since the placer lets bins run
-# over it by the overflow it ends at.
-global_placement -timing_driven -density 0.68
+# over it by the overflow it ends at. Placement is routability-driven: with timing alone, the global
+# route ran over by 16 tracks on M2, M4 and M6 in logic beside the scheduler pins on the east edge,
+# while the die as a whole used a quarter of its tracks.
+global_placement -timing_driven -routability_driven -density 0.68
 estimate_parasitics -placement
 report_stage global_place
 report_densities global_place

@@ -14,10 +14,12 @@ source $flow_dir/layers.tcl
 source $flow_dir/reports.tcl
 set_wire_rc -clock -layer M5
 
-# Overflow of the last global route: the sum over the congested gcell edges of the congestion report
+# Overflow of the last global route: the sum over the congested gcell edges of the congestion report.
+# The router writes that report only when some edge is over, and the stage deletes it before each
+# route, so no report means no overflow.
 proc global_overflow {report} {
     if {![file exists $report]} {
-        error "route: the global router wrote no congestion report $report"
+        return 0
     }
     set stream [open $report r]
     set text [read $stream]
@@ -41,9 +43,15 @@ proc slow_setup_slack {} {
 
 # Global route
 # Over the SRAMs M1 to M4 are blocked, so every signal that crosses the channel store east to west
-# runs on M6. That layer and M7 keep less in reserve than the lower ones.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+# runs on M6. The rail stacks under every M7 landing strap close about a fifth of the M4 and M6
+# tracks in their column, which the router already counts, and with any reserve on top the last
+# overflow sat in those columns, in the dense logic beside the scheduler pins, while the die used a
+# quarter of its tracks. So M4 and M6 keep no reserve, and the other layers a small one.
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.05
 set congestion_report $stage_dir/congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
