@@ -38,7 +38,11 @@ Structure
      - 10.8, 5.4 over the channel store
 
 VSS and VDD straps alternate 5.4 um apart on M8 and M9, and 2.7 um apart over the channel store's span. The rails
-join the M7 landing straps through a stack of single cuts at every crossing, placed on the M4 and M6 tracks, M7 joins M8, and M8 joins M9. Over an
+join the M7 landing straps through a stack of single cuts at every crossing, on the rail's centre line, M7 joins
+M8, and M8 joins M9. Stacks moved onto the M4 and M6 tracks would free one horizontal track each, but on every
+32nd rail their V4 and V5 then stand 52 nm apart, and the M5 pad between them is no longer a rectangle, which M5's
+rules forbid. The global router instead keeps no reserve on M4 and M6, since it already counts the tracks that the
+stacks close. Over an
 SRAM the M5 straps stay at least 1.2 um from both edges, so that the signal pins stay free, and join M8 by stacks
 through M6 and M7. Those stacks have one row of cuts, so their M6 and M7 pads are 0.05 um tall rather than
 the 1.6 um of the M8 strap above. A full-height pad breaks M6's maximum width of 0.64 um, and a row of them under
