@@ -70,3 +70,21 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 1 (M6)
      - not routed
      - 23,415 (66%)
+   * - pd-2 r0
+     - 895757a
+     - global route, stopped by the overflow gate
+     - +17.3
+     - 0
+     - not built
+     - 16 (M2, M4, M6)
+     - not routed
+     - not recorded
+   * - pd-2 r6
+     - c9af2ff
+     - detailed route, extracted
+     - +18.8
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 22,665 (66%)
