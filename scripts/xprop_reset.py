@@ -13,7 +13,8 @@ from scan_shift_sim import SRAM_MODELS, cell_models  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 # The RTL's clock gate instantiates the PDK's cell, whose model comes with the sequential cells
-GATE_MODEL = Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+GATE_MODELS = [Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/verilog/stdcell" / name for name in (
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v")]
 BENCH = ROOT / "tests/xprop/xprop_reset_tb.sv"
 
 
@@ -37,9 +38,9 @@ def main():
                 raise CheckError(f"no netlist at {netlist}")
             sources = [netlist.resolve(), *SRAM_MODELS, *cell_models(build, netlist)]
         elif arguments.sources:
-            sources = [GATE_MODEL, *(Path(source).resolve() for source in arguments.sources)]
+            sources = [*GATE_MODELS, *(Path(source).resolve() for source in arguments.sources)]
         else:
-            sources = [GATE_MODEL, *sorted((ROOT / "rtl").glob("*.sv")), *SRAM_MODELS]
+            sources = [*GATE_MODELS, *sorted((ROOT / "rtl").glob("*.sv")), *SRAM_MODELS]
         missing = [str(source) for source in sources if not source.is_file()]
         if missing:
             raise CheckError(f"missing sources: {' '.join(missing)}")

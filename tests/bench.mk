@@ -15,7 +15,8 @@ BENCH_TIMEOUT ?= 900
 
 # The clock gate's cell model comes from the PDK at run time, ahead of the RTL for its timescale, and packages
 # come ahead of the modules that import them
-BENCH_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELL_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_RTL ?= $(BENCH_CELL_MODELS) $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard rtl/models/*.sv))
 BENCH_FILES := $(shell grep -v '^+' tb/bench.f)
@@ -65,7 +66,7 @@ bench: $(BENCH_RUNS:%=$(BENCH_VERILATOR)/%.verdict)
 bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/bench.f
-	@test -f "$(BENCH_CELL_MODELS)" || { echo "bench: cell models not found at '$(BENCH_CELL_MODELS)'"; exit 1; }
+	@ls $(BENCH_CELL_MODELS) >/dev/null 2>&1 || { echo "bench: cell models not found at '$(BENCH_CELL_MODELS)'"; exit 1; }
 	@mkdir -p $(BENCH_VERILATOR)
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint \
 	  -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY --top-module sunshiner_srs_tb -Mdir $(BENCH_VERILATOR)/obj -o bench \
@@ -84,7 +85,7 @@ bench-sim: $(BENCH_RUNS:%=$(BENCH_SIM)/%.verdict)
 
 $(BENCH_SIM)/%.verdict: FORCE
 	@test -n "$(strip $(call SIM_RUN,,,,))" || { echo "bench-sim: SIM_RUN is not defined; include the tool include first"; exit 1; }
-	@test -f "$(BENCH_CELL_MODELS)" || { echo "bench-sim: cell models not found at '$(BENCH_CELL_MODELS)'"; exit 1; }
+	@ls $(BENCH_CELL_MODELS) >/dev/null 2>&1 || { echo "bench-sim: cell models not found at '$(BENCH_CELL_MODELS)'"; exit 1; }
 	@test -z "$(filter $*,$(BENCH_RANDOM_START))" || test -n "$(strip $(call SIM_RUN_RANDOM_START,,,,))" \
 	  || { echo "$* FAIL: SIM_RUN_RANDOM_START is not defined in the tool include" | tee $@; exit 1; }
 	@mkdir -p $(BENCH_SIM)

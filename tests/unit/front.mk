@@ -4,7 +4,8 @@
 FRONT_BUILD ?= build/unit/front
 FRONT_SEEDS ?= 1 2 3
 FRONT_THREADS ?= 4
-FRONT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FRONT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 FRONT_SOURCES := $(FRONT_CELL_MODELS) -f tests/unit/front.f
 
 # Runs that must fail, as plusarg:message: a corrupted expectation, and a pass that does not wait for the loop
@@ -26,7 +27,7 @@ unit-front: unit-front-sim unit-front-verilator
 unit-front-inputs:
 	@test -n "$(strip $(call SIM_RUN,,,,))" \
 	  || { echo "unit-front: SIM_RUN is not defined; include the tool include first"; exit 1; }
-	@test -f "$(FRONT_CELL_MODELS)" || { echo "unit-front: cell models not found at '$(FRONT_CELL_MODELS)'"; exit 1; }
+	@ls $(FRONT_CELL_MODELS) >/dev/null 2>&1 || { echo "unit-front: cell models not found at '$(FRONT_CELL_MODELS)'"; exit 1; }
 
 unit-front-sim: unit-front-inputs
 	@mkdir -p $(FRONT_BUILD)/sim

@@ -8,7 +8,8 @@ LANE_TIMEOUT ?= 600
 LANE_TESTS := random reset
 
 # The clock gate's cell model comes from the PDK at run time, ahead of the file list
-LANE_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LANE_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 LANE_SOURCES := $(LANE_CELL_MODELS) -f tests/unit/cand_lane.f
 
 # A good run exits 0 and prints BENCH PASS and no BENCH FAIL
@@ -31,7 +32,7 @@ unit-lane-verilator: $(LANE_BUILD)/verilator/cand_lane_tb.pass
 
 unit-lane-inputs:
 	@test -n "$(strip $(call SIM_RUN,,,,))" || { echo "unit-lane: SIM_RUN is not defined; include the tool include first"; exit 1; }
-	@test -f "$(LANE_CELL_MODELS)" || { echo "unit-lane: cell models not found at '$(LANE_CELL_MODELS)'"; exit 1; }
+	@ls $(LANE_CELL_MODELS) >/dev/null 2>&1 || { echo "unit-lane: cell models not found at '$(LANE_CELL_MODELS)'"; exit 1; }
 	@test -f model/srs_model_pkg.sv || { echo "unit-lane: the reference model is missing"; exit 1; }
 
 $(LANE_BUILD)/sim/cand_lane_tb.pass: unit-lane-inputs

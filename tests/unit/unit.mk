@@ -8,7 +8,8 @@ UNIT_THREADS ?= 4
 UNIT_BENCHES := chan_store cov_store cap_store wrappers
 
 # The clock gate's cell model comes from the PDK at run time, ahead of the file list for its timescale
-UNIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 unit_sources = $(if $(filter wrappers,$(1)),$(UNIT_CELL_MODELS)) -f tests/unit/$(1).f
 
 # Illegal-access runs, as plusarg:assertion. Each is expected to fail on that assertion of the store.
@@ -36,7 +37,7 @@ unit-verilator: $(UNIT_BENCHES:%=$(UNIT_BUILD)/verilator/%.pass)
 
 unit-inputs:
 	@test -n "$(strip $(call SIM_RUN,,,,))" || { echo "unit: SIM_RUN is not defined; include the tool include first"; exit 1; }
-	@test -f "$(UNIT_CELL_MODELS)" || { echo "unit: cell models not found at '$(UNIT_CELL_MODELS)'"; exit 1; }
+	@ls $(UNIT_CELL_MODELS) >/dev/null 2>&1 || { echo "unit: cell models not found at '$(UNIT_CELL_MODELS)'"; exit 1; }
 
 $(UNIT_BUILD)/sim/%.pass: unit-inputs
 	@mkdir -p $(@D)
