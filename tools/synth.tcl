@@ -25,8 +25,9 @@ read_liberty $library_dir/fakeram7_256x32.lib
 # scan cells, not synthesis.
 # The narrow xp and x1p cells are barred as in the platform, for pin access.
 set_dont_use [list *_ASAP7_75t_R DFFHQx4_* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*]
-# The clock gate wrapper instantiates the RVT ICG, which stays as written.
-unset_dont_use [list ICGx1_ASAP7_75t_R]
+# The clock gate wrapper instantiates the RVT ICG, and the reset synchronizer its bypass gates, which
+# stay as written.
+unset_dont_use [list ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R OR2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R]
 
 # Registers as written
 # Sign-off pairs registers with the RTL by name, so none is merged, dropped as constant or inverted.
