@@ -45,3 +45,25 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan test the synchronizers are bypassed and the reset ports drive reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.config_ack", "u_ring.config_changed", "u_ring.snapshot_request", "u_ring.snapshot_ack"]
+reason = "four-phase handshakes between the register ring and the core: each request and acknowledge enters the other clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst.s3"]
+reason = "the core's reset state, taken into ring_clk through a two-flop synchronizer so that status reads mask the snapshot while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_offer"]
+to = ["u_ring.snapshot_align", "u_ring.snapshot_error_count", "u_ring.snapshot_flags", "u_ring.snapshot_response_count", "u_ring.snapshot_ue_count"]
+reason = "the status word is held while snapshot_ack is high, and the ring captures it only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_offer"]
+to = ["u_ring.cfg_align_en", "u_ring.cfg_ki", "u_ring.cfg_kp"]
+reason = "the configuration word is held while config_ack is high, and the core captures it only when the synchronized acknowledge is seen"
