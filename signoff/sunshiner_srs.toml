@@ -67,3 +67,9 @@ scheme = "qualified"
 from = ["u_ring.config_offer"]
 to = ["u_ring.cfg_align_en", "u_ring.cfg_ki", "u_ring.cfg_kp"]
 reason = "the configuration word is held while config_ack is high, and the core captures it only when the synchronized acknowledge is seen"
+
+# Scan lockup latches, added by the flow where a chain passes from one clock's flops to the other's
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit of a chain segment for half a cycle where the chain crosses between ring_clk and core_clk flops"
