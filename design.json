@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=reset_start +verilator+rand+reset+2",
-      "+test=ring"
+      "+test=ring",
+      "+test=align"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,6 +37,7 @@ design = {
             "+test=reset_sweep",
             "+test=reset_start +verilator+rand+reset+2",
             "+test=ring",
+            "+test=align",
         ],
     },
     "spec": "doc/spec.rst",

@@ -245,6 +245,52 @@ package srs_tb_pkg;
       end
     endfunction
 
+    function void set_sample(int r, int g, int rx, int t, int i, int q);
+      sample[r][g][rx][t] = {16'(q), 16'(i)};
+    endfunction
+
+    // Layers sent through the columns of a precoder V (codes 0, +1, -1, +j, -j at v[3(4l+t)+2 : 3(4l+t)]):
+    // h[rx][t] = sum over layers l of a_l[rx] conj(V[t][l]), plus independent noise of rms `spread` per part.
+    // Each a_l is complex gaussian of rms amplitude[l], and `correlation` of it is shared between the layers.
+    function void fill_precoded(bench_random rng, int r, logic [47:0] v, int layers, real amplitude [4],
+                                real correlation, real spread);
+      real shared_re;
+      real shared_im;
+      real a_re [4];
+      real a_im [4];
+      real re;
+      real im;
+      real own;
+      logic [2:0] code;
+
+      own = $sqrt(1.0 - correlation * correlation);
+      for (int g = 0; g < 8; g++) begin
+        for (int rx = 0; rx < 32; rx++) begin
+          shared_re = rng.gauss() * 0.7071;
+          shared_im = rng.gauss() * 0.7071;
+          for (int l = 0; l < layers; l++) begin
+            a_re[l] = amplitude[l] * (correlation * shared_re + own * rng.gauss() * 0.7071);
+            a_im[l] = amplitude[l] * (correlation * shared_im + own * rng.gauss() * 0.7071);
+          end
+          for (int t = 0; t < 4; t++) begin
+            re = spread * rng.gauss();
+            im = spread * rng.gauss();
+            for (int l = 0; l < layers; l++) begin
+              code = v[3 * (4 * l + t) +: 3];
+              case (code)
+                3'd1: begin re += a_re[l]; im += a_im[l]; end
+                3'd2: begin re -= a_re[l]; im -= a_im[l]; end
+                3'd3: begin re += a_im[l]; im -= a_re[l]; end
+                3'd4: begin re -= a_im[l]; im += a_re[l]; end
+                default: ;
+              endcase
+            end
+            sample[r][g][rx][t] = t < ports_of(r) ? {quantize(im), quantize(re)} : 32'd0;
+          end
+        end
+      end
+    endfunction
+
   endclass
 
 endpackage

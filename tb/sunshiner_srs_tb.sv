@@ -189,8 +189,13 @@ module sunshiner_srs_tb;
   end
 
   // A reset synchronizer of two stages and one more register: transfers at the first three edges after assertion
-  // still reach the logic, and the ready registers hold the ports shut through the third edge after release.
+  // still reach the logic, and the ready registers hold the ports shut through the third edge after release. Test
+  // mode bypasses the synchronizers, so the reset port acts at the next edge.
   function automatic int core_window();
+    if (test_mode) begin
+      return core_rst_n ? (core_high_edges >= 1 ? WINDOW_OPEN : WINDOW_CLOSED)
+                        : (core_low_edges == 0 ? WINDOW_GRACE : WINDOW_CLOSED);
+    end
     if (core_rst_n) begin
       return core_high_edges >= 3 ? WINDOW_OPEN : WINDOW_CLOSED;
     end
@@ -198,6 +203,10 @@ module sunshiner_srs_tb;
   endfunction
 
   function automatic int ring_window();
+    if (test_mode) begin
+      return ring_rst_n ? (ring_high_edges >= 1 ? WINDOW_OPEN : WINDOW_GRACE)
+                        : (ring_low_edges == 0 ? WINDOW_GRACE : WINDOW_CLOSED);
+    end
     if (ring_rst_n) begin
       return ring_high_edges >= 3 ? WINDOW_OPEN : WINDOW_GRACE;
     end
@@ -1131,8 +1140,54 @@ module sunshiner_srs_tb;
     wait_responses(26);
     expect_status(25, STATUS_ERROR, "an override after a core reset");
 
+    override_precoded();
+
     expect_quiet(200);
     check_registers("after the overrides");
+  endtask
+
+  // Overrides after searches on channels sent through one precoder, so that a chosen job is the best of its rank:
+  // rank 2 with +j and -j entries on a channel of a few LSBs, where every bit of B reaches the LF values; rank 3 of
+  // scale class 12; rank 4 with strongly correlated layers, so that every factor of the LDL is in play. Each goes
+  // once as resource 0 and once behind a zero two-port resource, whose 9 jobs move it to the other lane parity.
+  task automatic override_precoded();
+    int ranks [3] = '{2, 3, 4};
+    int tpmis [3] = '{15, 4, 3};
+    real amplitudes [3][4] = '{'{2.0, 1.5, 0.0, 0.0}, '{300.0, 200.0, 150.0, 0.0}, '{400.0, 250.0, 150.0, 80.0}};
+    real correlations [3] = '{0.5, 0.3, 0.6};
+    real spreads [3] = '{0.3, 20.0, 10.0};
+    int noise_low [3] = '{1, 256, 64};
+    int noise_high [3] = '{4, 2048, 512};
+    ue_stimulus u;
+    precoder_t p;
+    rsp_t choice;
+    int first;
+    int target;
+    string what;
+
+    for (int c = 0; c < 3; c++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        what = $sformatf("rank %0d TPMI %0d on resource %0d", ranks[c], tpmis[c], shift);
+        target = shift;
+        u = make_ue(1 + shift, shift == 1 ? 4'b0010 : 4'b0001, CHANNEL_ZERO, noise_low[c], noise_high[c]);
+        p = codebook(1'b1, ranks[c], tpmis[c]);
+        u.fill_precoded(rng, target, p.v, ranks[c], amplitudes[c], correlations[c], spreads[c]);
+        first = response_log.size();
+        queue_ue(u);
+        queue_request(search_request(u.tag, 1 + shift, u.four_port, 4, 2, 2));
+        for (int rank = 1; rank <= 4; rank++) begin
+          queue_request(override_request(u.tag, rank));
+        end
+        wait_responses(first + 5);
+        expect_statuses(first, 5, STATUS_OK, what);
+
+        // The stimulus must still make the intended job the best of its rank
+        choice = response_log[first + ranks[c]];
+        if (choice.sri != 2'(target) || choice.tpmi != 5'(tpmis[c])) begin
+          fail($sformatf("stimulus for %s: the override chose resource %0d TPMI %0d", what, choice.sri, choice.tpmi));
+        end
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------------------------------
@@ -1251,6 +1306,8 @@ module sunshiner_srs_tb;
     wait_responses(17);
     expect_status(16, STATUS_OK, "a UE after a core reset in the middle of another");
 
+    drop_sweep(10, 8);
+
     // The framing and request error counters saturate
     u = small_ue();
     for (int k = 0; k < 260; k++) begin
@@ -1267,6 +1324,76 @@ module sunshiner_srs_tb;
 
     expect_quiet(200);
     check_registers("after the malformed UEs");
+  endtask
+
+  // The rising edge of ch_ready that ends the pass of the last UE taken
+  task automatic wait_ch_ready_rise(output longint cycle);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (ch_ready !== 1'b0 && waited < 8);
+    do begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        stop("ch_ready never rose after a UE");
+      end
+    end while (ch_ready !== 1'b1);
+    cycle = core_cycle;
+  endtask
+
+  // A resource-count mismatch drops its UE, in each cycle from `ahead` cycles before the end of the UE's pass
+  // to `behind` cycles after it. Whether the drop or the last covariance write comes first, the covariance-store
+  // slot must come free for the next UE. The end of the pass is taken from ch_ready, which rises with it.
+  task automatic drop_sweep(int ahead, int behind);
+    ue_stimulus u;
+    longint taken;
+    longint rise;
+    longint pass_cycles;
+    longint target;
+    int first;
+    int count;
+
+    first = response_log.size();
+    u = small_ue();
+    queue_ue(u);
+    wait_beats();
+    taken = last_beat_cycle[$];
+    wait_ch_ready_rise(rise);
+    pass_cycles = rise - taken;
+    queue_request(small_search(u.tag));
+    wait_responses(first + 1);
+
+    count = 0;
+    for (int offset = -ahead; offset <= behind; offset++) begin
+      u = small_ue();
+      queue_ue(u);
+      wait_beats();
+      taken = last_beat_cycle[$];
+      target = taken + pass_cycles + longint'(offset);
+      while (core_cycle < target - 2) begin
+        @(negedge core_clk);
+      end
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      queue_request(search_request(u.tag, 2, 4'h3, 1, 0, 0));
+      wait_requests(10);
+      if (accept_cycle[$] != target) begin
+        fail($sformatf("stimulus: the drop meant for cycle %0d after ch_last was taken at cycle %0d",
+                       pass_cycles + offset, accept_cycle[$] - taken));
+      end
+      count++;
+    end
+
+    u = small_ue();
+    queue_ue(u);
+    queue_request(small_search(u.tag));
+    wait_responses(first + count + 2);
+    expect_status(first, STATUS_OK, "the UE that timed the pass");
+    expect_statuses(first + 1, count, STATUS_ERROR, "a resource-count mismatch at the end of the pass");
+    expect_status(first + count + 1, STATUS_OK, "a UE after the drops");
   endtask
 
   //--------------------------------------------------------------------------------------------------------------------
@@ -1448,6 +1575,58 @@ module sunshiner_srs_tb;
 
     expect_quiet(200);
     check_registers("after a long core reset");
+
+    test_mode_resets();
+  endtask
+
+  // Both resets in test mode, with the block at rest after a search. The synchronizers are bypassed there, so the
+  // ready registers fall at the first core edge, and the core forgets the search as it would in operation.
+  task automatic test_mode_resets();
+    ue_stimulus u;
+    int first;
+
+    first = response_log.size();
+    u = small_ue();
+    queue_ue(u);
+    queue_request(small_search(u.tag));
+    wait_responses(first + 1);
+    expect_status(first, STATUS_OK, "the search before a reset in test mode");
+    core_cycles(20);
+    if (ch_ready !== 1'b1 || sch_req_ready !== 1'b1) begin
+      stop("the ports are not ready before a reset in test mode");
+    end
+
+    test_mode = 1'b1;
+    core_cycles(4);
+    #(RESET_SKEW);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (ch_ready !== 1'b0 || sch_req_ready !== 1'b0) begin
+      fail($sformatf("ch_ready %b and sch_req_ready %b one edge after a core reset in test mode", ch_ready,
+                     sch_req_ready));
+    end
+    #(reset_length());
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    // The synchronizers fill with the released reset before test mode ends
+    ring_cycles(6);
+    test_mode = 1'b0;
+    core_cycles(20);
+
+    queue_request(override_request(u.tag, 1));
+    wait_responses(first + 2);
+    expect_status(first + 1, STATUS_ERROR, "an override after a reset in test mode");
+    u = small_ue();
+    queue_ue(u);
+    queue_request(small_search(u.tag));
+    wait_responses(first + 3);
+    expect_status(first + 2, STATUS_OK, "a search after a reset in test mode");
+
+    expect_quiet(200);
+    check_registers("after the resets in test mode");
   endtask
 
   //--------------------------------------------------------------------------------------------------------------------
@@ -1690,6 +1869,97 @@ module sunshiner_srs_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------------------------
+  // Run align: the alignment loop on correlations of chosen value, under several loop settings
+
+  // Correlations whose angle turns on one bit of x in the last CORDIC stage: y enters the last iteration at 0 or
+  // -1, and x after iteration 9 lies within 32 of a step of its shift by 10, so an error of 32 in x there flips the
+  // sign of y. Found with the CORDIC of the specification.
+  localparam int CORNER_COUNT = 24;
+  localparam int CORNER_X [CORNER_COUNT] = '{
+    -3742, 71291, -113298, 34952, -3392, 71200, -123224, 99139, -765, -22887, -42259, -79809,
+    -72526, 12537, -107892, -3271, -63522, -130066, 34482, 49011, 104928, 105785, 91964, -10194
+  };
+  localparam int CORNER_Y [CORNER_COUNT] = '{
+    -6455, -19759, 31165, 125154, -50876, 26125, -30042, -102220, 2366, 104457, -54573, 99401,
+    126840, -42333, -63098, 20886, 43674, 51503, -4711, 24336, -122181, -114763, 39567, 2718
+  };
+
+  // Edges of the angle and of the block normalization: zero, the negative real axis, both axes at the largest
+  // correlation that needs no shift, and the diagonals
+  localparam int EDGE_COUNT = 10;
+  localparam int EDGE_X [EDGE_COUNT] = '{0, -1, 0, 1, -131068, 131068, -131068, 0, 65536, -65536};
+  localparam int EDGE_Y [EDGE_COUNT] = '{0, 0, -1, -1, 0, -131068, 131068, 131068, 65535, -1};
+
+  // The reference carries (1, 0) on transmit port 0 of receive ports 0 to 7 and nothing else, so the correlation
+  // of resource k is the sum of its own samples there
+  function automatic void set_correlation(ue_stimulus u, int r, int g, int re, int im);
+    for (int rx = 0; rx < 8; rx++) begin
+      u.set_sample(r, g, rx, 0, re / 8 + (rx == 0 ? re % 8 : 0), im / 8 + (rx == 0 ? im % 8 : 0));
+    end
+  endfunction
+
+  function automatic void clear_reference(ue_stimulus u, int g);
+    for (int rx = 0; rx < 32; rx++) begin
+      for (int t = 0; t < 4; t++) begin
+        u.set_sample(0, g, rx, t, rx < 8 && t == 0 ? 1 : 0, 0);
+      end
+    end
+  endfunction
+
+  task automatic run_align();
+    logic [8:0] settings [5] = '{9'h152, 9'h100, 9'h131, 9'h1FF, 9'h0F0};
+    ue_stimulus u;
+    int first;
+    int pick;
+    string what;
+
+    bench_start();
+    next_tag = 8'(rng.range(0, 255));
+
+    foreach (settings[n]) begin
+      what = $sformatf("with CONFIG %03h", settings[n]);
+      write_config(settings[n], 23'(rng.word()));
+      u = make_ue(4, 4'hF, CHANNEL_RANDOM, 256, 2048);
+
+      // Groups 3 and 4 keep random channels, group 3 with full-scale reference samples, so that both need the
+      // block normalization
+      for (int g = 0; g < 8; g++) begin
+        if (g == 3) begin
+          for (int rx = 0; rx < 8; rx++) begin
+            u.sample[0][g][rx][0] = rng.word();
+          end
+        end else if (g != 4) begin
+          clear_reference(u, g);
+        end
+      end
+      for (int r = 1; r < 4; r++) begin
+        pick = 3 * n + r - 1;
+        for (int g = 0; g < 3; g++) begin
+          set_correlation(u, r, g, EDGE_X[(pick + 5 * g) % EDGE_COUNT], EDGE_Y[(pick + 5 * g) % EDGE_COUNT]);
+        end
+        set_correlation(u, r, 5, rng.range(-131068, 131068), rng.range(-131068, 131068));
+        set_correlation(u, r, 6, CORNER_X[(pick + 15) % CORNER_COUNT], CORNER_Y[(pick + 15) % CORNER_COUNT]);
+        set_correlation(u, r, 7, CORNER_X[pick], CORNER_Y[pick]);
+      end
+
+      first = response_log.size();
+      queue_ue(u);
+      wait_beats();
+      wait_cov_complete();
+      ring_cycles(30);
+      for (int r = 1; r < 4; r++) begin
+        expect_register(REG_ALIGN_R0 + 8'(r), model.read_reg(REG_ALIGN_R0 + 8'(r)), what);
+      end
+      queue_request(search_request(u.tag, 4, 4'hF, 1, 0, 0));
+      wait_responses(first + 1);
+      expect_status(first, STATUS_OK, what);
+    end
+
+    expect_quiet(200);
+    check_registers("after the alignment corners");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------------
   // Run selection, clocks and watchdog
 
   function automatic longint unsigned name_hash(string name);
@@ -1756,7 +2026,7 @@ module sunshiner_srs_tb;
 
     case (test_name)
       "workload", "mix", "override", "malformed", "noise", "back_to_back", "resets", "reset_sweep", "reset_start",
-      "ring": run_started = 1'b1;
+      "ring", "align": run_started = 1'b1;
       default: stop($sformatf("no run is named %s", test_name));
     endcase
   end
@@ -1839,6 +2109,14 @@ module sunshiner_srs_tb;
     wait (run_started);
     if (test_name == "ring") begin
       run_ring();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "align") begin
+      run_align();
       finish_bench();
     end
   end

@@ -24,7 +24,7 @@ BENCH_SOURCES := $(BENCH_RTL) -f tb/bench.f
 
 # Runs and their plusargs; Verilator's seed comes first, as sign-off's bench check gives it, and the period of
 # core_clk is added last
-BENCH_RUNS := workload mix1 mix2 override malformed noise back_to_back resets reset_sweep reset_start ring
+BENCH_RUNS := workload mix1 mix2 override malformed noise back_to_back resets reset_sweep reset_start ring align
 bench_args_workload := +test=workload
 bench_args_mix1 := +test=mix +seed=1
 bench_args_mix2 := +test=mix +seed=2
@@ -36,6 +36,7 @@ bench_args_resets := +test=resets
 bench_args_reset_sweep := +test=reset_sweep
 bench_args_reset_start := +test=reset_start
 bench_args_ring := +test=ring
+bench_args_align := +test=align
 
 # The run from a random start state: every register and memory starts at random
 BENCH_RANDOM_START := reset_start
