@@ -35,6 +35,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Threshold voltage
+# At the default leakage price SLVT took 36.4% of the cells, over the 35% that the specification
+# allows. At 0.10 it takes 21.6%, close to the 22% that the placed design had after repair.
+set_layout_estimate -figures {leak_price 0.10}
+
 # Design
 read_rtl -top $top -parameter LANES=$lanes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
