@@ -13,6 +13,7 @@ BUILD := build/flow
 PLATFORM_DIR := $(BUILD)/platform/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 

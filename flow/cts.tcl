@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(PLACE_DB)
 source $flow_dir/corners.tcl
 set ::clock_tree_built 0
-read_sdc $::env(SDC_FILE)
+read_modes
 source $flow_dir/layers.tcl
 
 set block [ord::get_db_block]
@@ -228,7 +228,7 @@ assign_ndr -ndr clock_double -all_clocks
 # Constraints after the tree
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_modes
 estimate_parasitics -placement
 
 report_stage tree

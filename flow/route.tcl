@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(CTS_DB)
 source $flow_dir/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_modes
 source $flow_dir/layers.tcl
 source $flow_dir/reports.tcl
 set_wire_rc -clock -layer M5
