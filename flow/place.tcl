@@ -99,6 +99,27 @@ report_densities global_place
 source $flow_dir/scan.tcl
 estimate_parasitics -placement
 
+# Port buffers
+# Every signal port meets a buffer of its own, so that the pins' timing and load stay the same
+# whatever logic lies behind them. buffer_ports leaves out the ports that the constraints hold
+# constant (scan_en, test_mode, scan_in), and those get theirs one at a time.
+buffer_ports -inputs -outputs
+set port_buffer_cell BUFx2_ASAP7_75t_L
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk ring_clk}} {
+        continue
+    }
+    set others [lsearch -all -inline -not -regexp [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] {^BUF}]
+    if {[llength $others] == 0 && [llength [$net getITerms]] == 1} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer_$name \
+        -net_name port_net_$name
+}
+estimate_parasitics -placement
+
 # Design repair
 repair_design
 estimate_parasitics -placement
