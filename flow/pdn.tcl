@@ -74,11 +74,20 @@ proc add_mesh_layer {layer width length from to} {
         [expr {$first_slot + $dense_first * $slot}] [expr {$first_slot + ($after - 2) * $slot}]]
 }
 
+# The M9 straps stand every slot over the covariance column too, whose SRAMs dropped as much as the
+# store's (3.2% against the 3% budget, at the sign-off analysis of the first full pass). The M7
+# landing straps keep to the store, since each of their rail stacks closes M4 and M6 tracks.
+set sram_x1 $store_x1
+foreach inst [$block getInsts] {
+    if {[string match *u_cov_store* [$inst getName]]} {
+        set sram_x1 [expr {max($sram_x1, double([[$inst getBBox] xMax]) / $dbu)}]
+    }
+}
 set store_from_x [expr {$store_x0 - $core_x0}]
 set store_to_x [expr {$store_x1 - $core_x0}]
 add_mesh_layer M7 $landing_width $core_width $store_from_x $store_to_x
 add_mesh_layer M8 $strap_width $core_height [expr {$store_y0 - $core_y0}] [expr {$store_y1 - $core_y0}]
-add_mesh_layer M9 $strap_width $core_width $store_from_x $store_to_x
+add_mesh_layer M9 $strap_width $core_width $store_from_x [expr {$sram_x1 - $core_x0}]
 
 # Connections
 # Cut pitches keep the V6 and V8 spacing rules of the deck. The rail stacks stay on the rail's centre
@@ -93,9 +102,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5 straps across the macros' M4 supply pins, at least 1.2 um from either edge so that the signal
 # pins stay free, joined to the M8 straps above by stacks through M6 and M7. The stacks keep to one
 # row of cuts: one as tall as the M8 strap leaves an M6 pad over the 0.64 um maximum width, and a row
-# of such pads under each strap closes the M6 tracks that cross the SRAMs east to west.
+# of such pads under each strap closes the M6 tracks that cross the SRAMs east to west. For a lower
+# drop each net has 13 straps 1.08 um apart rather than 7, which nearly doubles the stacks and adds
+# no pad to the M6 rows.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} -halo 0
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.2 -number_of_straps 7
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.2 -number_of_straps 13
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 1
 
