@@ -21,9 +21,9 @@ Structure
      - 0.018
      - 0.54
    * - M5
-     - straps over each SRAM, across its M4 supply pins, 7 for each net
+     - straps over each SRAM, across its M4 supply pins, 13 for each net
      - 0.12
-     - 2.16
+     - 1.08
    * - M7
      - landing straps under the M9 straps, for the stacks from the rails
      - 0.288
@@ -112,10 +112,10 @@ Under the mesh the current passes a stack, a landing strap and a stretch of rail
   0.5 mA x 1.39 ohm/um x 10.8 um / 8 = 0.9 mV.
 * M1 and M2 in parallel (28 ohm/um) carry 2.3 uA/um to the stacks at both ends of 10.8 um:
   2.3 uA/um x (10.8 um)^2 x 28 ohm/um / 8 = 0.9 mV.
-* An SRAM draws 5 mA through its 7 M5 straps (3.86 ohm/um), which meet M8 every 5.4 um over the channel store:
-  0.18 mA x 3.86 ohm/um x 5.4 um / 8 = 0.5 mV.
-* Each of those 28 crossings carries 0.18 mA through a stack of single cuts on V5, V6 and V7
-  (11.8 + 8.2 + 8.2 = 28.2 ohm), which drops 5.1 mV.
+* An SRAM draws 5 mA through its 13 M5 straps (3.86 ohm/um), which meet M8 every 5.4 um over the channel store:
+  0.1 mA x 3.86 ohm/um x 5.4 um / 8 = 0.3 mV.
+* Each of those 52 crossings carries 0.1 mA through a stack of single cuts on V5, V6 and V7
+  (11.8 + 8.2 + 8.2 = 28.2 ohm), which drops 2.7 mV.
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +128,10 @@ Under the mesh the current passes a stack, a landing strap and a stretch of rail
      - 6.1 mV
    * - stacks and straps below the mesh
      - 3.5 mV
-     - 5.6 mV
+     - 3.0 mV
    * - total
      - 10.4 mV (1.5%)
-     - 11.7 mV (1.7%)
+     - 9.1 mV (1.3%)
 
 Both stay within the 21 mV of each rail with a margin of two, which covers crowding of logic near a bump's corner
 and the error of the disc model. The figures rest on the estimated logic power and on the SRAMs' estimated

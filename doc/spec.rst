@@ -567,3 +567,12 @@ resources about 3,850. It overlaps the previous search and is paced by the covar
 does not set the stream interval.
 
 **Ingest.** 1,024 beats at one beat a cycle.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0549fd7, the last RTL change, which built the reset synchronizer's scan bypass from kit
+cells. The first whole sign-off run on the routed block (signoff-1 in runs/) found no further fault in the RTL:
+gate-level simulation, the RTL-to-netlist check, equivalence and crossings passed. From here on an RTL change needs
+a reason from a sign-off report, a review finding or a failing test, given in its commit message and recorded in
+runs/. The die outline of the frozen design (241.1 x 150.7 um) is the one that 63% utilization gave, and it is kept.
