@@ -165,12 +165,54 @@ set sram_buffer_sizes [list $tree_buffer BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BU
 set reach [expr {round(60.0 * $dbu)}]
 set items [lmap iterm $sram_pins {list $iterm {*}[iterm_point $iterm]}]
 set groups [cluster_pins $items 4 [expr {60 * $dbu}]]
+# An SRAM clock buffer draws more current than any other cell, so it stands on the VDD landing strap
+# nearest its group's centre, where the rail stack feeds it. Placed at the covariance column's pin edge,
+# 5 um of rail from the nearest stack, it had the largest drop of the block (3.2% against 3%).
+set landing_x {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDX] < [$box getDY]} {
+            lappend landing_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+if {[llength $landing_x] == 0} {
+    error "cts: no VDD landing strap on M7"
+}
+set macro_halo [expr {round(2.5 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+            [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+    }
+}
+
 set sram_buffers {}
 set index 0
 foreach group $groups {
     set pins [lmap item $group {lindex $item 0}]
     set x [expr {round([mean [lmap item $group {lindex $item 1}]])}]
     set y [expr {round([mean [lmap item $group {lindex $item 2}]])}]
+    set free_x {}
+    foreach strap_x $landing_x {
+        set blocked 0
+        foreach box $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$strap_x > $x0 && $strap_x < $x1 && $y > $y0 && $y < $y1} {
+                set blocked 1
+            }
+        }
+        if {!$blocked} {
+            lappend free_x $strap_x
+        }
+    }
+    if {[llength $free_x] == 0} {
+        error "cts: no VDD landing strap clear of the macros at the height of SRAM group $index"
+    }
+    set x [lindex [lsort -integer -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] \
+        $free_x] 0]
     set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
     $buffer setLocation [expr {$x - [$sram_buffer_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
