@@ -88,3 +88,30 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 0
      - 0
      - 22,665 (66%)
+   * - pd-2 r7 (signoff-1)
+     - ad6a7c5
+     - GDS, whole sign-off run
+     - +20.5
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 22,708 (66%)
+   * - pd-3 (signoff-2)
+     - ebe7042
+     - GDS, whole sign-off run
+     - +13.3
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 22,714 (66%)
+   * - pd-4 (signoff-3)
+     - 064b73f
+     - GDS, whole sign-off run
+     - +18.6
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 22,721 (66%)
