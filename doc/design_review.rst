@@ -38,7 +38,9 @@ First review
        store.
      - Bumps are modelled as 16 um pads with source points on the M9 straps under each. M8 and M9 are sized by hand
        calculation, densest over the channel store.
-     - The calculation in the power-grid page; the sign-off ir check at the first full pass (not run yet)
+     - The calculation in the power-grid page, and sign-off's ir check on the routed block with these bumps as
+       sources: 3.49% (VDD) at the first whole run, 2.62% (VDD) and 2.69% (VSS) at the third, after the SRAM
+       grid was made denser (runs signoff-1 to signoff-3)
    * - DR-4
      - high
      - A core reset in the middle of a UE made its tail look like a new UE, and every later request was paired with

@@ -135,4 +135,29 @@ Under the mesh the current passes a stack, a landing strap and a stretch of rail
 
 Both stay within the 21 mV of each rail with a margin of two, which covers crowding of logic near a bump's corner
 and the error of the disc model. The figures rest on the estimated logic power and on the SRAMs' estimated
-3.5 and 3 mW, and are estimates until sign-off has analysed the drop on the routed block.
+3.5 and 3 mW.
+
+Measured drop
+-------------
+
+Sign-off analyses the static drop on the routed block at the workload's power, with the bumps above as sources.
+That power came to 166 mW rather than 110, because the analysis adds the SRAMs' estimated 69.5 mW to the 59 mW
+that their Liberty views already give. At the first whole run, with 7 M5 straps a net over each SRAM and the
+sparse mesh over the covariance column, the drop was 24.4 mV on VDD (3.5%) and 22.9 mV on VSS (3.3%), 17 to 24 mV
+over the SRAMs and 6 to 12 mV over the logic. With 13 straps a net, M9 every slot over the covariance column, and
+each SRAM clock buffer standing on a landing strap, the third whole run (signoff-3) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - largest drop
+     - where
+   * - VDD
+     - 18.4 mV (2.62%)
+     - channel-store SRAM 3, at (55.2, 62.6) um
+   * - VSS
+     - 18.8 mV (2.69%)
+     - a lane register at (132.7, 82.1) um, between the channel store and the covariance column
+
+The hand calculation thus comes out low by about a factor of two, most of it from the power.
