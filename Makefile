@@ -171,8 +171,9 @@ ci-function:
 gate: $(PLACE_DB)
 	$(PYTHON) scripts/flow_gate.py $(BUILD)/place/gate.rpt --pending signoff/pending
 
-# The flow at full size through detailed routing and the final netlist, which must equal the RTL
-ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route
+# The flow at full size through detailed routing and the final netlist, which must equal the RTL, and the
+# scan chains' count and balance in the final DEF
+ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route scan-check
 
 ci-early: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
