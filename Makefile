@@ -124,6 +124,7 @@ include tools/equiv.mk
 include tests/unit/unit.mk
 include tests/unit/ctrl.mk
 include tests/unit/front.mk
+include tests/unit/lane.mk
 include tests/model/model.mk
 include tests/bench.mk
 include tests/scan/scan.mk

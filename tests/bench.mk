@@ -77,8 +77,9 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/bench.f
 $(BENCH_VERILATOR)/%.verdict: $(BENCH_BIN) FORCE
 	@log=$(BENCH_VERILATOR)/$*.log; \
 	timeout $(BENCH_TIMEOUT) $(BENCH_BIN) +verilator+seed+$(BENCH_SEED) $(bench_args_$*) $(call bench_random_plusarg,$*) \
-	  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	code=$$?; $(call bench_verdict,$*,$$log,$$code)
+	  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	  && status=0 || status=$$?; \
+	code=$$status; $(call bench_verdict,$*,$$log,$$code)
 
 bench-sim: $(BENCH_RUNS:%=$(BENCH_SIM)/%.verdict)
 	@cat $(BENCH_RUNS:%=$(BENCH_SIM)/%.verdict) | awk '{ if ($$2 != "PASS") bad++ } \
@@ -92,7 +93,8 @@ $(BENCH_SIM)/%.verdict: FORCE
 	@mkdir -p $(BENCH_SIM)
 	@log=$(BENCH_SIM)/$*.log; \
 	timeout $(BENCH_TIMEOUT) $(call $(if $(filter $*,$(BENCH_RANDOM_START)),SIM_RUN_RANDOM_START,SIM_RUN),$(BENCH_SOURCES),sunshiner_srs_tb,$(BENCH_SEED),$(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS)) \
-	  > $$log 2>&1; \
-	code=$$?; $(call bench_verdict,$*,$$log,$$code)
+	  > $$log 2>&1 \
+	  && status=0 || status=$$?; \
+	code=$$status; $(call bench_verdict,$*,$$log,$$code)
 
 FORCE:

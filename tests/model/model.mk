@@ -18,11 +18,13 @@ model-selftest-verilator:
 	@mkdir -p $(MODEL_BUILD)
 	verilator --binary --timing -j $(MODEL_THREADS) -Wno-fatal --top model_selftest $(MODEL_SELFTEST_SOURCES) \
 	  --Mdir $(MODEL_BUILD)/verilator -o model_selftest
-	@$(MODEL_BUILD)/verilator/model_selftest > $(MODEL_BUILD)/verilator.log 2>&1; \
-	  $(call model_expect_pass,$$?,$(MODEL_BUILD)/verilator.log)
+	@$(MODEL_BUILD)/verilator/model_selftest > $(MODEL_BUILD)/verilator.log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call model_expect_pass,$$status,$(MODEL_BUILD)/verilator.log)
 
 model-selftest-sim:
 	@mkdir -p $(MODEL_BUILD)
 	@test -n "$(strip $(call SIM_RUN,,,,))" || { echo "model-selftest: SIM_RUN is not defined; include the tool include first"; exit 1; }
-	@$(call SIM_RUN,$(MODEL_SELFTEST_SOURCES),model_selftest,1,) > $(MODEL_BUILD)/sim.log 2>&1; \
-	  $(call model_expect_pass,$$?,$(MODEL_BUILD)/sim.log)
+	@$(call SIM_RUN,$(MODEL_SELFTEST_SOURCES),model_selftest,1,) > $(MODEL_BUILD)/sim.log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call model_expect_pass,$$status,$(MODEL_BUILD)/sim.log)

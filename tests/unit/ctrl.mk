@@ -13,6 +13,11 @@ RING_TESTS := registers config status resets
 # Benches by top: the sequencer at 6 lanes (the default), 2 and 8, and the ring node
 CTRL_TOPS := ctrl_tb ctrl_tb_lanes2 ctrl_tb_lanes8 ring_tb
 ctrl_list = $(if $(filter ring_tb,$(1)),tests/unit/ring.f,tests/unit/ctrl.f)
+
+# The reset synchronizer in the ring's list is built from kit cells, whose models come from the PDK at run time
+CTRL_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+ctrl_sources = $(if $(filter ring_tb,$(1)),$(CTRL_CELL_MODELS)) -f $(call ctrl_list,$(1))
 ctrl_tests = $(if $(filter ring_tb,$(1)),$(RING_TESTS),$(CTRL_TESTS))
 
 # Runs from a random start state (Verilator), and the run that must fail, as plusarg:message
@@ -46,34 +51,39 @@ $(CTRL_BUILD)/sim/%.pass: unit-ctrl-inputs
 	@for test in $(call ctrl_tests,$*); do \
 	  for seed in $(CTRL_SEEDS); do \
 	    log=$(@D)/$*.$$test.seed$$seed.log; \
-	    timeout $(CTRL_TIMEOUT) $(call SIM_RUN,-f $(call ctrl_list,$*),$*,$$seed,+test=$$test) > $$log 2>&1; \
-	    $(call ctrl_expect_pass,$$?,$$log) || exit 1; \
+	    timeout $(CTRL_TIMEOUT) $(call SIM_RUN,$(call ctrl_sources,$*),$*,$$seed,+test=$$test) > $$log 2>&1 \
+	      && status=0 || status=$$?; \
+	    $(call ctrl_expect_pass,$$status,$$log) || exit 1; \
 	  done; \
 	done
 	@bad='$(call ctrl_bad,$*)'; log=$(@D)/$*.bad.log; \
-	  timeout $(CTRL_TIMEOUT) $(call SIM_RUN,-f $(call ctrl_list,$*),$*,1,+test=$(firstword $(call ctrl_tests,$*)) +bad=$${bad%%:*}) > $$log 2>&1; \
-	  $(call ctrl_expect_fail,$$?,$$log,$${bad#*:}) || exit 1
+	  timeout $(CTRL_TIMEOUT) $(call SIM_RUN,$(call ctrl_sources,$*),$*,1,+test=$(firstword $(call ctrl_tests,$*)) +bad=$${bad%%:*}) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call ctrl_expect_fail,$$status,$$log,$${bad#*:}) || exit 1
 	@touch $@
 
 $(CTRL_BUILD)/verilator/%.pass: unit-ctrl-inputs
 	@mkdir -p $(@D)/$*
 	@rm -f $@
 	@verilator --binary --timing --assert --x-initial unique -Wno-fatal -j $(CTRL_THREADS) --top-module $* \
-	  -f $(call ctrl_list,$*) -Mdir $(@D)/$* -o $* > $(@D)/$*.build.log 2>&1 \
+	  $(call ctrl_sources,$*) -Mdir $(@D)/$* -o $* > $(@D)/$*.build.log 2>&1 \
 	  || { echo "FAIL: build of $*"; tail -n 30 $(@D)/$*.build.log; exit 1; }
 	@for test in $(call ctrl_tests,$*); do \
 	  for seed in $(CTRL_SEEDS); do \
 	    log=$(@D)/$*.$$test.seed$$seed.log; \
-	    timeout $(CTRL_TIMEOUT) $(@D)/$*/$* +verilator+seed+$$seed +test=$$test > $$log 2>&1; \
-	    $(call ctrl_expect_pass,$$?,$$log) || exit 1; \
+	    timeout $(CTRL_TIMEOUT) $(@D)/$*/$* +verilator+seed+$$seed +test=$$test > $$log 2>&1 \
+	      && status=0 || status=$$?; \
+	    $(call ctrl_expect_pass,$$status,$$log) || exit 1; \
 	  done; \
 	done
 	@for seed in $(CTRL_SEEDS); do \
 	  log=$(@D)/$*.random_start.seed$$seed.log; \
-	  timeout $(CTRL_TIMEOUT) $(@D)/$*/$* +verilator+seed+$$seed +verilator+rand+reset+2 +test=$(call ctrl_random,$*) > $$log 2>&1; \
-	  $(call ctrl_expect_pass,$$?,$$log) || exit 1; \
+	  timeout $(CTRL_TIMEOUT) $(@D)/$*/$* +verilator+seed+$$seed +verilator+rand+reset+2 +test=$(call ctrl_random,$*) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call ctrl_expect_pass,$$status,$$log) || exit 1; \
 	done
 	@bad='$(call ctrl_bad,$*)'; log=$(@D)/$*.bad.log; \
-	  timeout $(CTRL_TIMEOUT) $(@D)/$*/$* +verilator+seed+1 +test=$(firstword $(call ctrl_tests,$*)) +bad=$${bad%%:*} > $$log 2>&1; \
-	  $(call ctrl_expect_fail,$$?,$$log,$${bad#*:}) || exit 1
+	  timeout $(CTRL_TIMEOUT) $(@D)/$*/$* +verilator+seed+1 +test=$(firstword $(call ctrl_tests,$*)) +bad=$${bad%%:*} > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call ctrl_expect_fail,$$status,$$log,$${bad#*:}) || exit 1
 	@touch $@

@@ -33,13 +33,15 @@ unit-front-sim: unit-front-inputs
 	@mkdir -p $(FRONT_BUILD)/sim
 	@for seed in $(FRONT_SEEDS); do \
 	  log=$(FRONT_BUILD)/sim/seed$$seed.log; \
-	  $(call SIM_RUN,$(FRONT_SOURCES),front_tb,$$seed,) > $$log 2>&1; \
-	  $(call front_expect_pass,$$?,$$log) || exit 1; \
+	  $(call SIM_RUN,$(FRONT_SOURCES),front_tb,$$seed,) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call front_expect_pass,$$status,$$log) || exit 1; \
 	done
 	@for run in $(FRONT_BAD); do \
 	  log=$(FRONT_BUILD)/sim/bad_$${run%%:*}.log; \
-	  $(call SIM_RUN,$(FRONT_SOURCES),front_tb,1,+bad=$${run%%:*}) > $$log 2>&1; \
-	  $(call front_expect_fail,$$?,$$log,$${run##*:}) || exit 1; \
+	  $(call SIM_RUN,$(FRONT_SOURCES),front_tb,1,+bad=$${run%%:*}) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call front_expect_fail,$$status,$$log,$${run##*:}) || exit 1; \
 	done
 
 unit-front-verilator: unit-front-inputs
@@ -49,11 +51,13 @@ unit-front-verilator: unit-front-inputs
 	  || { echo "FAIL: build of front_tb"; tail -n 30 $(FRONT_BUILD)/verilator/build.log; exit 1; }
 	@for seed in $(FRONT_SEEDS); do \
 	  log=$(FRONT_BUILD)/verilator/seed$$seed.log; \
-	  $(FRONT_BUILD)/verilator/obj/front_tb +verilator+seed+$$seed > $$log 2>&1; \
-	  $(call front_expect_pass,$$?,$$log) || exit 1; \
+	  $(FRONT_BUILD)/verilator/obj/front_tb +verilator+seed+$$seed > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call front_expect_pass,$$status,$$log) || exit 1; \
 	done
 	@for run in $(FRONT_BAD); do \
 	  log=$(FRONT_BUILD)/verilator/bad_$${run%%:*}.log; \
-	  $(FRONT_BUILD)/verilator/obj/front_tb +verilator+seed+1 +bad=$${run%%:*} > $$log 2>&1; \
-	  $(call front_expect_fail,$$?,$$log,$${run##*:}) || exit 1; \
+	  $(FRONT_BUILD)/verilator/obj/front_tb +verilator+seed+1 +bad=$${run%%:*} > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call front_expect_fail,$$status,$$log,$${run##*:}) || exit 1; \
 	done

@@ -41,13 +41,15 @@ $(LANE_BUILD)/sim/cand_lane_tb.pass: unit-lane-inputs
 	@for test in $(LANE_TESTS); do \
 	  for seed in $(LANE_SEEDS); do \
 	    log=$(@D)/cand_lane_tb.$$test.seed$$seed.log; \
-	    timeout $(LANE_TIMEOUT) $(call SIM_RUN,$(LANE_SOURCES),cand_lane_tb,$$seed,+seed=$$seed +test=$$test) > $$log 2>&1; \
-	    $(call lane_expect_pass,$$?,$$log) || exit 1; \
+	    timeout $(LANE_TIMEOUT) $(call SIM_RUN,$(LANE_SOURCES),cand_lane_tb,$$seed,+seed=$$seed +test=$$test) > $$log 2>&1 \
+	      && status=0 || status=$$?; \
+	    $(call lane_expect_pass,$$status,$$log) || exit 1; \
 	  done; \
 	done
 	@log=$(@D)/cand_lane_tb.bad.log; \
-	  timeout $(LANE_TIMEOUT) $(call SIM_RUN,$(LANE_SOURCES),cand_lane_tb,1,+seed=1 +bad=model) > $$log 2>&1; \
-	  $(call lane_expect_fail,$$?,$$log) || exit 1
+	  timeout $(LANE_TIMEOUT) $(call SIM_RUN,$(LANE_SOURCES),cand_lane_tb,1,+seed=1 +bad=model) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call lane_expect_fail,$$status,$$log) || exit 1
 	@touch $@
 
 $(LANE_BUILD)/verilator/cand_lane_tb.pass: unit-lane-inputs
@@ -59,16 +61,19 @@ $(LANE_BUILD)/verilator/cand_lane_tb.pass: unit-lane-inputs
 	@for test in $(LANE_TESTS); do \
 	  for seed in $(LANE_SEEDS); do \
 	    log=$(@D)/cand_lane_tb.$$test.seed$$seed.log; \
-	    timeout $(LANE_TIMEOUT) $(@D)/cand_lane_tb/cand_lane_tb +verilator+seed+$$seed +seed=$$seed +test=$$test > $$log 2>&1; \
-	    $(call lane_expect_pass,$$?,$$log) || exit 1; \
+	    timeout $(LANE_TIMEOUT) $(@D)/cand_lane_tb/cand_lane_tb +verilator+seed+$$seed +seed=$$seed +test=$$test > $$log 2>&1 \
+	      && status=0 || status=$$?; \
+	    $(call lane_expect_pass,$$status,$$log) || exit 1; \
 	  done; \
 	done
 	@for seed in $(LANE_SEEDS); do \
 	  log=$(@D)/cand_lane_tb.random_start.seed$$seed.log; \
-	  timeout $(LANE_TIMEOUT) $(@D)/cand_lane_tb/cand_lane_tb +verilator+seed+$$seed +verilator+rand+reset+2 +seed=$$seed +test=reset > $$log 2>&1; \
-	  $(call lane_expect_pass,$$?,$$log) || exit 1; \
+	  timeout $(LANE_TIMEOUT) $(@D)/cand_lane_tb/cand_lane_tb +verilator+seed+$$seed +verilator+rand+reset+2 +seed=$$seed +test=reset > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call lane_expect_pass,$$status,$$log) || exit 1; \
 	done
 	@log=$(@D)/cand_lane_tb.bad.log; \
-	  timeout $(LANE_TIMEOUT) $(@D)/cand_lane_tb/cand_lane_tb +verilator+seed+1 +seed=1 +bad=model > $$log 2>&1; \
-	  $(call lane_expect_fail,$$?,$$log) || exit 1
+	  timeout $(LANE_TIMEOUT) $(@D)/cand_lane_tb/cand_lane_tb +verilator+seed+1 +seed=1 +bad=model > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call lane_expect_fail,$$status,$$log) || exit 1
 	@touch $@

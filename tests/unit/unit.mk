@@ -44,13 +44,15 @@ $(UNIT_BUILD)/sim/%.pass: unit-inputs
 	@rm -f $@
 	@for seed in $(UNIT_SEEDS); do \
 	  log=$(@D)/$*.seed$$seed.log; \
-	  $(call SIM_RUN,$(call unit_sources,$*),$*_tb,$$seed,) > $$log 2>&1; \
-	  $(call unit_expect_pass,$$?,$$log) || exit 1; \
+	  $(call SIM_RUN,$(call unit_sources,$*),$*_tb,$$seed,) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call unit_expect_pass,$$status,$$log) || exit 1; \
 	done
 	@for run in $(UNIT_BAD_$*); do \
 	  log=$(@D)/$*.bad_$${run%%:*}.log; \
-	  $(call SIM_RUN,$(call unit_sources,$*),$*_tb,1,+bad=$${run%%:*}) > $$log 2>&1; \
-	  $(call unit_expect_fail,$$?,$$log,$${run##*:}) || exit 1; \
+	  $(call SIM_RUN,$(call unit_sources,$*),$*_tb,1,+bad=$${run%%:*}) > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call unit_expect_fail,$$status,$$log,$${run##*:}) || exit 1; \
 	done
 	@touch $@
 
@@ -61,12 +63,14 @@ $(UNIT_BUILD)/verilator/%.pass: unit-inputs
 	  -Mdir $(@D)/$* -o $*_tb > $(@D)/$*.build.log 2>&1 || { echo "FAIL: build of $*_tb"; tail -n 30 $(@D)/$*.build.log; exit 1; }
 	@for seed in $(UNIT_SEEDS); do \
 	  log=$(@D)/$*.seed$$seed.log; \
-	  $(@D)/$*/$*_tb +verilator+seed+$$seed > $$log 2>&1; \
-	  $(call unit_expect_pass,$$?,$$log) || exit 1; \
+	  $(@D)/$*/$*_tb +verilator+seed+$$seed > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call unit_expect_pass,$$status,$$log) || exit 1; \
 	done
 	@for run in $(UNIT_BAD_$*); do \
 	  log=$(@D)/$*.bad_$${run%%:*}.log; \
-	  $(@D)/$*/$*_tb +verilator+seed+1 +bad=$${run%%:*} > $$log 2>&1; \
-	  $(call unit_expect_fail,$$?,$$log,$${run##*:}) || exit 1; \
+	  $(@D)/$*/$*_tb +verilator+seed+1 +bad=$${run%%:*} > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  $(call unit_expect_fail,$$status,$$log,$${run##*:}) || exit 1; \
 	done
 	@touch $@

@@ -77,7 +77,7 @@ tools named in `tools/README.rst`, with OpenROAD, Verilator, Yosys and KLayout.
 - Test command (CI): `make ci`
 - Sign-off from a clean checkout to GDS, the project's checks on the final layout and the whole sign-off run:
   `make signoff`; hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC): `make views`
-- Bench: `make bench`; unit benches: `make unit unit-ctrl unit-front`; model self-test: `make model-selftest`
+- Bench: `make bench`; unit benches: `make unit unit-ctrl unit-front unit-lane`; model self-test: `make model-selftest`
 - Flow by stage: `make synth floorplan pdn place cts route final gds`, pinned with `PIN_CPUS=0-7` (8 threads)
 - Project checks: `make checks final-checks check-selftest`
 
