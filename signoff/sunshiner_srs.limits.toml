@@ -82,3 +82,9 @@ max = 33400
 figure = "lane_stream_cycles"
 value = "bench_stream_cycles * bench_lanes"
 max = 33400
+
+# Outline, fixed at RTL freeze: the 1.6:1 rectangle that 63% starting utilization gave the frozen RTL at
+# LANES = 2 (die 36,317 um2, about 241.1 x 150.7 um). The die may not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max = 36320
