@@ -81,7 +81,7 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(BUILD)/floorplan/regions.txt flow/place.tcl flow/scan.tcl flow/gate.tcl flow/libraries.tcl flow/layers.tcl $(FUNC_SDC) $(SDC_HELPER),$(TOOL_VERSIONS))
+	$(call stamp,$(PDN_DB) $(BUILD)/floorplan/regions.txt flow/place.tcl flow/spares.tcl flow/scan.tcl flow/gate.tcl flow/libraries.tcl flow/layers.tcl $(FUNC_SDC) $(SDC_HELPER),$(TOOL_VERSIONS))
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha $(PDN_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/place PDN_DB=$(PDN_DB) REGIONS=$(BUILD)/floorplan/regions.txt \

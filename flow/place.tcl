@@ -120,10 +120,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 estimate_parasitics -placement
 
-# Design repair
+# Spare cells
+source $flow_dir/spares.tcl
+estimate_parasitics -placement
+
+# Design repair, then setup repair with ideal clocks
+# Without the setup repair the placed design missed by 20.7 ps at the slow corner (pd-4), which the
+# tree and routing stages then repaired; with it, the placed design meets its own gate.
 repair_design
 estimate_parasitics -placement
 report_stage repair_design
+repair_timing -setup -setup_margin 5
+estimate_parasitics -placement
+report_stage repair_timing
 
 # Detailed placement
 detailed_placement
