@@ -31,6 +31,17 @@ proc global_overflow {report} {
     return $overflow
 }
 
+# The router keeps its congestion markers in the database and writes the report from them. A route
+# that ends clean stores none, and the report then repeats the markers of the route before, so each
+# route starts with them cleared.
+proc clear_route_markers {report} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete $report
+}
+
 # Worst setup slack at SS in ps, read from the path groups of the slow corner
 proc slow_setup_slack {} {
     with_output_to_variable text {report_checks -path_delay max -scenes slow -format slack_only -digits 3}
@@ -53,7 +64,7 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.05
 set congestion_report $stage_dir/congestion.rpt
-file delete $congestion_report
+clear_route_markers $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage global_route
@@ -66,8 +77,16 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
-file delete $congestion_report
+clear_route_markers $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+# The incremental update routes only repair's nets against the rest, so it can keep a track or two
+# of overflow (pd-5: one track in the lane array, from the first route). A full global route then
+# negotiates every net again, and ended clean there.
+if {[global_overflow $congestion_report] > 0} {
+    puts "route: [global_overflow $congestion_report] tracks over after the incremental update, routing globally again"
+    clear_route_markers $congestion_report
+    global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+}
 estimate_parasitics -global_routing
 report_stage global_route_repair
 write_db $stage_dir/${top}_global_route.odb
