@@ -135,7 +135,7 @@ include tests/scan/scan.mk
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-.PHONY: final-checks power-sources signoff
+.PHONY: final-checks power-sources views-commit signoff
 
 final-checks: $(FINAL_GDS)
 	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST) $(FINAL_DEF)
@@ -146,6 +146,16 @@ final-checks: $(FINAL_GDS)
 
 power-sources: $(FINAL_DB)
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+
+# Committed hand-off views: the small views of the final layout, which sign-off holds equal to the ones
+# rebuilt from it
+VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).sdc
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+	$(PYTHON) scripts/views_manifest.py $(addprefix views/,$(VIEW_FILES)) > views/README.rst.new
+	mv views/README.rst.new views/README.rst
 
 # Sign-off: every result rebuilt to GDS and the hand-off views, the project's checks on the final
 # layout, then the whole sign-off run, whose verdict is the target's

@@ -21,12 +21,30 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 read_spef $final_dir/${top}_$corner.spef
 
+# Each view's first line names the writer's release; it is replaced by a line of the project's, so
+# that a view rebuilt from the same layout by another release of the tool reads the same.
+proc mark_view {path open close} {
+    set stream [open $path r]
+    set lines [split [read $stream] \n]
+    close $stream
+    if {[string match "*generated-by*" [lindex $lines 0]]} {
+        set lines [lrange $lines 1 end]
+    }
+    set mark "$open Hand-off view of sunshiner_srs, written by make views (flow/views.tcl) from the routed layout; views/README.rst names the commit$close"
+    set stream [open $path w]
+    puts -nonewline $stream [join [linsert $lines 0 $mark] \n]
+    close $stream
+}
+
 if {"liberty" in $views} {
     write_timing_model -scene $corner -library_name ${top}_$corner $stage_dir/${top}_$corner.lib
+    mark_view $stage_dir/${top}_$corner.lib "/*" " */"
 }
 if {"lef" in $views} {
     write_abstract_lef -bloat_occupied_layers $stage_dir/$top.lef
+    mark_view $stage_dir/$top.lef "#" ""
 }
 if {"sdc" in $views} {
     write_sdc $stage_dir/$top.sdc
+    mark_view $stage_dir/$top.sdc "#" ""
 }
