@@ -73,3 +73,20 @@ reason = "the configuration word is held while config_ack is high, and the core 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of a chain segment for half a cycle where the chain crosses between ring_clk and core_clk flops"
+
+# Committed hand-off views, each equal to the one that make views rebuilds from the layout
+[[rebuilt]]
+committed = "views/sunshiner_srs.lef"
+built = "build/flow/views/sunshiner_srs.lef"
+
+[[rebuilt]]
+committed = "views/sunshiner_srs_slow.lib"
+built = "build/flow/views/sunshiner_srs_slow.lib"
+
+[[rebuilt]]
+committed = "views/sunshiner_srs_fast.lib"
+built = "build/flow/views/sunshiner_srs_fast.lib"
+
+[[rebuilt]]
+committed = "views/sunshiner_srs.sdc"
+built = "build/flow/views/sunshiner_srs.sdc"
