@@ -21,7 +21,7 @@ CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7s
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 BACKEND_TCL := flow/corners.tcl flow/layers.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER)
 
-.PHONY: cts route final gds views picture backend-selftest
+.PHONY: cts route final gds views timing-record picture backend-selftest
 
 # Clock tree
 cts: $(CTS_DB)
@@ -85,6 +85,33 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha $(FINAL_DB)
 	cp $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef $(VIEWS_DIR)/
 	touch $@
 
+# Timing record
+# Worst path of each group, the risk paths and the clock figures, one mode at one corner a session as
+# sign-off times them: setup and hold at the slow corner, hold at the fast one, in both modes.
+TIMING_DIR := $(BUILD)/timing
+TIMING_SESSIONS := "func slow setup hold" "func fast hold" "shift slow setup hold" "shift fast hold"
+TIMING_REPORTS := $(addprefix $(TIMING_DIR)/,func_slow.rpt func_fast.rpt shift_slow.rpt shift_fast.rpt)
+
+timing-record: $(TIMING_DIR)/summary.rst
+
+$(TIMING_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef \
+	    flow/timing_record.tcl flow/reports.tcl $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(TIMING_DIR)/done: $(TIMING_DIR)/inputs.sha $(FINAL_DB)
+	rm -f $@
+	set -e; for session in $(TIMING_SESSIONS); do \
+	    set -- $$session; mode=$$1; corner=$$2; shift 2; \
+	    sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	    PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(TIMING_DIR) FINAL_DIR=$(BUILD)/final CORNERS=$$corner MODE=$$mode \
+	    CHECKS="$$*" SDC_FILE=$$sdc THREADS=$(THREADS) $(PINNED) $(PNR) flow/timing_record.tcl 2>&1 \
+	    | tee $(TIMING_DIR)/$${mode}_$$corner.log; \
+	done
+	touch $@
+
+$(TIMING_DIR)/summary.rst: $(TIMING_DIR)/done scripts/timing_record.py
+	$(PYTHON) scripts/timing_record.py --layout $(FINAL_DB) --output $@ $(TIMING_REPORTS)
+
 # Layout pictures of the placed and the routed block
 picture: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/routed.png
 
@@ -109,4 +136,11 @@ backend-selftest: $(BUILD)/setup/done
 	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --top gds_missing_cell \
 	    --output $(BUILD)/selftest/missing_cell.gds 2>&1 | tee $(BUILD)/selftest/missing_cell.log
 	grep -q "no layout for 1 cells" $(BUILD)/selftest/missing_cell.log
+	rm -f $(BUILD)/selftest/timing_record.rst
+	! $(PYTHON) scripts/timing_record.py --layout none \
+	    --output $(BUILD)/selftest/timing_record.rst tests/cases/timing_record_bad.rpt \
+	    2>&1 | tee $(BUILD)/selftest/timing_record.log
+	grep -q "sch_rsp_status\[1\] has no slack" $(BUILD)/selftest/timing_record.log
+	grep -q "group in:sch (setup) has no path" $(BUILD)/selftest/timing_record.log
+	test ! -e $(BUILD)/selftest/timing_record.rst
 	@echo "backend-selftest: every check failed on its bad input"
