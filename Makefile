@@ -135,7 +135,7 @@ include tests/scan/scan.mk
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-.PHONY: final-checks power-sources views-commit signoff
+.PHONY: final-checks power-sources doc-pins views-commit signoff
 
 final-checks: $(FINAL_GDS)
 	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST) $(FINAL_DEF)
@@ -146,6 +146,12 @@ final-checks: $(FINAL_GDS)
 
 power-sources: $(FINAL_DB)
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+
+# Pin tables of the integration notes, generated from the routed DEF; LAYOUT names its run
+LAYOUT ?= $(error give LAYOUT, the run of the layout in build/flow)
+
+doc-pins: $(FINAL_DB)
+	$(PYTHON) scripts/pin_table.py $(FINAL_DEF) $(LAYOUT) doc/pins.rst
 
 # Committed hand-off views: the small views of the final layout, which sign-off holds equal to the ones
 # rebuilt from it

@@ -492,7 +492,10 @@ Units
      - clock_gate, reset_sync, sync_2ff
      - ICG with test enable, reset synchronizer, two-flop synchronizer
 
-The top ``sunshiner_srs`` has one parameter, LANES (default 6, accepted 2 to 8).
+The top ``sunshiner_srs`` has one parameter, LANES, the number of candidate lanes, accepted from 2 to 8. Its default
+is 2, and that is the configuration that is built: synthesis, layout and sign-off all run at LANES = 2. The plan's 6
+lanes would have given about 220,000 cells against the planned 85,000, because a lane came out near 28,000 cells
+rather than 8,000 (run synth-1).
 
 Interfaces between units
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,10 +559,49 @@ macros.
 
 **Capacity store.** 4 x 62 = 248 words of the 256 x 32 macro.
 
-**Search time.** A four-resource, four-port UE with the full codebook and max rank 4 has 248 jobs, so
-ceil(248 / 6) = 42 rounds of 128 cycles = 5,376 cycles at 6 lanes, plus the fill (pairing, the first broadcast, the
-lane latency of the last group and the answer). The limit is 33,400 lane-cycles, which leaves 190 cycles of fill at 6
-lanes (and 207 at 8). The lane latency of a group is therefore held to 150 cycles.
+**Search time.** A four-resource, four-port UE with the full codebook and max rank 4 has 248 jobs, which take
+ceil(248 / LANES) rounds of 128 cycles plus the fill (pairing, the first broadcast, the lane latency of the last group
+and the answer). The limit is 33,400 lane-cycles, search cycles times LANES, for the search alone and for the interval
+between responses in a stream. The room left for the fill is the limit over LANES less the rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - rounds
+     - cycles of the rounds
+     - limit / LANES
+     - room for the fill
+     - measured
+   * - 2 (built)
+     - 124
+     - 15,872
+     - 16,700
+     - 828
+     - search 15,966 cycles (fill 94), 31,932 lane-cycles; stream interval 15,964 cycles, 31,928 lane-cycles
+       (run signoff-3, bench workload)
+   * - 6 (planned, estimate)
+     - 42
+     - 5,376
+     - 5,566
+     - 190
+     - not built
+   * - 7 (estimate)
+     - 36
+     - 4,608
+     - 4,771
+     - 163
+     - not built
+   * - 8 (estimate)
+     - 31
+     - 3,968
+     - 4,175
+     - 207
+     - not built
+
+The lane latency of a group is held to 150 cycles. At 2 lanes the whole fill measured 94 cycles, well inside its
+room of 828. Only LANES = 2 has been built and measured, so the rows for 6 to 8 lanes are estimates from the round
+count, and whether the fill stays within the 163 cycles of the tightest case, 7 lanes, has not been checked.
 
 **Pass time.** One beat every three cycles gives 768 cycles per resource. Between groups the pass waits for the
 accumulators to drain and for the loop's next phase, about 24 cycles, so a resource takes about 960 cycles and four

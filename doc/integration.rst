@@ -1,0 +1,505 @@
+Sunshiner-SRS integration notes
+===============================
+
+Sunshiner-SRS is delivered as one flat hard block, ``sunshiner_srs``, 241.056 x 150.66 um on ASAP7, built with
+LANES = 2 and holding 19 fakeram7_128x64 and one fakeram7_256x32. The SoC places four identical instances, one per
+100 MHz carrier. Apart from where they sit, the instances differ only in their ring_id strap. The layout that these
+notes describe is the one of run pd-4 (commit 064b73f), which passed the whole sign-off run signoff-3. Its hand-off
+views (GDS, LEF abstract, Liberty for the slow and fast corners, netlist, SPEF and SDC) are built from it by
+``make views``. The LEF abstract marks every layer that the block uses as blocked over the whole die, so the SoC
+routes nothing across it.
+
+What the ports carry, the ring registers and the outcome of every collision are in the Sunshiner-SRS interface
+document. These notes cover what the SoC team needs to place, connect, power and test the block.
+
+Pins
+----
+
+Every signal pin is 0.084 um long and 0.024 um wide and stands on the die edge, on M4 on the west and east edges and
+on M5 on the north and south edges. Neighbouring pins are at least 0.096 um (two tracks) apart. The floorplan stage
+places them, each group on its own edge (Floorplan, section Pins), and the tables below are generated from the routed
+layout of pd-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span along the edge (um)
+   * - west
+     - channel ingest (ch\_)
+     - 156
+     - M4
+     - y 105.708 to 140.94
+   * - east
+     - scheduler port (sch\_)
+     - 65
+     - M4
+     - y 86.796 to 144.684
+   * - north
+     - register ring (ring\_)
+     - 106
+     - M5
+     - x 90.54 to 102.444, ring_clk at 120.54
+   * - south
+     - clock, reset and test
+     - 52
+     - M5
+     - x 4.428 to 236.652, core_clk at 120.54
+
+The channel estimator abuts on the west edge, so its output pins must meet the block's pins at the same heights. The
+floorplan stage's pin placer chose the order of the west pins, and the bits of ch_data and ch_noise are not in bus
+order. The order table below lists the west pins from south to north with the free tracks between them, and the LEF
+abstract gives every position. An order that the estimator prefers would need the pins placed again, and with them a
+new layout and sign-off run.
+
+.. include:: pins.rst
+
+Port budgets
+~~~~~~~~~~~~
+
+The block was closed to the budgets below, in its functional constraints. Each budget counts from the mean clock
+arrival at the block's registers, so the SoC's clock must reach those registers at the same time as its own, with the
+block's insertion delay (section Clocks) taken into the SoC's tree. Every minimum delay, in and out, is 0. The block's
+share is the period less the outside delay and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+     - input delay, max (ps)
+     - output delay, max (ps)
+     - block's share (ps)
+   * - channel ingest, west
+     - ch_valid, ch_data, ch_noise, ch_tag, ch_first, ch_last in; ch_ready out
+     - core_clk
+     - 380
+     - 380
+     - 542
+   * - scheduler port, east
+     - sch_req_* in; sch_req_ready, sch_rsp_* out
+     - core_clk
+     - 620
+     - 620
+     - 302
+   * - register ring, north
+     - ring_id, ring_in_valid, ring_in_data in; ring_out_valid, ring_out_data out
+     - ring_clk
+     - 1,800
+     - 1,800
+     - 2,170
+   * - resets
+     - core_rst_n, ring_rst_n
+     - none
+     - bounded to 952 ps from the pin to the synchronizer, no hold check
+     -
+     -
+   * - test
+     - test_mode, scan_en, scan_in
+     - none
+     - held at 0 by case analysis
+     - scan_out is 0 (gated by scan_en)
+     -
+
+The scheduler sits across the die, and its 620 ps each way cover the SoC's wire and the scheduler's own logic. Inside
+the block, every sch_req_* input goes straight into a flop and every output comes straight from one, with only
+buffers on the way (Sunshiner-SRS block specification, section Pipelines). In scan shift every port has 4,000 ps in
+and out of the 10,000 ps tester period, and test_mode and scan_en are held at 1.
+
+Every input was timed as driven by a BUFx4_ASAP7_75t_R and every output as loaded with 5 fF, in both modes. The
+SoC's drivers must be at least that strong, and an output whose wire and loads exceed 5 fF (the scheduler's wire
+across the die, for example) needs a buffer of the SoC's own close to the pin. Every signal port has a buffer inside
+the block (added after run signoff-1).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional mode
+     - scan shift
+   * - core_clk
+     - south edge, x = 120.54 um, M5
+     - 0.952 ns (1.05 GHz)
+     - 10 ns, tester clock
+   * - ring_clk
+     - north edge, x = 120.54 um, M5
+     - 4.0 ns (250 MHz), asynchronous to core_clk
+     - 10 ns, the same tester clock
+
+Both clocks were timed with 30 ps setup and 8 ps hold uncertainty, and with 5% on-chip variation on cells and nets
+(10% on the SRAMs). Setup was closed at SS (0.63 V, 100 C) and hold at SS and FF, in both modes. In the functional
+mode the two clocks are asynchronous, and each crossing between them is bounded to one core_clk period with no hold
+check, since it passes a two-flop synchronizer.
+
+.. list-table:: Clock insertion delay and skew, figures from run timing-1
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - corner
+     - insertion delay (ps)
+     - skew (ps)
+   * - core_clk
+     - functional
+     - SS
+     -
+     -
+   * - core_clk
+     - functional
+     - FF
+     -
+     -
+   * - ring_clk
+     - functional
+     - SS
+     -
+     -
+   * - ring_clk
+     - functional
+     - FF
+     -
+     -
+   * - core_clk
+     - scan shift
+     - SS
+     -
+     -
+   * - core_clk
+     - scan shift
+     - FF
+     -
+     -
+   * - ring_clk
+     - scan shift
+     - SS
+     -
+     -
+   * - ring_clk
+     - scan shift
+     - FF
+     -
+     -
+
+The table is filled from the timing record of the signed-off layout.
+
+In scan shift both clock ports carry one 100 MHz tester clock. The shift constraints give the two clocks the same
+period and waveform and no exception between them, so the block was timed as one synchronous design, with the
+tester clock reaching both ports at the same time. The SoC must therefore feed both ports of an instance from one
+point of its test clock, because skew between the two ports comes straight off the hold margins between the domains
+(the worst hold slack over both modes was +6.7 ps in signoff-3). Where a scan chain passes from core_clk flops to
+ring_clk flops, a lockup latch holds the bit for half a cycle (section Test).
+
+Resets and handshakes
+---------------------
+
+Each clock domain has its own active-low reset port, asynchronous to both clocks. Inside, each reset passes a
+synchronizer of three flops in its own domain: two synchronizer stages, then the register that resets the logic.
+Both edges are synchronized, because the ASAP7 scan flops have no asynchronous clear and every flop is reset
+synchronously. Both resets must be held low for at least 8 ring_clk cycles (32 ns), alone or together (Sunshiner-SRS
+interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - what it does
+   * - core_rst_n
+     - core_clk
+     - Clears the UE in progress, the channel store's contents, the request queue, the search, the lanes, the
+       capacity-valid flag and the core's counters. A response that was due is not sent. The ring keeps its
+       registers and reads CORE_IN_RESET = 1 in STATUS, and the core pulls CONFIG again after the reset. The ingest
+       then discards beats until the next ch_first.
+   * - ring_rst_n
+     - ring_clk
+     - Returns CONFIG to its defaults (KP 2, KI 5, ALIGN_EN 1) and marks it changed, so the core pulls the defaults.
+       ring_out_valid is 0 while the reset is low and in the cycle it is released, so every packet that reaches the
+       node then is dropped. The core keeps working, and a search in progress completes.
+   * - test_mode = 1
+     - both
+     - Bypasses both synchronizers, so each reset port drives its domain's reset directly. The bypass is built from
+       kit cells so that synthesis cannot merge it into the logic behind it.
+
+The ready registers of the two core_clk ports, ch_ready and sch_req_ready, are reset from the second synchronizer
+stage. They fall three or four core_clk edges after core_rst_n falls, one cycle before the logic behind them is
+reset, so that no port takes a transfer into logic in reset. After the reset ends they rise at the edge at which the
+logic leaves reset, and the first transfer can be taken at the next edge. The ring has no ready, and ring_out_valid
+stays 0 for the time given in the table.
+
+Every transfer on the west and east edges is a valid/ready handshake in core_clk (Sunshiner-SRS interface, sections
+Channel ingest (west) and Scheduler port (east)). ch_ready falls in the cycle after ch_last and stays low until the
+block has read the whole UE. sch_rsp_valid is a single-cycle pulse with no backpressure, so the scheduler must take
+every response in the cycle it is offered. Inside the block, the core and the ring exchange CONFIG and the status
+snapshot through four-phase handshakes whose request and acknowledge levels cross in two-flop synchronizers. At the
+ring this shows only as the age of the status registers, at most about 20 ring_clk cycles, and as the few cycles
+before a CONFIG write reaches the core.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a daisy chain of 48-bit packets in ring_clk: command in [47:46], node ID in [45:40], register address in
+[39:32] and data in [31:0]. Each node registers every packet and sends it on one ring_clk cycle later. A read or
+write request whose node ID equals the node's ring_id is answered in place, and every other packet passes unchanged.
+Four instances in one ring therefore add four ring_clk cycles to its loop.
+
+Each instance needs its own ring_id[5:0], distinct from every other node of the ring. The SoC assigns the four values
+and ties them as static straps, which must not change while ring_rst_n is high. The functional constraints time
+ring_id as a ring_clk input with the ring's 1.8 ns. Because a node in ring reset drops every packet that reaches it,
+a ring reset of one instance also cuts the ring for the nodes behind it. The CAPABILITY register of every instance
+reads LANES = 2.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, VDD and VSS, 1.6 um wide, running from y = 2.151 to 148.509 um (pin
+table above). The straps of one net are 10.8 um apart, and 5.4 um apart over x = 23 to 155 um, the span of the
+channel store and the covariance column. M8 and M9 over the block carry the block's mesh and nothing else (Power grid,
+section Structure).
+
+The drop analysis assumed the SoC's bumps below. Each source is a point of an M9 strap of the rail that passes under
+a bump of that rail (39 points for VDD and 48 for VSS in signoff-3). Bumps that the die cuts at its edge count with
+the part that lies on the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump
+     - centres, from the die's lower left corner (um)
+   * - VDD
+     - 16 um, on a 50 um grid
+     - (25 + 50 i, 25 + 50 j)
+   * - VSS
+     - 16 um, on a 50 um grid
+     - (50 i, 50 j), offset from VDD by 25 um in both directions
+
+The analysis covers an instance placed unrotated with its lower left corner on a VSS bump position of that grid.
+Any other placement against the bumps needs its own drop run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static drop, VDD (limit 3%, 21 mV at 0.7 V)
+     - 2.62% (18.3 mV), at channel-store SRAM 3
+     - signoff-3
+   * - static drop, VSS (limit 3%)
+     - 2.69% (18.8 mV), at a lane register between the channel store and the covariance column
+     - signoff-3
+   * - power at the workload, one instance (typical corner)
+     - 166.1 mW, about 237 mA on each rail at 0.7 V
+     - signoff-3
+   * - of that, in the SRAMs
+     - about 128.5 mW: 59 mW from their Liberty views and 69.5 mW of the specification's estimates added on top
+     - signoff-3
+   * - power at the workload, four instances
+     - 664.4 mW, about 949 mA on each rail
+     - 4 x signoff-3
+
+Several parts of these figures are estimates. The SRAMs are the kit's black boxes, so their power is the
+specification's estimate (3.5 mW for each 128x64 and 3 mW for the 256x32) added to what their Liberty views state,
+which counts them about twice and makes the total pessimistic. Their timing views are typical only, so every path
+through an SRAM is an estimate too, timed with a 10% derate. The activity comes from the bench's workload run without
+cell delays, which leaves out glitch power. The drop is static, with ideal supplies at the bump points. No dynamic
+drop analysis was run.
+
+The drop of 2.69% uses most of the 3% on its own. The package, the bumps and the SoC's grid above the block add
+their drop to it, so if the SoC holds 3% from bump to cell in total, that budget has to be shared out between the
+SoC and the block.
+
+Test
+----
+
+The block is full scan, with 24 chains stitched by location after placement and clock gating that scan_en forces
+on. The chains of the signed-off layout, from the scan stitch of run pd-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clocks
+     - scan_out against scan_in
+   * - 0 to 2, 4 to 12, 14, 15, 17, 18, 20, 22
+     - 580
+     - core_clk
+     - not inverted
+   * - 13, 16, 19, 21, 23
+     - 579
+     - core_clk
+     - inverted
+   * - 3
+     - 579
+     - core_clk, then ring_clk after lockup latch scan_lockup_3
+     - inverted
+
+The chains hold 13,914 scan flops. Chain n runs from scan_in[n] to scan_out[n]. Each flop passes its inverted output
+(QN) to the next, so a chain of odd length inverts. The first stage of each reset synchronizer (u_core_rst.s1 and
+u_ring_rst.s1) stays out of the chains, with its scan input and scan enable tied low. Every other synchronizer's
+second stage follows its first stage in the same chain. The single lockup latch, a DLLx1 on core_clk, sits where
+chain 3 passes from core_clk flops to ring_clk flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - use
+   * - test_mode
+     - south
+     - Static. 1 for the whole test: bypasses the reset synchronizers and turns every SRAM chip enable off.
+       0 in operation.
+   * - scan_en
+     - south
+     - 1 during shift: every scan flop takes its scan input and every clock gate is enabled. Drives a buffer tree
+       of 636 cells in 4 levels (pd-4). 0 in operation.
+   * - scan_in[23:0]
+     - south, in two groups near the corners
+     - Chain inputs. Tied low by the SoC in operation.
+   * - scan_out[23:0]
+     - south
+     - Chain outputs, each ANDed with scan_en, so they are 0 whenever scan_en is 0.
+
+A test holds test_mode at 1 throughout, shifts with scan_en at 1 and both clock ports on the 100 MHz tester clock,
+and captures with scan_en at 0. The reset ports then act directly, so the tester controls reset. The SRAMs are off
+in test and are not covered by scan, and the block has no memory self-test.
+
+Capture (test_mode 1, scan_en 0) is not a mode of its own. The shift mode also times every flop's functional input,
+at the tester clock with both clock ports as one, so most capture paths are covered there. Not covered are the paths
+that scan_en itself changes: the clock gates' enables, which shift forces on, and the change of scan_en through its
+tree of 636 cells, which neither mode times because both hold scan_en constant.
+
+A shift simulation through every chain on the final netlist passed (``make final-checks`` at commit 064b73f).
+Stuck-at fault coverage was not measured: no run generates patterns or grades faults.
+
+Rebank map
+----------
+
+The memory release withdrew the fakeram_256x64 shape, of which the architecture had planned ten instances. The
+stores are now built from the release's smaller shapes, and the channel store keeps its read latency of 3 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - planned
+     - built
+     - organization
+     - read latency
+   * - channel store
+     - 8 x fakeram_256x64
+     - 16 x fakeram7_128x64
+     - 8 banks of two macros, 128 words of 64 bits each
+     - 3 cycles from address issue to registered data, bank select included
+   * - covariance store
+     - 2 x fakeram_256x64
+     - 3 x fakeram7_128x64
+     - 320 entries, entry e in macro e mod 3 at word e div 3 (107 of 128 words)
+     - 2 cycles from address issue to the broadcast register
+   * - capacity store
+     - 1 x fakeram7_256x32
+     - 1 x fakeram7_256x32, unchanged
+     - 248 of 256 words
+     - 2 cycles from the request register to registered data
+
+In the channel store, bank b is {resource, group[2]} and the word is {group[1:0], receive port}. Macro 2b holds the
+low 64 bits of a beat (ch_data[63:0], transmit ports 0 and 1) and macro 2b+1 the high 64 bits (ch_data[127:64],
+ports 2 and 3). The instances are ``u_chan_store.g_macro[m].u_sram.u_macro``, placed as the Floorplan document
+describes in section Macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - resource
+     - groups
+     - macros (low, high)
+     - column pair, level from the south
+   * - 0
+     - 0
+     - 0 to 3
+     - 0, 1
+     - west pair, 1
+   * - 1
+     - 0
+     - 4 to 7
+     - 2, 3
+     - west pair, 2
+   * - 2
+     - 1
+     - 0 to 3
+     - 4, 5
+     - west pair, 3
+   * - 3
+     - 1
+     - 4 to 7
+     - 6, 7
+     - west pair, 4
+   * - 4
+     - 2
+     - 0 to 3
+     - 8, 9
+     - east pair, 1
+   * - 5
+     - 2
+     - 4 to 7
+     - 10, 11
+     - east pair, 2
+   * - 6
+     - 3
+     - 0 to 3
+     - 12, 13
+     - east pair, 3
+   * - 7
+     - 3
+     - 4 to 7
+     - 14, 15
+     - east pair, 4
+
+The channel store's read latency, bank select included, and the capacity store's are held by assertions in every
+bench run (signoff-3). No instance of the withdrawn shape is in the netlist, DEF or GDS (``make final-checks`` at
+commit 064b73f).
+
+Spare cells
+-----------
+
+The layout carries 47 islands of spare cells over the logic areas, each of 4 NAND2x1, 4 NOR2x1, 3 INVx2, 2 BUFx2,
+2 AO22x1, 1 AOI22x1, 2 XOR2x1 and 3 SDFHx1, all ASAP7 LVT, with their inputs tied low by TIELOx1 cells (one for every
+7 cells) and their flops clocked by the clock of their area. They are named spare_*, and the Floorplan document gives
+their places and use.
+
+Known limits and open items
+---------------------------
+
+The block passed the whole sign-off run signoff-3. What that run and the project's own checks left open:
+
+- The flow's placement gate (placed design, before the clock tree, with no repair after placement) missed setup by
+  20.7 ps in pd-4, within the 5% of the period allowed there. The tree and routing stages repaired it, and the
+  routed layout meets setup.
+- Sign-off's DRC ran on 80 of the die's 400 windows (signoff-3). No run with other windows has been made.
+- The RTL-to-netlist check proved all but 1,411 of 43,289 compare points, in the lanes' projection, and simulated
+  those (signoff-3).
+- The SRAMs are the kit's black boxes, timed by typical views only, with power from the specification's estimates.
+- Four mutants survive the bench, each explained in run mutants-1. Two of them show redundant qualifiers in the
+  frozen RTL.
+- A lane is about 28,000 cells against the plan's 8,000, so the block is built at LANES = 2 (run synth-1). The
+  search still meets the lane-cycle limit (signoff-3).
+- The project's CI takes about 25 minutes, near its 30-minute aim.
+
+Open for the integration:
+
+- The clock insertion delay and skew table is filled by run timing-1.
+- Stuck-at coverage has not been measured. The change of scan_en between shift and capture, and the clock gates'
+  enables in capture, have not been timed.
+- The block's static drop uses most of the 3% on its own. How the 3% is shared between the SoC above the bumps
+  and the block is not set by the specification.
