@@ -10,7 +10,8 @@ in on the south edge.
 
 The floorplan stage (``flow/floorplan.tcl``) builds all of this from the synthesized netlist. It finds macros by
 master and instance name and ports by name pattern, so no list of instances is kept anywhere. The figures on this
-page come from the flow's floorplan and placement stages at LANES 2, built from commit 11209a3.
+page come from the flow's floorplan and placement stages at LANES 2 in run pd-5 (commit 638f8cc), the layout that
+sign-off run signoff-4 judged.
 
 Outline
 -------
@@ -19,13 +20,14 @@ Before sizing anything, the stage swaps every flop for its scan twin (DFFHQNx1 t
 flops at LANES 2), so that the core is sized for the scan netlist. The core area is the cell and macro area over the
 starting utilization of 63%:
 
-    (14,407.5 um2 of cells + 7,213.0 um2 of macros) / 0.63 = 34,318 um2
+    (14,595.5 um2 of cells + 7,213.0 um2 of macros) / 0.63 = 34,617 um2
 
 The macros are 19 fakeram7_128x64 of 16.72 x 21.6 um and one fakeram7_256x32 of 8.36 x 42.0 um. The die keeps a
 margin of 2.16 um (eight rows) around the core for the pins, so its height h solves
-(1.6 h - 4.32)(h - 4.32) = 34,318 um2, which gives h = 150.0 um. Rounded to whole rows of 0.27 um and sites of
-0.054 um, the core is 539 rows of 4,360 sites, 235.44 x 145.53 um (34,263.6 um2), and the die is
-239.76 x 149.85 um. The utilization comes out at 63.1%, and the outline is fixed at RTL freeze.
+(1.6 h - 4.32)(h - 4.32) = 34,617 um2, which gives h = 150.6 um. Rounded to whole rows of 0.27 um and sites of
+0.054 um, the core is 542 rows of 4,384 sites, 236.736 x 146.34 um (34,643.9 um2), and the die is
+241.056 x 150.66 um (36,317 um2). The utilization comes out at 62.95%. The outline was fixed at RTL freeze, and the
+die may not grow past 36,320 um2.
 
 Macros
 ------
@@ -47,7 +49,7 @@ high 64 bits. A bank is {resource, group[2]}, so the west pair holds resources 0
 
 The covariance store is a column of three, 15 um east of the core's middle and centred north-south, in MY so that
 its pins face the lanes. The stage moves it further east if it would leave under 14 um of rows after the channel
-store's east halo. At LANES 2 that strip is 17.84 um wide and the column stays where it is. The capacity store is in
+store's east halo. At LANES 2 that strip is 18.49 um wide and the column stays where it is. The capacity store is in
 R0 with its pins west towards the sequencer, 16 um from the east core edge so that a strip stays free for the
 scheduler port registers.
 
@@ -63,7 +65,7 @@ scheduler port registers.
      - u_chan_store g_macro 0, 2, 4, 6 (banks 0 to 3, low halves)
      - MY
      - 18.160
-     - 25.680, 51.264, 76.896, 102.480
+     - 26.208, 51.792, 77.424, 103.008
    * - channel store, pair 0 east column
      - u_chan_store g_macro 1, 3, 5, 7 (banks 0 to 3, high halves)
      - R0
@@ -82,13 +84,13 @@ scheduler port registers.
    * - covariance store
      - u_cov_store g_way 0, 1, 2
      - MY
-     - 134.880
-     - 38.640, 64.224, 89.856
+     - 135.528
+     - 38.880, 64.512, 90.096
    * - capacity store
      - u_cap_store (fakeram7_256x32)
      - R0
-     - 213.240
-     - 54.000
+     - 214.536
+     - 54.288
 
 The rows are cut around the macros and their halos, and tap cells go in every 25 um with end caps at each cut.
 
@@ -124,8 +126,8 @@ Pins
      - M5
      - core_clk at the middle, the others along the edge
 
-Pins keep 4.32 um from the corners and stand at least two tracks apart. Both clock pins land at x = 119.87 um, 10 nm
-off the middle of the die, where the pin snaps to a track.
+Pins keep 4.32 um from the corners and stand at least two tracks apart. Both clock pins land at x = 120.54 um, 12 nm
+off the middle of the die, where the pin snaps to a track. The integration notes list every pin with its position.
 
 Regions and placement
 ---------------------
@@ -145,43 +147,138 @@ its rows, which leaves out the macros and their halos. No region may exceed 80%.
    * - ingest_strip
      - 2.16 to 16.16
      - channel ingest registers, next to the ch\_ pins
-     - 63.8%
+     - 65.0%
    * - store_channel_0, store_channel_1
-     - 36.88 to 44.88, 86.32 to 94.32 (y 23.65 to 126.05)
+     - 36.88 to 44.88, 86.32 to 94.32 (y 24.19 to 126.59)
      - bank address and write registers, first bank mux level
-     - 61.6%, 57.8%
+     - 65.9%, 61.9%
    * - store_north, store_south
      - 16.16 to 115.04, above and below the channel store
      - alignment fit and covariance engine
-     - 62.9%, 65.7%
+     - 61.5%, 64.6%
    * - store_east_face
-     - 115.04 to 132.88
+     - 115.04 to 133.53
      - last bank mux level, read register, correlator and derotator
-     - 62.1%
+     - 64.5%
    * - covariance_column
-     - 132.88 to 153.60
+     - 133.53 to 154.25
      - covariance store and broadcast register
-     - 64.2%
+     - 62.7%
    * - lane_array
-     - 153.60 to 193.24
+     - 154.25 to 194.54
      - candidate lanes
-     - 64.3%
+     - 65.3%
    * - sequencer
-     - 193.24 to 223.60
+     - 194.54 to 224.90
      - sequencer and capacity store
-     - 65.7%
+     - 66.1%
    * - scheduler_strip
-     - 223.60 to 237.60
+     - 224.90 to 238.90
      - scheduler port registers, next to the sch\_ pins
-     - 60.0%
+     - 59.6%
 
 Global placement (``flow/place.tcl``) is timing-driven and routability-driven, with a target density of 0.68. The
 target sits below the 80% region limit because the placer lets bins run over it by the overflow it ends at, which was
 0.0995 here. Routability is on because with timing alone the global route overflowed on M2, M4 and M6 in the
 logic beside the scheduler pins, while the die as a whole used a quarter of its tracks. Timing repair during
-global placement added 479 um2 (3.3%) of cells, so the first placement holds 22,194 um2 in the core, macros and taps
-included, which is 64.8%. Detailed placement ends at 22,188 um2, and the densest regions are store_south and
-sequencer at 65.7%.
+global placement added 3.25% of cell area, so the first placement holds 15,171.3 um2 of cells and 7,213.0 um2 of
+macros, 64.6% of the core. Port buffers, the spare cells, design repair and the setup repair at placement bring the
+design to 22,578 um2, and the densest region after detailed placement is the sequencer at 66.1%.
+
+Spare cells
+-----------
+
+A released block is mended by metal-only ECOs, so the placement stage (``flow/spares.tcl``) adds 47 islands of spare
+cells right after the scan stitch, before design repair. Each island holds a mix from which a small function or a
+register can be built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per island
+     - in the block
+     - use
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - 188 each
+     - any two-input gate, or an AND/OR with an inverter
+   * - INVx2
+     - 3
+     - 141
+     - inversion, or a NAND2 or NOR2 input turned round
+   * - BUFx2
+     - 2
+     - 94
+     - a repeater, or a hold delay
+   * - AO22x1, AOI22x1
+     - 2 and 1
+     - 94 and 47
+     - a 2:1 mux (AO22 and an INVx2 on the select), AND-OR logic
+   * - XOR2x1
+     - 2
+     - 94
+     - parity, comparison, an inverter that can be turned off
+   * - SDFHx1
+     - 3
+     - 141
+     - a register bit, the design's own scan flop
+   * - TIELOx1
+     - 3
+     - 141
+     - holds the inputs of up to seven spare cells low
+
+All are LVT cells, the threshold voltage of most of the design, and the x1 drives are those that most of its gates
+and flops use. The 1,128 cells are 1.0% of the layout's standard cells. Every input is tied low by the island's tie
+cells, one for every seven spares, so that no tie net runs far. A flop's clock pin is joined to the clock of its area
+before the clock tree is built, so each spare flop is a leaf of the tree and an ECO needs no new clock wiring. The
+gates, the tie cells and the tie nets are dont_touch, so that repair neither removes nor resizes them. The flops are
+not, since the tree builder has to connect their clock pins, and nothing else changes a flop with no load. The flops
+take no part in scan. The chain report lists them as left out, and the scan check holds their scan inputs and
+enables tied low.
+
+The islands follow the regions below (section Regions and placement). A region gets a grid of islands as square as
+its count allows, and the two islands of the register ring stand by the ring pins at the north edge, on ring_clk.
+Their instances are named ``spare_<island>_<n>`` and ``spare_<island>_tie<n>``, and
+``build/flow/place/spares.rpt`` gives every island's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - regions
+     - islands
+     - centres (um)
+   * - ingest_strip
+     - 3
+     - x 9.16, y 26.6, 75.3, 124.1
+   * - store_channel_0, store_channel_1
+     - 2 each
+     - x 40.88 and 90.32, y 49.8 and 101.0
+   * - store_north, store_south
+     - 4 each
+     - x 28.5, 53.2, 78.0, 102.7, y 137.6 and 13.2
+   * - store_east_face, covariance_column
+     - 4 each
+     - x 124.28 and 143.89, y 20.5, 57.0, 93.6, 130.2
+   * - lane_array
+     - 10
+     - x 164.32 and 184.46, y 16.8, 46.1, 75.3, 104.6, 133.9
+   * - sequencer
+     - 8
+     - x 209.72, y 11.3 to 139.4 every 18.3
+   * - scheduler_strip
+     - 4
+     - x 231.90, y 20.5, 57.0, 93.6, 130.2
+   * - register ring (ring_clk)
+     - 2
+     - x 58.0 and 70.0, y 139.0
+
+A metal-only ECO on the routed database takes the nearest free spare of the needed function, disconnects the inputs
+it uses from their tie net, and connects them and its output to the nets of the change. For a spare flop, D (and SE
+and SI if the register must be in scan) come off the tie net as well. Every net whose pins changed has its wires
+removed, and the router then routes those nets again incrementally (global route, then detailed route), with every
+cell held where it stands. The fill, the rails and the mesh stay as they are, so only the metal and via masks change.
+The ECO is a stage of its own, scripted like the others, and sign-off judges its layout like any other.
 
 Routing layers and power grid
 -----------------------------
@@ -189,7 +286,7 @@ Routing layers and power grid
 Signals route on M2 to M7, with M1 left to the cells' own pins, and clock nets on M4 to M7 (``flow/layers.tcl``,
 read by every stage from placement on). M8 and M9 carry only the power mesh. Its straps are 1.6 um wide, VDD and
 VSS alternate, and each net has a strap every 10.8 um, or every 5.4 um over the channel store's span, where 16 of the
-20 macros draw their current. The M9 straps are the block's supply pins. Cell rails on M1 and M2 reach the mesh
+20 macros draw their current, and on M9 over the covariance column too. The M9 straps are the block's supply pins. Cell rails on M1 and M2 reach the mesh
 through via stacks and M7 landing straps, and each SRAM's M4 supply pins are strapped on M5 and joined to M8. The
 Power grid document gives the structure and derives it from the IR-drop budget.
 
