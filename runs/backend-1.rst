@@ -12,10 +12,9 @@ Clock tree
 ----------
 
 The tree builder made one tree for core_clk (root buffer beside the port at the middle of the south edge) and one for
-ring_clk, with BUFx12f buffers and wires estimated as M5::
-
-    [INFO CTS-0901]  Latency 242.8 - 255.5 ps, skew 12.7 ps, largest slew at a register 38.9 ps, wire 20394 um
-    [INFO CTS-0901]  Latency 125.5 - 127.4 ps, skew 1.9 ps, largest slew at a register 31.3 ps, wire 844 um
+ring_clk, with BUFx12f buffers and wires estimated as M5. The core_clk tree reached its registers at 242.8 to
+255.5 ps (skew 12.7 ps, 20,394 um of wire), and the ring_clk tree at 125.5 to 127.4 ps (skew 1.9 ps), with the
+largest slew at a register 38.9 ps (tree summary in the tool folder's log excerpts).
 
 The 20 SRAM clock pins are taken off core_clk before the tree and come back in six groups of at most four macros
 (25 fF a pin), each behind its own buffer. For each group the stage tries the nearest eight ungated tree nets whose
@@ -53,10 +52,10 @@ Global route
 ------------
 
 The global route ended 29 tracks over the adjusted capacity, all on M6 over the back-to-back macro pair of the
-channel store, and the gate stopped the stage before detailed routing::
+channel store, and the gate stopped the stage before detailed routing. The router counted 29 gcell edges one track
+over, each with free tracks left before the adjustment, and the tightest area at (84.4, 49.0) to (86.6, 51.3) um, at
+102% of what detailed routing can fill (router lines in the tool folder's log excerpts)::
 
-    [INFO GRT-9010] 29 gcell edges exceed the adjusted capacity by 29 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (84.4, 49.0) (86.6, 51.3) um: 102% of what detailed routing can fill
     route: global route overflow 29 tracks, setup slack at SS 15.6 ps
 
 M1 to M4 are blocked over the SRAMs, so every wire that crosses the store east to west runs on M6. In this netlist

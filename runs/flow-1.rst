@@ -10,10 +10,8 @@ SRAM supply pins
 ----------------
 
 The static drop analysis of the layout tool warned that part of every 128x64 macro's supply pins reached no
-strap::
-
-    [WARNING PSM-9101] Net VDD: 19 pin(s) of blocks have metal that no wire or via joins to a source, most of all
-    u_chan_store.g_macro\[10\].u_sram.u_macro/VDD (21.4 % of its area).
+strap: 19 macro VDD pins had metal that no wire or via joined to a source, the worst 21.4% of its area on
+u_chan_store.g_macro[10] (the log lines are in the tool folder's log excerpts).
 
 The macros of a column stood edge to edge, so each one's 2 um halo lay over its neighbour. The grid builder keeps
 M5 straps out of another instance's halo, which left the bottom and top three VDD rows of M4 (6 of 28) without a

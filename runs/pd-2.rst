@@ -12,9 +12,8 @@ The last overflow sat in gcell columns 5.4 um apart, at x = 192.7, 197.8, 203.5 
 138 um, which is the dense logic beside the scheduler pins on the east edge. Those columns are the M7 landing
 straps, where a rail stack stands at every rail and its M4 and M6 pads close about a fifth of the horizontal
 tracks. The router already counts those tracks as blocked, and the layer adjustment then took another 25% (M4) or
-10% (M6) off what was left. The router's own note said every remaining edge still had free tracks::
-
-    [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+10% (M6) off what was left. The router's own note said that each of the 16 edges over the adjusted capacity still
+had free tracks (tool folder, log excerpts).
 
 The die as a whole used a quarter of its tracks (24.7%).
 
