@@ -164,10 +164,13 @@ views-commit: views
 	mv views/README.rst.new views/README.rst
 
 # Sign-off: every result rebuilt to GDS and the hand-off views, the project's checks on the final
-# layout, then the whole sign-off run, whose verdict is the target's
-signoff: checks final-checks views picture
+# layout, then the whole sign-off run, whose verdict is the target's. SIGNOFF_FLAGS=--release makes it
+# the release run.
+SIGNOFF_FLAGS ?=
+
+signoff: checks final-checks views timing-record picture
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
 	    status=$$?; cat $(SIGNOFF_OUT)/full.log; exit $$status
 
 # Continuous integration: the README's test command
