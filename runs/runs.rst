@@ -115,3 +115,12 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 0
      - 0
      - 22,721 (66%)
+   * - pd-5 (signoff-4)
+     - 638f8cc
+     - GDS, whole sign-off run
+     - +20.2
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 23,012 (66%)
