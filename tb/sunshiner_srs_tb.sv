@@ -331,9 +331,17 @@ module sunshiner_srs_tb;
   //--------------------------------------------------------------------------------------------------------------------
   // Scheduler port: request driver and response checker
 
+  // How a response is judged: against the model, on its tag and status alone, or against the bench's own
+  // expectation where the model does not follow the block (test mode)
+  localparam int CHECK_MODEL = 0;
+  localparam int CHECK_STATUS = 1;
+  localparam int CHECK_BENCH = 2;
+
   typedef struct {
     req_t req;
     int gap;
+    int check;
+    rsp_t expect_rsp;
   } request_item_t;
 
   request_item_t request_queue [$];
@@ -341,6 +349,8 @@ module sunshiner_srs_tb;
   longint accept_cycle [$];
   rsp_t response_log [$];
   longint response_cycle [$];
+  int response_check [$];
+  rsp_t response_expect [$];
 
   function automatic string show_response(rsp_t r);
     return $sformatf("tag %0d status %0d sri %0d tpmi %0d rank %0d capacity %0d", r.tag, r.status, r.sri, r.tpmi,
@@ -385,6 +395,8 @@ module sunshiner_srs_tb;
       case (core_window())
         WINDOW_OPEN: begin
           model.request(req);
+          response_check.push_back(request_queue[0].check);
+          response_expect.push_back(request_queue[0].expect_rsp);
           accept_cycle.push_back(core_cycle + 1);
           requests_taken++;
           void'(request_queue.pop_front());
@@ -401,6 +413,8 @@ module sunshiner_srs_tb;
   function automatic void check_response();
     rsp_t got;
     rsp_t want;
+    rsp_t own;
+    int check;
     if (sch_rsp_valid !== 1'b1) begin
       return;
     end
@@ -413,9 +427,16 @@ module sunshiner_srs_tb;
       fail($sformatf("a response (%s) was sent while the core is in reset", show_response(got)));
       return;
     end
+    check = response_check.size() != 0 ? response_check.pop_front() : CHECK_MODEL;
+    own = response_expect.size() != 0 ? response_expect.pop_front() : '0;
     if (!model.next_response(want)) begin
       fail($sformatf("unexpected response: %s", show_response(got)));
-    end else if (got !== want) begin
+    end else if (check == CHECK_STATUS && (got.tag !== want.tag || got.status !== want.status)) begin
+      fail($sformatf("response %0d: got %s, expected tag %0d status %0d", response_log.size(), show_response(got),
+                     want.tag, want.status));
+    end else if (check == CHECK_BENCH && got !== own) begin
+      fail($sformatf("response %0d: got %s, expected %s", response_log.size(), show_response(got), show_response(own)));
+    end else if (check == CHECK_MODEL && got !== want) begin
       fail($sformatf("response %0d: got %s, expected %s", response_log.size(), show_response(got), show_response(want)));
     end
     response_log.push_back(got);
@@ -452,6 +473,8 @@ module sunshiner_srs_tb;
     end else if (core_checks && !core_reset_taken && core_low_edges >= 3) begin
       core_reset_taken = 1'b1;
       model.core_reset();
+      response_check.delete();
+      response_expect.delete();
       frame_active = 1'b0;
       ready_expect_now = -1;
       ready_expect_next = -1;
@@ -813,9 +836,15 @@ module sunshiner_srs_tb;
   endfunction
 
   function automatic void queue_request(req_t req, int gap = 0);
+    queue_checked_request(req, CHECK_MODEL, '0, gap);
+  endfunction
+
+  function automatic void queue_checked_request(req_t req, int check, rsp_t expect_rsp, int gap = 0);
     request_item_t item;
     item.req = req;
     item.gap = gap;
+    item.check = check;
+    item.expect_rsp = expect_rsp;
     request_queue.push_back(item);
   endfunction
 
@@ -1148,16 +1177,19 @@ module sunshiner_srs_tb;
 
   // Overrides after searches on channels sent through one precoder, so that a chosen job is the best of its rank:
   // rank 2 with +j and -j entries on a channel of a few LSBs, where every bit of B reaches the LF values; rank 3 of
-  // scale class 12; rank 4 with strongly correlated layers, so that every factor of the LDL is in play. Each goes
-  // once as resource 0 and once behind a zero two-port resource, whose 9 jobs move it to the other lane parity.
+  // scale class 12; rank 4 with strongly correlated layers, so that every factor of the LDL is in play; the
+  // partially coherent rank 4 of scale class 8; and rank 2 on two nearly parallel ports at high SNR, where the
+  // pivots of the LDL cancel to a few LSBs of their operands. Each goes once as resource 0 and once behind a zero
+  // two-port resource, whose 9 jobs move it to the other lane parity.
   task automatic override_precoded();
-    int ranks [3] = '{2, 3, 4};
-    int tpmis [3] = '{15, 4, 3};
-    real amplitudes [3][4] = '{'{2.0, 1.5, 0.0, 0.0}, '{300.0, 200.0, 150.0, 0.0}, '{400.0, 250.0, 150.0, 80.0}};
-    real correlations [3] = '{0.5, 0.3, 0.6};
-    real spreads [3] = '{0.3, 20.0, 10.0};
-    int noise_low [3] = '{1, 256, 64};
-    int noise_high [3] = '{4, 2048, 512};
+    int ranks [5] = '{2, 3, 4, 4, 2};
+    int tpmis [5] = '{15, 4, 3, 1, 0};
+    real amplitudes [5][4] = '{'{2.0, 1.5, 0.0, 0.0}, '{300.0, 200.0, 150.0, 0.0}, '{400.0, 250.0, 150.0, 80.0},
+                               '{400.0, 250.0, 150.0, 80.0}, '{3000.0, 3000.0, 0.0, 0.0}};
+    real correlations [5] = '{0.5, 0.3, 0.6, 0.6, 0.9995};
+    real spreads [5] = '{0.3, 20.0, 10.0, 10.0, 0.0};
+    int noise_low [5] = '{1, 256, 64, 64, 1};
+    int noise_high [5] = '{4, 2048, 512, 512, 2};
     ue_stimulus u;
     precoder_t p;
     rsp_t choice;
@@ -1165,7 +1197,7 @@ module sunshiner_srs_tb;
     int target;
     string what;
 
-    for (int c = 0; c < 3; c++) begin
+    foreach (ranks[c]) begin
       for (int shift = 0; shift < 2; shift++) begin
         what = $sformatf("rank %0d TPMI %0d on resource %0d", ranks[c], tpmis[c], shift);
         target = shift;
@@ -1227,6 +1259,7 @@ module sunshiner_srs_tb;
     queue_request(small_search(g[0].tag));
     wait_responses(4);
     expect_status(3, STATUS_OK, "a UE that cut another short");
+    check_registers("after the first framing errors");
 
     // Over 1,024 beats without ch_last, stray beats without ch_first, then a good UE
     u = make_ue(4, 4'hF, CHANNEL_RANDOM, 256, 1024);
@@ -1448,6 +1481,48 @@ module sunshiner_srs_tb;
 
     expect_quiet(200);
     check_registers("after the back-to-back UEs");
+
+    waiting_pair_status();
+  endtask
+
+  // Two UEs complete before either request comes, so the second waits behind the first. Once the first has been
+  // answered, the search of the second runs with no complete UE left waiting, and STATUS must say so in its middle.
+  task automatic waiting_pair_status();
+    ue_stimulus a;
+    ue_stimulus b;
+    logic [31:0] status;
+    int first;
+
+    first = response_log.size();
+    a = small_ue();
+    b = make_ue(1, 4'h1, CHANNEL_RANDOM, 256, 4096);
+    queue_ue(a);
+    queue_ue(b);
+    wait_beats(40000);
+    core_cycles(20);
+    queue_request(small_search(a.tag));
+    queue_request(search_request(b.tag, 1, 4'h1, 4, 2, 2));
+    wait_responses(first + 1);
+
+    // The second search is taken at once and waits for its pass, so STATUS is read once ch_ready shows the pass
+    // done and its last covariances have had time to reach the store
+    while (ch_ready !== 1'b1) begin
+      @(negedge core_clk);
+    end
+    core_cycles(100);
+    ring_cycles(40);
+    ring_read(REG_STATUS, status);
+    if (response_log.size() != first + 1) begin
+      stop("the search of the second UE ended before STATUS was read in its middle");
+    end
+    if (status[2:1] !== 2'b10) begin
+      fail($sformatf("STATUS reads %08h in the middle of a search with no complete UE waiting", status));
+    end
+    wait_responses(first + 2);
+    expect_statuses(first, 2, STATUS_OK, "a search of two UEs that waited for their requests");
+
+    expect_quiet(200);
+    check_registers("after two UEs that waited for their requests");
   endtask
 
   //--------------------------------------------------------------------------------------------------------------------
@@ -1576,7 +1651,57 @@ module sunshiner_srs_tb;
     expect_quiet(200);
     check_registers("after a long core reset");
 
+    test_mode_search();
     test_mode_resets();
+  endtask
+
+  // A search in test mode, where the SRAM chip enables are off: none of its capacity words reaches the store, so
+  // overrides of its tag find the words of the search before it. Its own answer rests on broadcast reads that the
+  // covariance store does not carry out, so only its tag and status are checked. The model takes the store as
+  // written, and the test mode resets that follow bring it back in step.
+  task automatic test_mode_search();
+    ue_stimulus a;
+    ue_stimulus b;
+    rsp_t kept [4];
+    rsp_t expected;
+    int first;
+
+    // Rank 1 and non-coherent only, so that only words 0 to 3 are valid
+    first = response_log.size();
+    a = make_ue(1, 4'h1, CHANNEL_RANDOM, 256, 2048);
+    queue_ue(a);
+    queue_request(search_request(a.tag, 1, 4'h1, 1, 0, 0));
+    for (int rank = 1; rank <= 4; rank++) begin
+      queue_request(override_request(a.tag, rank));
+    end
+    wait_responses(first + 5);
+    expect_statuses(first, 2, STATUS_OK, "the search before a search in test mode, and its rank 1 override");
+    expect_statuses(first + 2, 3, STATUS_NO_CANDIDATE, "an override at rank 2 to 4 after a rank 1 search");
+    for (int k = 0; k < 4; k++) begin
+      kept[k] = response_log[first + 1 + k];
+    end
+
+    // The whole codebook of two four-port resources, with the pass done before test mode
+    b = make_ue(2, 4'h3, CHANNEL_RANDOM, 256, 2048);
+    queue_ue(b);
+    wait_beats();
+    wait_cov_complete();
+    core_cycles(20);
+    test_mode = 1'b1;
+    core_cycles(4);
+    queue_checked_request(search_request(b.tag, 2, 4'h3, 4, 2, 2), CHECK_STATUS, '0);
+    wait_responses(first + 6);
+    core_cycles(4);
+    test_mode = 1'b0;
+    core_cycles(4);
+
+    for (int rank = 1; rank <= 4; rank++) begin
+      expected = kept[rank - 1];
+      expected.tag = b.tag;
+      queue_checked_request(override_request(b.tag, rank), CHECK_BENCH, expected);
+    end
+    wait_responses(first + 10);
+    expect_quiet(200);
   endtask
 
   // Both resets in test mode, with the block at rest after a search. The synchronizers are bypassed there, so the
