@@ -277,7 +277,7 @@ report_stage tree
 
 # Timing repair at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

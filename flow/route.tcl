@@ -74,7 +74,9 @@ report_stage global_route
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Hold is repaired to 12 ps, since the extracted layout read about 4 ps less than the global routes
+# (pd-5: +1.2 ps at FF in sign-off), and timing at the SoC's top reads a block's hold a few ps worse again.
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 clear_route_markers $congestion_report
