@@ -124,3 +124,12 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 0
      - 0
      - 23,012 (66%)
+   * - pd-6 (signoff-5)
+     - 5cafd60
+     - GDS, whole sign-off run
+     - +20.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 23,034 (66%)
