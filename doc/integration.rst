@@ -4,9 +4,10 @@ Sunshiner-SRS integration notes
 Sunshiner-SRS is delivered as one flat hard block, ``sunshiner_srs``, 241.056 x 150.66 um on ASAP7, built with
 LANES = 2 and holding 19 fakeram7_128x64 and one fakeram7_256x32. The SoC places four identical instances, one per
 100 MHz carrier. Apart from where they sit, the instances differ only in their ring_id strap. The layout that these
-notes describe is the one of run pd-4 (commit 064b73f), which passed the whole sign-off run signoff-3. Its hand-off
-views (GDS, LEF abstract, Liberty for the slow and fast corners, netlist, SPEF and SDC) are built from it by
-``make views``. The LEF abstract marks every layer that the block uses as blocked over the whole die, so the SoC
+notes describe is the one of run pd-6 (commit 5cafd60), release 1.0, which passed the whole sign-off run signoff-5
+and the release run release-1 (Sunshiner-SRS 1.0 release notes). Its hand-off views (GDS, LEF abstract, Liberty for
+the slow and fast corners, netlist, SPEF and SDC) are built from it by ``make views``, and the LEF, both Liberty
+models and the SDC are also committed in ``views/``, where sign-off holds them equal to the rebuilt ones. The LEF abstract marks every layer that the block uses as blocked over the whole die, so the SoC
 routes nothing across it.
 
 What the ports carry, the ring registers and the outcome of every collision are in the Sunshiner-SRS interface
@@ -18,7 +19,7 @@ Pins
 Every signal pin is 0.084 um long and 0.024 um wide and stands on the die edge, on M4 on the west and east edges and
 on M5 on the north and south edges. Neighbouring pins are at least 0.096 um (two tracks) apart. The floorplan stage
 places them, each group on its own edge (Floorplan, section Pins), and the tables below are generated from the routed
-layout of pd-4.
+layout of pd-6 (``make doc-pins``).
 
 .. list-table::
    :header-rows: 1
@@ -139,62 +140,67 @@ Both clocks were timed with 30 ps setup and 8 ps hold uncertainty, and with 5% o
 mode the two clocks are asynchronous, and each crossing between them is bounded to one core_clk period with no hold
 check, since it passes a two-flop synchronizer.
 
-.. list-table:: Clock insertion delay and skew, figures from run timing-1
+.. list-table:: Clock insertion delay and skew at the registers (run timing-2, layout of pd-6)
    :header-rows: 1
 
    * - clock
      - mode
      - corner
-     - insertion delay (ps)
+     - insertion delay, min to max (ps)
      - skew (ps)
    * - core_clk
      - functional
      - SS
-     -
-     -
+     - 217.5 to 236.6
+     - 19.1
    * - core_clk
      - functional
      - FF
-     -
-     -
+     - 128.2 to 147.5
+     - 19.3
    * - ring_clk
      - functional
      - SS
-     -
-     -
+     - 83.2 to 85.2
+     - 2.0
    * - ring_clk
      - functional
      - FF
-     -
-     -
+     - 47.1 to 49.8
+     - 2.7
    * - core_clk
      - scan shift
      - SS
-     -
-     -
+     - 217.5 to 236.6
+     - 19.1
    * - core_clk
      - scan shift
      - FF
-     -
-     -
+     - 128.2 to 147.5
+     - 19.3
    * - ring_clk
      - scan shift
      - SS
-     -
-     -
+     - 83.2 to 85.2
+     - 2.0
    * - ring_clk
      - scan shift
      - FF
-     -
-     -
+     - 47.1 to 49.8
+     - 2.7
 
-The table is filled from the timing record of the signed-off layout.
+Insertion delay is the arrival of the rising edge at each register's clock pin from the clock port, and skew is the
+spread of those arrivals. The 20 SRAM clock pins are clocked earlier on purpose, at 165.0 to 206.5 ps (SS) and 96.5
+to 125.8 ps (FF) on core_clk, to give the read data time (Sunshiner-SRS timing record timing-2, section Clock
+insertion and skew). The SoC's tree should meet each clock port so that the block's registers, at their mean
+insertion delay, see the same edge as the SoC's registers that talk to them, since every port budget counts from
+that mean arrival.
 
 In scan shift both clock ports carry one 100 MHz tester clock. The shift constraints give the two clocks the same
 period and waveform and no exception between them, so the block was timed as one synchronous design, with the
 tester clock reaching both ports at the same time. The SoC must therefore feed both ports of an instance from one
 point of its test clock, because skew between the two ports comes straight off the hold margins between the domains
-(the worst hold slack over both modes was +6.7 ps in signoff-3). Where a scan chain passes from core_clk flops to
+(the worst hold slack over both modes was +6.3 ps in signoff-5). Where a scan chain passes from core_clk flops to
 ring_clk flops, a lockup latch holds the bit for half a cycle (section Test).
 
 Resets and handshakes
@@ -265,7 +271,7 @@ channel store and the covariance column. M8 and M9 over the block carry the bloc
 section Structure).
 
 The drop analysis assumed the SoC's bumps below. Each source is a point of an M9 strap of the rail that passes under
-a bump of that rail (39 points for VDD and 48 for VSS in signoff-3). Bumps that the die cuts at its edge count with
+a bump of that rail (39 points for VDD and 48 for VSS in signoff-5). Bumps that the die cuts at its edge count with
 the part that lies on the die.
 
 .. list-table::
@@ -291,20 +297,20 @@ Any other placement against the bumps needs its own drop run.
      - value
      - run
    * - static drop, VDD (limit 3%, 21 mV at 0.7 V)
-     - 2.62% (18.3 mV), at channel-store SRAM 3
-     - signoff-3
+     - 2.62% (18.4 mV), at channel-store SRAM 3
+     - signoff-5
    * - static drop, VSS (limit 3%)
-     - 2.69% (18.8 mV), at a lane register between the channel store and the covariance column
-     - signoff-3
+     - 2.52% (17.7 mV), at channel-store SRAM 10
+     - signoff-5
    * - power at the workload, one instance (typical corner)
-     - 166.1 mW, about 237 mA on each rail at 0.7 V
-     - signoff-3
-   * - of that, in the SRAMs
-     - about 128.5 mW: 59 mW from their Liberty views and 69.5 mW of the specification's estimates added on top
-     - signoff-3
+     - 166.9 mW, about 238 mA on each rail at 0.7 V
+     - signoff-5
+   * - of that, the specification's SRAM estimates
+     - 69.5 mW, added to what the SRAMs' Liberty views state
+     - signoff-5
    * - power at the workload, four instances
-     - 664.4 mW, about 949 mA on each rail
-     - 4 x signoff-3
+     - 667.6 mW, about 954 mA on each rail
+     - 4 x signoff-5
 
 Several parts of these figures are estimates. The SRAMs are the kit's black boxes, so their power is the
 specification's estimate (3.5 mW for each 128x64 and 3 mW for the 256x32) added to what their Liberty views state,
@@ -313,7 +319,7 @@ through an SRAM is an estimate too, timed with a 10% derate. The activity comes 
 cell delays, which leaves out glitch power. The drop is static, with ideal supplies at the bump points. No dynamic
 drop analysis was run.
 
-The drop of 2.69% uses most of the 3% on its own. The package, the bumps and the SoC's grid above the block add
+The drop of 2.62% uses most of the 3% on its own. The package, the bumps and the SoC's grid above the block add
 their drop to it, so if the SoC holds 3% from bump to cell in total, that budget has to be shared out between the
 SoC and the block.
 
@@ -321,7 +327,7 @@ Test
 ----
 
 The block is full scan, with 24 chains stitched by location after placement and clock gating that scan_en forces
-on. The chains of the signed-off layout, from the scan stitch of run pd-4:
+on. The chains of the signed-off layout, from the scan stitch of run pd-5, which pd-6 kept:
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +351,7 @@ on. The chains of the signed-off layout, from the scan stitch of run pd-4:
 
 The chains hold 13,914 scan flops. Chain n runs from scan_in[n] to scan_out[n]. Each flop passes its inverted output
 (QN) to the next, so a chain of odd length inverts. The first stage of each reset synchronizer (u_core_rst.s1 and
-u_ring_rst.s1) stays out of the chains, with its scan input and scan enable tied low. Every other synchronizer's
+u_ring_rst.s1) stays out of the chains, with its scan input and scan enable tied low. So do the 141 spare flops. Every other synchronizer's
 second stage follows its first stage in the same chain. The single lockup latch, a DLLx1 on core_clk, sits where
 chain 3 passes from core_clk flops to ring_clk flops.
 
@@ -362,7 +368,7 @@ chain 3 passes from core_clk flops to ring_clk flops.
    * - scan_en
      - south
      - 1 during shift: every scan flop takes its scan input and every clock gate is enabled. Drives a buffer tree
-       of 636 cells in 4 levels (pd-4). 0 in operation.
+       of 636 cells in 4 levels (pd-6). 0 in operation.
    * - scan_in[23:0]
      - south, in two groups near the corners
      - Chain inputs. Tied low by the SoC in operation.
@@ -379,7 +385,7 @@ at the tester clock with both clock ports as one, so most capture paths are cove
 that scan_en itself changes: the clock gates' enables, which shift forces on, and the change of scan_en through its
 tree of 636 cells, which neither mode times because both hold scan_en constant.
 
-A shift simulation through every chain on the final netlist passed (``make final-checks`` at commit 064b73f).
+A shift simulation through every chain on the final netlist passed (``make final-checks`` on pd-6 and in the release run).
 Stuck-at fault coverage was not measured: no run generates patterns or grades faults.
 
 Rebank map
@@ -467,38 +473,47 @@ describes in section Macros.
      - east pair, 4
 
 The channel store's read latency, bank select included, and the capacity store's are held by assertions in every
-bench run (signoff-3). No instance of the withdrawn shape is in the netlist, DEF or GDS (``make final-checks`` at
-commit 064b73f).
+bench run (signoff-5). No instance of the withdrawn shape is in the netlist, DEF or GDS (``make final-checks`` on
+pd-6 and in the release run).
 
 Spare cells
 -----------
 
-The layout carries 47 islands of spare cells over the logic areas, each of 4 NAND2x1, 4 NOR2x1, 3 INVx2, 2 BUFx2,
-2 AO22x1, 1 AOI22x1, 2 XOR2x1 and 3 SDFHx1, all ASAP7 LVT, with their inputs tied low by TIELOx1 cells (one for every
-7 cells) and their flops clocked by the clock of their area. They are named spare_*, and the Floorplan document gives
-their places and use.
+The layout carries 1,128 spare cells in 47 islands over the logic areas, about 1% of its standard cells. Each island
+holds 4 NAND2x1, 4 NOR2x1, 3 INVx2, 2 BUFx2, 2 AO22x1, 1 AOI22x1, 2 XOR2x1 and 3 SDFHx1, all LVT, with every input
+tied low by the island's TIELOx1 cells (one for every seven spares). The spare flops are leaves of the clock tree of
+their area (core_clk, or ring_clk for the two islands by the ring pins) and take no part in scan. The instances are
+named ``spare_<island>_<n>`` and ``spare_<island>_tie<n>``.
+
+A metal-only ECO takes the nearest free spare of the needed function, moves the inputs it uses off their tie net
+onto the nets of the change, connects its output, and routes the changed nets again with every cell where it stands,
+so only metal and via masks change. The Floorplan document gives the islands' places and the procedure (section
+Spare cells). A block changed so is signed off again like any other layout, and its timing views are written again.
 
 Known limits and open items
 ---------------------------
 
-The block passed the whole sign-off run signoff-3. What that run and the project's own checks left open:
+The block passed the whole sign-off run signoff-5 and the release run release-1. What those runs and the project's
+own checks left open:
 
-- The flow's placement gate (placed design, before the clock tree, with no repair after placement) missed setup by
-  20.7 ps in pd-4, within the 5% of the period allowed there. The tree and routing stages repaired it, and the
-  routed layout meets setup.
-- Sign-off's DRC ran on 80 of the die's 400 windows (signoff-3). No run with other windows has been made.
-- The RTL-to-netlist check proved all but 1,411 of 43,289 compare points, in the lanes' projection, and simulated
-  those (signoff-3).
+- Sign-off's DRC checks 80 of the die's 400 windows a run. Six draws on pd-6 (run record drc-1) checked part of
+  the die, mostly the logic, since the draws favour windows with cells in them, and found no marker. The rest of
+  the die was not checked by the deck.
+- The RTL-to-netlist check proved all but 1,402 of 43,289 compare points, in the lanes' projection, and simulated
+  those (signoff-5).
 - The SRAMs are the kit's black boxes, timed by typical views only, with power from the specification's estimates.
-- Four mutants survive the bench, each explained in run mutants-1. Two of them show redundant qualifiers in the
-  frozen RTL.
+- Three mutants of the default draw survive the bench (29 of 30, 18 of 20 in signoff-5), explained in run
+  mutants-1, and four of draws 2 and 3, explained in run mutants-2. Each changes only what the interface leaves
+  free, or nothing at the ports.
 - A lane is about 28,000 cells against the plan's 8,000, so the block is built at LANES = 2 (run synth-1). The
-  search still meets the lane-cycle limit (signoff-3).
-- The project's CI takes about 25 minutes, near its 30-minute aim.
+  search still meets the lane-cycle limit (signoff-5). The submodules search_seq and ring_node keep a default of
+  LANES = 6 of their own, which the top always overrides. A unit bench that uses either alone gets 6.
+- The bits of ch_data and ch_noise are not in bus order along the west edge (section Pins).
+- Hold at FF is +6.3 ps (signoff-5). Timing at the SoC's top reads a block's hold a few ps worse than the block
+  alone, so the SoC should time its paths to the block flat, or with the block's views, before tape-out.
 
 Open for the integration:
 
-- The clock insertion delay and skew table is filled by run timing-1.
 - Stuck-at coverage has not been measured. The change of scan_en between shift and capture, and the clock gates'
   enables in capture, have not been timed.
 - The block's static drop uses most of the 3% on its own. How the 3% is shared between the SoC above the bumps
