@@ -143,4 +143,6 @@ backend-selftest: $(BUILD)/setup/done
 	grep -q "sch_rsp_status\[1\] has no slack" $(BUILD)/selftest/timing_record.log
 	grep -q "group in:sch (setup) has no path" $(BUILD)/selftest/timing_record.log
 	test ! -e $(BUILD)/selftest/timing_record.rst
+	! $(PYTHON) scripts/drc_windows.py empty=tests/cases 2>&1 | tee $(BUILD)/selftest/drc_windows.log
+	grep -q "no window GDS" $(BUILD)/selftest/drc_windows.log
 	@echo "backend-selftest: every check failed on its bad input"
