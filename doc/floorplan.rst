@@ -10,8 +10,8 @@ in on the south edge.
 
 The floorplan stage (``flow/floorplan.tcl``) builds all of this from the synthesized netlist. It finds macros by
 master and instance name and ports by name pattern, so no list of instances is kept anywhere. The figures on this
-page come from the flow's floorplan and placement stages at LANES 2 in run pd-5 (commit 638f8cc), the layout that
-sign-off run signoff-4 judged.
+page come from the flow's floorplan and placement stages at LANES 2 in run pd-5 (commit 638f8cc), whose floorplan
+and placement the release layout pd-6 keeps (sign-off runs signoff-4, signoff-5 and release-1).
 
 Outline
 -------

@@ -145,19 +145,23 @@ That power came to 166 mW rather than 110, because the analysis adds the SRAMs' 
 that their Liberty views already give. At the first whole run, with 7 M5 straps a net over each SRAM and the
 sparse mesh over the covariance column, the drop was 24.4 mV on VDD (3.5%) and 22.9 mV on VSS (3.3%), 17 to 24 mV
 over the SRAMs and 6 to 12 mV over the logic. With 13 straps a net, M9 every slot over the covariance column, and
-each SRAM clock buffer standing on a landing strap, the third whole run (signoff-3) measured:
+each SRAM clock buffer standing on a landing strap, the third whole run (signoff-3, layout pd-4) and the release
+layout (signoff-5, pd-6, with spare cells and more hold buffers) measured:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - largest drop
-     - where
+     - signoff-3
+     - signoff-5
+     - where, in signoff-5
    * - VDD
+     - 18.4 mV (2.62%)
      - 18.4 mV (2.62%)
      - channel-store SRAM 3, at (55.2, 62.6) um
    * - VSS
      - 18.8 mV (2.69%)
-     - a lane register at (132.7, 82.1) um, between the channel store and the covariance column
+     - 17.7 mV (2.52%)
+     - channel-store SRAM 10, at (76.0, 62.2) um
 
 The hand calculation thus comes out low by about a factor of two, most of it from the power.

@@ -579,7 +579,7 @@ between responses in a stream. The room left for the fill is the limit over LANE
      - 16,700
      - 828
      - search 15,966 cycles (fill 94), 31,932 lane-cycles; stream interval 15,964 cycles, 31,928 lane-cycles
-       (run signoff-3, bench workload)
+       (runs signoff-3 to signoff-5 and release-1, bench workload)
    * - 6 (planned, estimate)
      - 42
      - 5,376

@@ -133,3 +133,12 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 0
      - 0
      - 23,034 (66%)
+   * - release-1 (clean checkout)
+     - 63cbe7d
+     - GDS, release run
+     - +20.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 23,034 (66%)

@@ -1,0 +1,123 @@
+Sunshiner-SRS 1.0 release notes
+===============================
+
+Release 1.0 is the hard block ``sunshiner_srs`` at LANES = 2 on ASAP7, core_clk 1.05 GHz (0.952 ns) and ring_clk
+250 MHz, 241.056 x 150.66 um with 19 fakeram7_128x64 and one fakeram7_256x32, for the SoC's four instances. The
+sources and flow of the release are those of commit 63cbe7d (RTL frozen at 0549fd7), and the layout is the one of
+run pd-6. The tag ``v1.0`` marks the commit that adds these notes.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict and figures
+   * - pd-6
+     - the flow from synthesis to GDS and views, hold repaired to 12 ps (``runs/pd-6.rst``)
+     - 0 overflow, 0 router violations, 23,034 um2 of cells and macros (66%)
+   * - signoff-5
+     - the whole sign-off run with ``--record`` on pd-6 (``runs/signoff-5.rst``)
+     - SIGNOFF PASS, 29 checks, 5 not applicable; setup +26.0 ps, hold +6.3 ps, IR drop 2.62% (VDD) and 2.52%
+       (VSS), 166.9 mW
+   * - release-1
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 63cbe7d with ``build/`` empty
+       (``runs/release-1.rst``)
+     - SIGNOFF PASS with the release bars, 30 checks, 4 not applicable, every figure equal to signoff-5's;
+       69 minutes
+   * - timing-2
+     - worst path of each group, the risk paths, clock insertion and skew (``runs/timing-2.rst``)
+     - worst setup +19.6 ps and hold +7.2 ps in the record's own timer
+   * - drc-1
+     - sign-off's drc on five further draws of windows (``runs/drc-1.rst``)
+     - pass on every draw; six draws with signoff-5's cover 243 of 400 windows
+   * - mutants-2
+     - the mutant check on draws 2 and 3 (``runs/mutants-2.rst``)
+     - 26 of 30 and 15 of 20; 28 of 30 and 15 of 20
+
+Views
+-----
+
+The small views are committed in ``views/``, and sign-off's rebuilt check holds each equal to the one that
+``make views`` builds from the layout (Liberty within 1% or 0.5 ps). The large views stay build products of
+``make views``. The checksums below are those of release-1's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - where
+     - what
+     - SHA-256 (release-1)
+     - byte-repeatable
+   * - sunshiner_srs.lef
+     - views/ (committed)
+     - LEF abstract
+     - ``82be5da458a7d666027ea7098b076bc7c3d83a187924a3ab984380670f98b259``
+     - yes
+   * - sunshiner_srs_slow.lib
+     - views/ (committed)
+     - Liberty timing model, SS
+     - ``32df6febc23e276b05f088193718c6f4e660c4e67e7f34eb9450e9eb29f2ec13``
+     - yes
+   * - sunshiner_srs_fast.lib
+     - views/ (committed)
+     - Liberty timing model, FF
+     - ``0d59c65e5e6dfc7a83094f0a410faed414437f675e9feb2014405d8443715250``
+     - yes
+   * - sunshiner_srs.sdc
+     - views/ (committed)
+     - block constraints
+     - ``afe7d12712175b2372038c8a24741dc6ae16eda7deee91747eab64562d9ded01``
+     - yes
+   * - sunshiner_srs.v
+     - build/flow/views
+     - final netlist
+     - ``03fa821ba551c4177812340eb5807cc3ccda2998e1f28a52e75309d1c75a1953``
+     - yes
+   * - sunshiner_srs_slow.spef, sunshiner_srs_fast.spef
+     - build/flow/views
+     - parasitics (one set of RC rules serves both corners, so the two are equal)
+     - ``48edd291da34a96c8b8c8a79f656b876f34432cc366c120e6664cd970988a48a``
+     - yes
+   * - sunshiner_srs.def
+     - build/flow/final
+     - routed DEF
+     - ``d9a68e3fd2b06cc23c5e0d6f9e111186e09792dee758c8dbd584bb82568e21df``
+     - yes
+   * - sunshiner_srs.gds
+     - build/flow/final
+     - GDS, SRAMs as empty cells
+     - ``fa8eefaf56834d5aea4ac0eef39a74006dfcbc9b6019269fb33ede455ff32320``
+     - all but the date records
+
+The release run rebuilt everything from synthesis at the pinned 8 threads, and its synthesized netlist, placed DEF,
+routed DEF, final netlist, SPEF and the four small views were byte-identical with those of pd-6, built separately
+in the working build folder. The GDS differed in 1,278 bytes, all inside its 213 library and structure date
+records, which the GDS writer stamps with the time of writing. Every other record of the two files was equal.
+
+What is closed
+--------------
+
+Everything the specification asks of the block is met and signed off, with the README's table of targets and
+figures. ``signoff/pending`` is empty: the flow gate's placed setup row of earlier layouts was closed at its cause by
+a setup repair at placement (+35.1 ps placed, run pd-5).
+
+Known limits and open items
+---------------------------
+
+- Sign-off's drc checks 80 of the die's 400 windows a run. Six draws on pd-6 covered 243 of the 400 windows (61%),
+  mostly the logic, since the draws favour windows with cells. No marker was found.
+- The RTL-to-netlist proof left 1,402 of 43,289 compare points (the lanes' projection) to 20,000 random cycles.
+- The SRAMs are the kit's black boxes: typical-only timing views with a 10% derate, power from the specification's
+  estimates, no layout in the GDS.
+- Mutant survivors are listed with their arguments in runs mutants-1 and mutants-2.
+- Stuck-at coverage was not measured. The change of scan_en between shift and capture is timed in neither mode.
+- A lane is about 28,000 cells against the plan's 8,000, hence LANES = 2.
+- The bits of ch_data and ch_noise are not in bus order on the west edge.
+- Hold at FF is +6.3 ps, and timing at the SoC's top reads a block's hold a few ps worse. The SoC should time its
+  paths to the block with the block's views before tape-out.
+
+The integration notes give pins, budgets, clocks, resets, power, test and the rebank map for the SoC team.
