@@ -230,7 +230,8 @@ register can be built:
 
 All are LVT cells, the threshold voltage of most of the design, and the x1 drives are those that most of its gates
 and flops use. The 1,128 cells are 1.0% of the layout's standard cells. Every input is tied low by the island's tie
-cells, one for every seven spares, so that no tie net runs far. A flop's clock pin is joined to the clock of its area
+cells, one for every seven spares, so that no tie net runs far. Repair still reports each of the 141 tie nets as holding more pins than it would give one tie cell, and leaves
+them as they are since they are dont_touch. Sign-off's electrical check passes them. A flop's clock pin is joined to the clock of its area
 before the clock tree is built, so each spare flop is a leaf of the tree and an ECO needs no new clock wiring. The
 gates, the tie cells and the tie nets are dont_touch, so that repair neither removes nor resizes them. The flops are
 not, since the tree builder has to connect their clock pins, and nothing else changes a flop with no load. The flops
