@@ -60,7 +60,8 @@ chains, one lockup latch, shift simulated on the final netlist); the four-state 
 hand-off views (`make views`, with the small ones committed in `views/` and held by sign-off); the integration notes;
 and CI (`.ci/run`: the project's self-tests, sign-off's lock, design, bench, coverage and mutants checks, the flow
 through detailed routing and the final netlist, equivalence of the placed and final netlists, scan chain count and
-balance, and `signoff --early` on the placed DEF). `signoff/pending` is empty.
+balance, and `signoff --early` on the placed DEF; 22 minutes from a clean clone of commit ad7a301, with an
+empty HOME). `signoff/pending` is empty.
 
 The constraints set no clock-path slew limit, so no project slew script stands beside sign-off's clocks check.
 
