@@ -93,7 +93,8 @@ Ports
    * - sch_req_max_rank[1:0]
      - in
      - core_clk
-     - Highest rank allowed, minus one (search). Two-port resources stop at rank 2.
+     - Highest rank allowed, minus one (search). Two-port resources stop at rank 2, and from release 1.1 no search
+       goes above the carrier's RANK_LIMIT (CONFIG[10:9]) either.
    * - sch_req_coherence[1:0]
      - in
      - core_clk
@@ -221,7 +222,9 @@ d = (sch_req_tag - UE tag) mod 256.
      - Answered *error*. The UE is kept for a later request.
 
 A search evaluates every allowed job (resource, rank, TPMI) on all 8 groups and answers with the job of the highest
-capacity. A capacity replaces the best only if it is strictly greater, and jobs are taken in the order resource, rank,
+capacity. A job is allowed when its rank minus one is at most both sch_req_max_rank and the RANK_LIMIT that the core
+holds (new in release 1.1; section Register ring), its resource exists, a two-port resource's rank is at most 2, and
+its class is within both the coherence and the subset. A capacity replaces the best only if it is strictly greater, and jobs are taken in the order resource, rank,
 TPMI, so a tie keeps the earlier job. Every legal request allows at least the non-coherent rank-1 precoders, so a
 search always has a candidate.
 
@@ -238,6 +241,8 @@ rank sch_req_rank + 1, with the same tie rule.
      - *error*
    * - sch_req_tag differs from the tag of the last completed search
      - *error*
+   * - sch_req_rank above the RANK_LIMIT that the core holds when it evaluates the override (new in release 1.1)
+     - *no candidate*, whatever the stored words of that rank hold
    * - no valid capacity at that rank
      - *no candidate*
    * - otherwise
@@ -289,7 +294,9 @@ cycle it is released, ring_out_valid is 0 and packets are dropped.
      - CONFIG
      - RW
      - [3:0] KP, the loop's phase gain shift, default 2. [7:4] KI, the slope gain shift, default 5. [8] ALIGN_EN,
-       default 1. Other bits read 0.
+       default 1. [10:9] RANK_LIMIT (new in release 1.1): the highest rank that a search may choose, as rank - 1,
+       default 3. Other bits read 0, so after a ring reset CONFIG reads 0x752 (0x152 in release 1.0, which has no
+       RANK_LIMIT).
    * - 0x02
      - STATUS
      - RO
@@ -323,6 +330,12 @@ whenever the ring marks CONFIG changed (a write to CONFIG, or a ring reset). Unt
 uses the defaults. The alignment loop reads KP, KI and ALIGN_EN at the start of each resource of a pass, so a change
 takes effect at the next resource.
 
+RANK_LIMIT (new in release 1.1) is read by the sequencer in the cycle that it evaluates the request at the head of the
+queue, the cycle in which a search's allowed set is fixed. A change therefore takes effect at the first request
+evaluated after the pull that carries it completes: a search in progress keeps the set that it started with, and a
+search can never mix two limits. An override is judged against the limit that the core holds when the override is
+evaluated. At the default, 3, the limit allows every rank and the block behaves exactly as release 1.0.
+
 Where requests meet
 -------------------
 
@@ -344,6 +357,9 @@ Where requests meet
    * - ring write to CONFIG against the core's pull
      - The order is free. The ring holds the copy that it offers stable while the core's request is high. A write
        during a pull takes effect in the core at the next pull, which the write itself triggers.
+   * - ring write to RANK_LIMIT against a search in progress (release 1.1)
+     - The search keeps the allowed set fixed when it was evaluated. The new limit applies from the first request
+       evaluated after the pull that the write triggers.
    * - two ring packets for this node
      - Served one per cycle, in arrival order.
    * - search request against a UE still in ingest
@@ -370,10 +386,12 @@ to idle before the reset ends.
    * - core_rst_n alone
      - Clears the UE in progress, the channel store's contents, the request queue, the search, the lanes, the
        capacity-valid flag and the core's counters. ch_ready and sch_req_ready fall. A response that was due is not
-       sent. The ring keeps its registers, reports CORE_IN_RESET, and the core pulls CONFIG again after the reset. The
-       ingest discards beats until the next ch_first.
+       sent. The ring keeps its registers, reports CORE_IN_RESET, and the core pulls CONFIG again after the reset; until
+       that pull completes the core uses the defaults (KP 2, KI 5, ALIGN_EN 1 and, from release 1.1, RANK_LIMIT 3).
+       The ingest discards beats until the next ch_first.
    * - ring_rst_n alone
-     - CONFIG returns to its defaults and is marked changed, so the core pulls the defaults. Ring packets are dropped
+     - CONFIG returns to its defaults (RANK_LIMIT to 3 from release 1.1) and is marked changed, so the core pulls the
+       defaults. Ring packets are dropped
        until the reset ends. The core keeps working, and a search in progress completes.
    * - both
      - Everything returns to its reset state.

@@ -86,7 +86,16 @@ yet written a resource they read. In a stream of four-resource UEs the interval 
 search time.
 
 **Rank override.** The sequencer scans the valid capacity words of the requested rank (words of resource 0 to 3, TPMI
-ascending) and answers with the best.
+ascending) and answers with the best. From release 1.1, an override whose rank is above the RANK_LIMIT that the core
+holds when it evaluates the override takes no word of the scan and answers *no candidate*; at or below the limit it is
+unchanged.
+
+**Rank limit (new in release 1.1).** CONFIG[10:9], RANK_LIMIT, caps the rank of every search for the carrier, whatever
+the scheduler asks: it enters the per-resource, per-rank job counts beside sch_req_max_rank in the cycle that the
+sequencer evaluates the request, so a search keeps the set that it started with. The core's copy arrives by the
+existing CONFIG pull and is reset to 3 with the core, and the ring's register is reset to 3 with the ring, as KP, KI
+and ALIGN_EN are. At the default, 3, every decision equals release 1.0's. Release 1.1 is built as a metal-only ECO on
+the 1.0 layout (Sunshiner-SRS integration notes, section Release 1.1).
 
 Number formats and arithmetic
 -----------------------------
@@ -431,8 +440,8 @@ TPMI   V                                               class  c
 Allowed set
 ~~~~~~~~~~~
 
-A precoder is allowed when its rank is at most sch_req_max_rank + 1 (and at most 2 on a two-port resource) and its
-class is within both the UE's coherence and the codebook subset: with N = 0, P = 1, F = 2, class <= min(coherence,
+A precoder is allowed when its rank is at most sch_req_max_rank + 1 and, from release 1.1, at most RANK_LIMIT + 1
+(and at most 2 on a two-port resource), and its class is within both the UE's coherence and the codebook subset: with N = 0, P = 1, F = 2, class <= min(coherence,
 subset). A two-port resource has no partially coherent entries, so its coherent entries need a minimum of 2.
 
 Capacity store words
