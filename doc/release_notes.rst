@@ -4,7 +4,8 @@ Sunshiner-SRS 1.0 release notes
 Release 1.0 is the hard block ``sunshiner_srs`` at LANES = 2 on ASAP7, core_clk 1.05 GHz (0.952 ns) and ring_clk
 250 MHz, 241.056 x 150.66 um with 19 fakeram7_128x64 and one fakeram7_256x32, for the SoC's four instances. The
 sources and flow of the release are those of commit 63cbe7d (RTL frozen at 0549fd7), and the layout is the one of
-run pd-6. The tag ``v1.0`` marks the commit that adds these notes.
+run pd-6. Release 1.0 is identified by commit ade7197, the commit that completed these notes and the README;
+commits after 63cbe7d up to it change documents only. The repository holds no tag for it.
 
 Runs
 ----

@@ -36,3 +36,10 @@ The hold buffers cost 22 um2 and a few ps of setup on the global routes, which t
 Every project check passed again (scan chains traced and shifted on the final netlist, four-state reset, SLVT share,
 withdrawn shape, power sources), and the four small hand-off views were committed again: the two Liberty models
 changed, the LEF abstract and the SDC did not.
+
+The SLVT share of the final layout rose from 16.7% (pd-5, 18,447 of 110,592 cells) to 20.6% (pd-6, 22,910 of
+111,020), still under the bar of 35%. The count of cells barely moved. Comparing the two final netlists instance by
+instance, 6,022 cells that both layouts hold went from LVT or RVT to SLVT and 1,532 went back, and the cells that only
+one layout holds (repair buffers and remapped gates) carry about the same number of SLVT cells in each. So the rise
+comes from threshold swaps by the setup repair of the clock-tree and routing stages, which had to win back what the
+larger hold margin put on the paths. The README gave pd-5's figure for pd-6 until release 1.1.

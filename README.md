@@ -37,7 +37,7 @@ Each figure comes from the named run; the runs are recorded in `runs/`.
 | power at the workload | recorded | 166.9 mW (69.5 mW of it the SRAM estimates) | signoff-5 power |
 | cells after synthesis (planned about 85,000) | <= 1.5 x plan | 99,977 at LANES = 2 | signoff-5 size; LANES choice in `runs/synth-1.rst` |
 | die area | <= 36,320 um2 (frozen outline) | 36,317 um2 (241.056 x 150.66 um), core 34,644 um2 | signoff-5 goals |
-| SLVT share | <= 35% | 21.6% synthesized, 16.7% final | `make checks final-checks` on pd-6 |
+| SLVT share | <= 35% | 21.6% synthesized, 20.6% final (22,910 of 111,020 cells) | `make checks final-checks` on pd-6 |
 | withdrawn 256x64 shape | absent | absent from netlist, DEF and GDS | `make final-checks` on pd-6 |
 | routing | no overflow, no violation, signals M1 to M7 | 0 tracks, 0 violations | route stage of pd-6; signoff-5 routing |
 | DRC, LVS | clean | pass; DRC on 243 of the 400 windows (61%) over six draws (drc-1); LVS traced to cell pins | signoff-5 drc, lvs; drc-1 |
