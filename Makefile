@@ -120,6 +120,9 @@ check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest
 include flow/backend.mk
 include tools/equiv.mk
 
+# Release 1.1, a metal-only ECO on the 1.0 layout
+include eco/eco.mk
+
 # Verification: unit benches, reference model self-test, top-level bench
 include tests/unit/unit.mk
 include tests/unit/ctrl.mk
