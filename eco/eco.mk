@@ -99,7 +99,8 @@ ECO_VIEWS_COMMITTED := views/release_1.1
 eco-views-commit: eco-views
 	@mkdir -p $(ECO_VIEWS_COMMITTED)
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) $(ECO_VIEWS_COMMITTED)/
-	$(PYTHON) scripts/views_manifest.py $(addprefix $(ECO_VIEWS_COMMITTED)/,$(VIEW_FILES)) > $(ECO_VIEWS_COMMITTED)/README.rst.new
+	$(PYTHON) scripts/views_manifest.py --target eco-views --title "Hand-off views of release 1.1" \
+	    $(addprefix $(ECO_VIEWS_COMMITTED)/,$(VIEW_FILES)) > $(ECO_VIEWS_COMMITTED)/README.rst.new
 	mv $(ECO_VIEWS_COMMITTED)/README.rst.new $(ECO_VIEWS_COMMITTED)/README.rst
 
 # The project's checks on the 1.1 layout: threshold voltages, the withdrawn shape, the power sources, the
