@@ -330,10 +330,10 @@ whenever the ring marks CONFIG changed (a write to CONFIG, or a ring reset). Unt
 uses the defaults. The alignment loop reads KP, KI and ALIGN_EN at the start of each resource of a pass, so a change
 takes effect at the next resource.
 
-RANK_LIMIT (new in release 1.1) is read by the sequencer in the cycle that it evaluates the request at the head of the
-queue, the cycle in which a search's allowed set is fixed. A change therefore takes effect at the first request
-evaluated after the pull that carries it completes: a search in progress keeps the set that it started with, and a
-search can never mix two limits. An override is judged against the limit that the core holds when the override is
+RANK_LIMIT (new in release 1.1) is read by the sequencer whenever it evaluates the request at the head of the queue.
+A search waiting for its UE is evaluated again each time, and the evaluation that pairs it with its UE fixes its
+allowed set. A change therefore takes effect at the first request evaluated after the pull that carries it completes:
+a search in progress keeps the set that it started with, and a search can never mix two limits. An override is judged against the limit that the core holds when the override is
 evaluated. At the default, 3, the limit allows every rank and the block behaves exactly as release 1.0.
 
 Where requests meet
