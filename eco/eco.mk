@@ -17,7 +17,8 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_SIGNOFF_CONFIG := signoff/sunshiner_srs_1_1.toml
 ECO_TCL := eco/eco.tcl eco/rank_limit.tcl flow/corners.tcl flow/layers.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER)
 
-.PHONY: eco-src eco-synth eco-cones eco eco-final eco-gds eco-views eco-views-commit eco-checks eco-picture signoff-1.1
+.PHONY: eco-src eco-synth eco-cones eco eco-final eco-gds eco-views eco-views-commit eco-checks eco-masks eco-doc \
+    eco-picture signoff-1.1
 
 # Patched copy of the sources
 eco-src: $(ECO_SRC)/done
@@ -115,6 +116,16 @@ eco-checks: $(ECO_FINAL_GDS) $(ECO_SRC)/done
 	cd $(ECO_SRC) && $(PYTHON) scripts/xprop_reset.py --run "$(SIM_RUN_RTL)" --build $(CURDIR)/$(ECO_DIR)/scan_checks/xprop_rtl
 	cd $(ECO_SRC) && $(PYTHON) scripts/xprop_reset.py --run "$(SIM_RUN_RTL)" --build $(CURDIR)/$(ECO_DIR)/scan_checks/xprop_rtl --x-data
 
+# Nets and masks that the ECO changed, from the 1.0 and 1.1 DEFs
+eco-masks: $(ECO_DIR)/masks.rpt
+
+$(ECO_DIR)/masks.rpt: $(FINAL_DB) $(ECO_FINAL_DB) scripts/eco_masks.py
+	$(PYTHON) scripts/eco_masks.py --output $@ $(FINAL_DEF) $(ECO_FINAL_DEF)
+
+# Spare-cell table of the ECO for the documents; LAYOUT names its run
+eco-doc: $(ECO_ROUTE_DB)
+	$(PYTHON) scripts/eco_spare_table.py --layout $(LAYOUT) $(ECO_DIR)/route/spares_used.rpt doc/eco_spares.rst
+
 eco-picture: $(ECO_DIR)/pictures/routed.png
 
 $(ECO_DIR)/pictures/routed.png: $(ECO_FINAL_DB) scripts/layout_picture.py
@@ -124,7 +135,7 @@ $(ECO_DIR)/pictures/routed.png: $(ECO_FINAL_DB) scripts/layout_picture.py
 
 # Sign-off of 1.1 from the 1.0 database: the ECO, its checks and views, then the whole sign-off run of
 # its own configuration. SIGNOFF_FLAGS=--release makes it the release run.
-signoff-1.1: eco-cones eco-checks eco-views eco-picture
+signoff-1.1: eco-cones eco-checks eco-views eco-masks eco-picture
 	@mkdir -p $(SIGNOFF_OUT)/release_1.1
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_1.1/full \
 	    > $(SIGNOFF_OUT)/release_1.1/full.log 2>&1; \

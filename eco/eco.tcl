@@ -17,7 +17,8 @@ source $eco_dir/rank_limit.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set spare_masters [dict create SDFH SDFHx1_ASAP7_75t_L INV INVx2_ASAP7_75t_L NAND2 NAND2x1_ASAP7_75t_L \
-    NOR2 NOR2x1_ASAP7_75t_L AO22 AO22x1_ASAP7_75t_L AOI22 AOI22x1_ASAP7_75t_L BUF BUFx2_ASAP7_75t_L]
+    NOR2 NOR2x1_ASAP7_75t_L AO22 AO22x1_ASAP7_75t_L AOI22 AOI22x1_ASAP7_75t_L BUF BUFx2_ASAP7_75t_L \
+    XOR2 XOR2x1_ASAP7_75t_L]
 set hold_target 20.0
 
 proc pin_of {spec} {

@@ -103,7 +103,7 @@ built = "build/eco/views/sunshiner_srs.sdc"
 # The ECO against the 1.0 routed database: base layers, placement, pins, outline and clock tree as they were,
 # and only the masks that the patch's routes use
 [frozen]
-start = "build/flow/final/sunshiner_srs.odb"
+start = "build/flow/final/sunshiner_srs.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "a metal-only ECO: spare cells placed by 1.0 are wired to the patch, and only the changed nets are routed again"
