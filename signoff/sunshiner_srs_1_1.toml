@@ -100,12 +100,13 @@ built = "build/eco/views/sunshiner_srs_fast.lib"
 committed = "views/release_1.1/sunshiner_srs.sdc"
 built = "build/eco/views/sunshiner_srs.sdc"
 
-# The ECO against the 1.0 routed database: base layers, placement, pins, outline and clock tree as they were,
-# and only the masks that the patch's routes use
+# The ECO against the 1.0 routed database: base layers, placement, pins, outline and clock tree as they were.
+# The patch's nets are routed on M2 to M7 with their vias, and their pin vias land on M1, so those masks change;
+# the layers above M7 must not.
 [frozen]
 start = "build/flow/final/sunshiner_srs.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: spare cells placed by 1.0 are wired to the patch, and only the changed nets are routed again"
 
 # Targets of the ECO: the cells of 1.0 as they were
