@@ -200,7 +200,7 @@ index 5f97bc0..4d12117 100644
      if (tpmi >= codebook_size(four_port, rank))
        return 0;
 diff --git a/tb/sunshiner_srs_tb.sv b/tb/sunshiner_srs_tb.sv
-index 845d804..880f6be 100644
+index 845d804..110f600 100644
 --- a/tb/sunshiner_srs_tb.sv
 +++ b/tb/sunshiner_srs_tb.sv
 @@ -7,7 +7,7 @@ module sunshiner_srs_tb;
@@ -212,7 +212,67 @@ index 845d804..880f6be 100644
    localparam int MOST_ERRORS = 8;
  
    // Reset edges fall half a picosecond off the clock grid, so that no synchronizer samples a reset on its edge.
-@@ -342,6 +342,7 @@ module sunshiner_srs_tb;
+@@ -113,8 +113,17 @@ module sunshiner_srs_tb;
+   real ring_period = 4.0;
+   real ring_phase = 1.313;
+   real watchdog_us = 200.0;
++  bit seed_given = 1'b0;
+   bit run_started = 1'b0;
+ 
++  // A folded run goes through its parts one after another, each from a fresh start
++  string part_name = "";
++  string part_label = "";
++  string failed_parts = "";
++  int part_errors = 0;
++  real part_origin = 0.0;
++  int part_turn = 0;
++
+   srs_model model = null;
+   bench_random rng = null;
+   bench_random junk = null;
+@@ -125,19 +134,39 @@ module sunshiner_srs_tb;
+   //--------------------------------------------------------------------------------------------------------------------
+   // Verdict
+ 
++  function automatic void close_part();
++    if (errors > part_errors) begin
++      $display("part %s: %0d mismatches", part_name, errors - part_errors);
++      failed_parts = {failed_parts, ", part ", part_name};
++    end else begin
++      $display("part %s passed", part_name);
++    end
++    part_errors = errors;
++  endfunction
++
++  // Every check can end the run, and the bench build inlines this into each of them, so it stays short. A part
++  // that ends the run early is named in its mismatch lines.
+   function automatic void finish_bench();
+     if (errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
+-      $display("BENCH FAIL: %0d mismatches in run %s", errors, test_name);
++      $display("BENCH FAIL: %0d mismatches in run %s%s", errors, test_name, failed_parts);
+       $error("run %s failed", test_name);
+     end
+     $finish;
+   endfunction
+ 
++  // The end of a run, or of one part of a folded run
++  function automatic void end_turn();
++    if (part_name == "") begin
++      finish_bench();
++    end
++    part_turn = 0;
++  endfunction
++
+   function automatic void fail(string message);
+     errors++;
+-    $display("BENCH MISMATCH at %0.3f ns: %s", $realtime, message);
++    $display("BENCH MISMATCH%s at %0.3f ns: %s", part_label, $realtime, message);
+     if (errors >= MOST_ERRORS) begin
+       finish_bench();
+     end
+@@ -342,6 +371,7 @@ module sunshiner_srs_tb;
      int gap;
      int check;
      rsp_t expect_rsp;
@@ -220,7 +280,7 @@ index 845d804..880f6be 100644
    } request_item_t;
  
    request_item_t request_queue [$];
-@@ -394,7 +395,7 @@ module sunshiner_srs_tb;
+@@ -394,7 +424,7 @@ module sunshiner_srs_tb;
      if (offer && sch_req_ready === 1'b1 && core_checks) begin
        case (core_window())
          WINDOW_OPEN: begin
@@ -229,7 +289,7 @@ index 845d804..880f6be 100644
            response_check.push_back(request_queue[0].check);
            response_expect.push_back(request_queue[0].expect_rsp);
            accept_cycle.push_back(core_cycle + 1);
-@@ -743,10 +744,16 @@ module sunshiner_srs_tb;
+@@ -743,10 +773,16 @@ module sunshiner_srs_tb;
      return cfg;
    endfunction
  
@@ -250,7 +310,7 @@ index 845d804..880f6be 100644
      ring_cycles(40);
    endtask
  
-@@ -845,9 +852,16 @@ module sunshiner_srs_tb;
+@@ -845,9 +881,16 @@ module sunshiner_srs_tb;
      item.gap = gap;
      item.check = check;
      item.expect_rsp = expect_rsp;
@@ -267,7 +327,115 @@ index 845d804..880f6be 100644
    // A plain check of one response, beside the model's
    function automatic void expect_status(int index, logic [1:0] status, string what);
      if (index >= response_log.size()) begin
-@@ -1016,9 +1030,9 @@ module sunshiner_srs_tb;
+@@ -925,6 +968,107 @@ module sunshiner_srs_tb;
+     end
+   endtask
+ 
++  // Both resets again before the next part of a folded run. They are held until the two clocks are back at their
++  // phase of time zero, so that the part sees the same edges as it does alone. The memories keep their contents.
++  task automatic restart_bench();
++    longint core_units;
++    longint ring_units;
++    longint divisor;
++    longint remainder;
++    longint step;
++    longint pattern;
++    longint now;
++    real moment;
++
++    #(RESET_SKEW);
++    core_rst_n = 1'b0;
++    ring_rst_n = 1'b0;
++    core_checks = 1'b0;
++    core_reset_taken = 1'b0;
++    ring_checks = 1'b0;
++    ring_reset_taken = 1'b0;
++    test_mode = 1'b0;
++    scan_en = 1'b0;
++    scan_in = '0;
++
++    // Periods in steps of the time precision, to which the clock processes round their half periods
++    core_units = 2 * longint'(core_period / 2.0 * 1.0e4);
++    ring_units = 2 * longint'(ring_period / 2.0 * 1.0e4);
++    divisor = core_units;
++    remainder = ring_units;
++    while (remainder != 0) begin
++      step = divisor % remainder;
++      divisor = remainder;
++      remainder = step;
++    end
++    pattern = core_units / divisor * ring_units;
++
++    // With a ring period off the grid the pattern is too long to wait for, and only the core clock's phase is kept
++    if (pattern > 20000000) begin
++      pattern = core_units;
++    end
++    // Taken through a variable, since the bench build rounds $realtime to whole nanoseconds inside an expression
++    moment = $realtime;
++    now = longint'(moment * 1.0e4);
++    #(real'((now / pattern + 1) * pattern - now) * 1.0e-4);
++
++    // Bench state as at time zero
++    core_cycle = 0;
++    ring_cycle = 0;
++    beat_queue.delete();
++    beats_taken = 0;
++    ues_completed = 0;
++    first_beat_cycle.delete();
++    last_beat_cycle.delete();
++    frame_active = 1'b0;
++    frame_beats = 0;
++    ready_expect_now = -1;
++    ready_expect_next = -1;
++    request_queue.delete();
++    requests_taken = 0;
++    accept_cycle.delete();
++    response_log.delete();
++    response_cycle.delete();
++    response_check.delete();
++    response_expect.delete();
++    ring_queue.delete();
++    ring_sequence = 0;
++    ring_done = -1;
++    ring_data_of.delete();
++    ring_dropped_of.delete();
++    resets_running = 0;
++    lanes = 0;
++    next_tag = '0;
++  endtask
++
++  // Random streams and model of a part, seeded as for the run alone. The core clock falls at the origin of a
++  // restarted part, and the bench draws junk at that edge, so the junk stream starts a quarter period later.
++  longint junk_seed = 0;
++  event junk_restart;
++
++  initial begin
++    forever begin
++      @(junk_restart);
++      #(core_period / 4.0);
++      junk = new(junk_seed);
++    end
++  end
++
++  task automatic start_part(string name, string run, int part_seed);
++    if (part_name != "") begin
++      close_part();
++      restart_bench();
++    end
++    part_name = name;
++    part_label = {" in part ", name};
++    part_origin = $realtime;
++    seed = part_seed;
++    rng = new(name_hash(run) ^ longint'(seed));
++    model = new(0);
++    junk_seed = name_hash(run) + longint'(seed) + 1;
++    -> junk_restart;
++  endtask
++
+   // Small UEs for runs about framing and pairing: one two-port resource, answered by a short search
+   function automatic ue_stimulus small_ue();
+     return make_ue(1, 4'h0, CHANNEL_RANDOM, 256, 2048);
+@@ -1016,9 +1160,9 @@ module sunshiner_srs_tb;
          setting = 9'(rng.range(0, 511));
          setting[8] = batch == 1;
          if (seed % 2 == 0 && batch == 2) begin
@@ -279,7 +447,7 @@ index 845d804..880f6be 100644
        end
  
        for (int j = 0; j < 3; j++) begin
-@@ -1134,7 +1148,7 @@ module sunshiner_srs_tb;
+@@ -1134,7 +1278,7 @@ module sunshiner_srs_tb;
  
      // Overrides queued right behind their search, on identical two-port resources, which tie exactly only without
      // alignment
@@ -288,7 +456,7 @@ index 845d804..880f6be 100644
      d = make_ue(2, 4'b0000, CHANNEL_RANDOM, 256, 1024);
      d.copy_resource(0, 1);
      queue_request(search_request(d.tag, 2, 4'b0000, 4, 2, 2));
-@@ -1769,7 +1783,7 @@ module sunshiner_srs_tb;
+@@ -1769,7 +1913,7 @@ module sunshiner_srs_tb;
        what = $sformatf("after reset %0d of kind %0d in a configuration pull", k, kind);
        setting = settings[k % 4];
        @(posedge ring_clk);
@@ -297,7 +465,7 @@ index 845d804..880f6be 100644
        model.set_config(config_of(setting));
  
        // The write reaches the node one ring cycle after it is queued; the reset follows it by k steps
-@@ -1914,7 +1928,7 @@ module sunshiner_srs_tb;
+@@ -1914,7 +2058,7 @@ module sunshiner_srs_tb;
  
    // Random packets. This node's reads are checked, those of the snapshot only with the block at rest, when the
    // flood may also write CONFIG.
@@ -306,7 +474,7 @@ index 845d804..880f6be 100644
      logic [1:0] command;
      logic [5:0] node;
      logic [7:0] address;
-@@ -1938,7 +1952,7 @@ module sunshiner_srs_tb;
+@@ -1938,7 +2082,7 @@ module sunshiner_srs_tb;
        void'(ring_push(packet(command, node, address, data), gap,
                        at_rest || address < REG_STATUS || address >= 8'd12, expected));
        if (node == ring_id && command == 2'd1 && address == REG_CONFIG) begin
@@ -315,7 +483,7 @@ index 845d804..880f6be 100644
        end
      end
      return setting;
-@@ -1948,18 +1962,18 @@ module sunshiner_srs_tb;
+@@ -1948,18 +2092,18 @@ module sunshiner_srs_tb;
      logic [31:0] values [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hFFFF_FEAC, 32'h0000_0155};
      logic [7:0] read_only [14] = '{8'h00, 8'h02, 8'h03, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h06, 8'h07, 8'h0C,
                                     8'h3F, 8'hFF};
@@ -338,7 +506,7 @@ index 845d804..880f6be 100644
      end
  
      // Writes to read-only and unknown registers are acknowledged and change nothing
-@@ -1969,9 +1983,9 @@ module sunshiner_srs_tb;
+@@ -1969,9 +2113,9 @@ module sunshiner_srs_tb;
      check_registers("after writes to read-only registers");
  
      // A flood of packets for this node and others, responses and acknowledges among them
@@ -350,7 +518,7 @@ index 845d804..880f6be 100644
      ring_cycles(40);
      check_registers("after the flood");
  
-@@ -1981,7 +1995,7 @@ module sunshiner_srs_tb;
+@@ -1981,7 +2125,7 @@ module sunshiner_srs_tb;
      queue_request(search_request(ue.tag, 2, 4'h3, 2, 1, 1));
      queue_ue(ue);
      while (response_log.size() == 0) begin
@@ -359,7 +527,7 @@ index 845d804..880f6be 100644
        ring_wait(ring_sequence - 1);
        if (core_cycle > 200000) begin
          stop("the search under ring traffic never answered");
-@@ -2043,7 +2057,7 @@ module sunshiner_srs_tb;
+@@ -2043,7 +2187,7 @@ module sunshiner_srs_tb;
  
      foreach (settings[n]) begin
        what = $sformatf("with CONFIG %03h", settings[n]);
@@ -368,7 +536,7 @@ index 845d804..880f6be 100644
        u = make_ue(4, 4'hF, CHANNEL_RANDOM, 256, 2048);
  
        // Groups 3 and 4 keep random channels, group 3 with full-scale reference samples, so that both need the
-@@ -2084,6 +2098,440 @@ module sunshiner_srs_tb;
+@@ -2084,6 +2228,440 @@ module sunshiner_srs_tb;
      check_registers("after the alignment corners");
    endtask
  
@@ -809,93 +977,157 @@ index 845d804..880f6be 100644
    //--------------------------------------------------------------------------------------------------------------------
    // Run selection, clocks and watchdog
  
-@@ -2151,7 +2599,8 @@ module sunshiner_srs_tb;
+@@ -2101,7 +2679,7 @@ module sunshiner_srs_tb;
+     // stay off until then
+     $assertoff;
+     void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
++    seed_given = $value$plusargs("seed=%d", seed);
+     void'($value$plusargs("steps=%d", steps));
+     void'($value$plusargs("period_ns=%f", core_period));
+ 
+@@ -2143,15 +2721,18 @@ module sunshiner_srs_tb;
+           #(ring_period / 2.0);
+         end
+       end
+-      begin
+-        #(watchdog_us * 1000.0);
+-        stop($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
++      forever begin
++        #(1000.0);
++        if ($realtime - part_origin > watchdog_us * 1000.0) begin
++          stop($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
++        end
+       end
+     join_none
  
      case (test_name)
        "workload", "mix", "override", "malformed", "noise", "back_to_back", "resets", "reset_sweep", "reset_start",
 -      "ring", "align": run_started = 1'b1;
-+      "ring", "align", "limit_sweep", "limit_change", "limit_stream", "limit_override", "limit_config",
-+      "limit_resets": run_started = 1'b1;
++      "ring", "align", "rank_limit", "limit_sweep", "limit_change", "limit_stream", "limit_override",
++      "limit_config", "limit_resets": run_started = 1'b1;
        default: stop($sformatf("no run is named %s", test_name));
      endcase
    end
-@@ -2246,4 +2695,52 @@ module sunshiner_srs_tb;
+@@ -2168,9 +2749,16 @@ module sunshiner_srs_tb;
+ 
+   initial begin
+     wait (run_started);
+-    if (test_name == "mix") begin
++    if (test_name == "mix" && seed_given) begin
+       run_mix();
+       finish_bench();
++    end else if (test_name == "mix") begin
++      for (int mix_seed = 1; mix_seed <= 2; mix_seed++) begin
++        start_part($sformatf("seed %0d", mix_seed), "mix", mix_seed);
++        run_mix();
++      end
++      close_part();
++      finish_bench();
      end
    end
  
-+  initial begin
-+    wait (run_started);
-+    if (test_name == "limit_sweep") begin
-+      run_limit_sweep();
-+      finish_bench();
-+    end
-+  end
+@@ -2246,4 +2834,78 @@ module sunshiner_srs_tb;
+     end
+   end
+ 
++  // The six rank limit runs in one. Each part keeps its own process, and the run hands it the turn.
++  localparam int TURN_LIMIT_SWEEP = 1;
++  localparam int TURN_LIMIT_CHANGE = 2;
++  localparam int TURN_LIMIT_STREAM = 3;
++  localparam int TURN_LIMIT_OVERRIDE = 4;
++  localparam int TURN_LIMIT_CONFIG = 5;
++  localparam int TURN_LIMIT_RESETS = 6;
++
++  task automatic hand_part(string name, int turn);
++    start_part(name, name, seed);
++    part_turn = turn;
++    wait (part_turn == 0);
++  endtask
 +
 +  initial begin
 +    wait (run_started);
-+    if (test_name == "limit_change") begin
-+      run_limit_change();
-+      finish_bench();
-+    end
++    case (test_name)
++      "rank_limit": begin
++        hand_part("limit_sweep", TURN_LIMIT_SWEEP);
++        hand_part("limit_change", TURN_LIMIT_CHANGE);
++        hand_part("limit_stream", TURN_LIMIT_STREAM);
++        hand_part("limit_override", TURN_LIMIT_OVERRIDE);
++        hand_part("limit_config", TURN_LIMIT_CONFIG);
++        hand_part("limit_resets", TURN_LIMIT_RESETS);
++        close_part();
++        finish_bench();
++      end
++      "limit_sweep": part_turn = TURN_LIMIT_SWEEP;
++      "limit_change": part_turn = TURN_LIMIT_CHANGE;
++      "limit_stream": part_turn = TURN_LIMIT_STREAM;
++      "limit_override": part_turn = TURN_LIMIT_OVERRIDE;
++      "limit_config": part_turn = TURN_LIMIT_CONFIG;
++      "limit_resets": part_turn = TURN_LIMIT_RESETS;
++      default: begin
++      end
++    endcase
 +  end
 +
 +  initial begin
-+    wait (run_started);
-+    if (test_name == "limit_stream") begin
-+      run_limit_stream();
-+      finish_bench();
-+    end
++    wait (part_turn == TURN_LIMIT_SWEEP);
++    run_limit_sweep();
++    end_turn();
 +  end
 +
 +  initial begin
-+    wait (run_started);
-+    if (test_name == "limit_override") begin
-+      run_limit_override();
-+      finish_bench();
-+    end
++    wait (part_turn == TURN_LIMIT_CHANGE);
++    run_limit_change();
++    end_turn();
 +  end
 +
 +  initial begin
-+    wait (run_started);
-+    if (test_name == "limit_config") begin
-+      run_limit_config();
-+      finish_bench();
-+    end
++    wait (part_turn == TURN_LIMIT_STREAM);
++    run_limit_stream();
++    end_turn();
 +  end
 +
 +  initial begin
-+    wait (run_started);
-+    if (test_name == "limit_resets") begin
-+      run_limit_resets();
-+      finish_bench();
-+    end
++    wait (part_turn == TURN_LIMIT_OVERRIDE);
++    run_limit_override();
++    end_turn();
++  end
++
++  initial begin
++    wait (part_turn == TURN_LIMIT_CONFIG);
++    run_limit_config();
++    end_turn();
++  end
++
++  initial begin
++    wait (part_turn == TURN_LIMIT_RESETS);
++    run_limit_resets();
++    end_turn();
 +  end
 +
  endmodule
 diff --git a/tests/bench.mk b/tests/bench.mk
-index d0de416..b4decc0 100644
+index d0de416..bc34920 100644
 --- a/tests/bench.mk
 +++ b/tests/bench.mk
-@@ -24,7 +24,8 @@ BENCH_SOURCES := $(BENCH_RTL) -f tb/bench.f
+@@ -24,10 +24,9 @@ BENCH_SOURCES := $(BENCH_RTL) -f tb/bench.f
  
  # Runs and their plusargs; Verilator's seed comes first, as sign-off's bench check gives it, and the period of
  # core_clk is added last
 -BENCH_RUNS := workload mix1 mix2 override malformed noise back_to_back resets reset_sweep reset_start ring align
-+BENCH_RUNS := workload mix1 mix2 override malformed noise back_to_back resets reset_sweep reset_start ring align \
-+  limit_sweep limit_change limit_stream limit_override limit_config limit_resets
++BENCH_RUNS := workload mix override malformed noise back_to_back resets reset_sweep reset_start ring align rank_limit
  bench_args_workload := +test=workload
- bench_args_mix1 := +test=mix +seed=1
- bench_args_mix2 := +test=mix +seed=2
-@@ -37,6 +38,12 @@ bench_args_reset_sweep := +test=reset_sweep
+-bench_args_mix1 := +test=mix +seed=1
+-bench_args_mix2 := +test=mix +seed=2
++bench_args_mix := +test=mix
+ bench_args_override := +test=override
+ bench_args_malformed := +test=malformed
+ bench_args_noise := +test=noise
+@@ -37,6 +36,7 @@ bench_args_reset_sweep := +test=reset_sweep
  bench_args_reset_start := +test=reset_start
  bench_args_ring := +test=ring
  bench_args_align := +test=align
-+bench_args_limit_sweep := +test=limit_sweep
-+bench_args_limit_change := +test=limit_change
-+bench_args_limit_stream := +test=limit_stream
-+bench_args_limit_override := +test=limit_override
-+bench_args_limit_config := +test=limit_config
-+bench_args_limit_resets := +test=limit_resets
++bench_args_rank_limit := +test=rank_limit
  
  # The run from a random start state: every register and memory starts at random
  BENCH_RANDOM_START := reset_start

@@ -68,8 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mix +seed=1",
-      "+test=mix +seed=2",
+      "+test=mix",
       "+test=override",
       "+test=malformed",
       "+test=noise",
@@ -79,12 +78,7 @@
       "+test=reset_start +verilator+rand+reset+2",
       "+test=ring",
       "+test=align",
-      "+test=limit_sweep",
-      "+test=limit_change",
-      "+test=limit_stream",
-      "+test=limit_override",
-      "+test=limit_config",
-      "+test=limit_resets"
+      "+test=rank_limit"
     ]
   },
   "spec": "doc/spec.rst",
