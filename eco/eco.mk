@@ -120,7 +120,7 @@ eco-checks: $(ECO_FINAL_GDS) $(ECO_SRC)/done
 eco-masks: $(ECO_DIR)/masks.rpt
 
 $(ECO_DIR)/masks.rpt: $(FINAL_DB) $(ECO_FINAL_DB) scripts/eco_masks.py
-	$(PYTHON) scripts/eco_masks.py --output $@ $(FINAL_DEF) $(ECO_FINAL_DEF)
+	$(PYTHON) scripts/eco_masks.py --output $@ --windows $(ECO_DIR)/windows.txt $(FINAL_DEF) $(ECO_FINAL_DEF)
 
 # Spare-cell table of the ECO for the documents; LAYOUT names its run
 eco-doc: $(ECO_ROUTE_DB)

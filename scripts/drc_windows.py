@@ -46,6 +46,7 @@ def main():
     parser.add_argument("draws", nargs="+", help="NAME=FOLDER, the drc folder of each sign-off run")
     parser.add_argument("--columns", type=int, default=25, help="windows from west to east")
     parser.add_argument("--rows", type=int, default=16, help="windows from south to north")
+    parser.add_argument("--mark", help="a file of grid places (column row) to count, such as an ECO's windows")
     arguments = parser.parse_args()
 
     covered = {}
@@ -98,9 +99,19 @@ def main():
                      + (f", {uncertain} placed by the nearest free place" if uncertain else ""))
     print("\n".join(lines))
     print(f"covered {len(covered)} of {arguments.columns * arguments.rows} windows ({100.0 * len(covered) / (arguments.columns * arguments.rows):.0f}%)")
-    print("map, north at the top (digit: draws that checked the window, '.': none)")
+    marked = set()
+    if arguments.mark:
+        with open(arguments.mark) as stream:
+            marked = {tuple(int(n) for n in line.split()) for line in stream if line.strip() and line[0] != "#"}
+        if not marked:
+            print(f"drc_windows: {arguments.mark} names no window", file=sys.stderr)
+            return 1
+        print(f"marked windows checked: {len(marked & set(covered))} of {len(marked)}")
+    print("map, north at the top (digit: draws that checked the window, '.': none"
+          + (", m and M: a marked window unchecked and checked)" if marked else ")"))
     for row in reversed(range(arguments.rows)):
-        print("".join(str(min(9, covered.get((column, row), 0))) if (column, row) in covered else "."
+        print("".join(("M" if (column, row) in marked else str(min(9, covered.get((column, row), 0))))
+                      if (column, row) in covered else ("m" if (column, row) in marked else ".")
                       for column in range(arguments.columns)))
     return 0
 
