@@ -18,7 +18,7 @@ ECO_SIGNOFF_CONFIG := signoff/sunshiner_srs_1_1.toml
 ECO_TCL := eco/eco.tcl eco/rank_limit.tcl flow/corners.tcl flow/layers.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER)
 
 .PHONY: eco-src eco-synth eco-cones eco eco-final eco-gds eco-views eco-views-commit eco-checks eco-masks eco-doc \
-    eco-picture signoff-1.1
+    eco-picture eco-selftest signoff-1.1
 
 # Patched copy of the sources
 eco-src: $(ECO_SRC)/done
@@ -140,3 +140,18 @@ signoff-1.1: eco-cones eco-checks eco-views eco-masks eco-picture
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_1.1/full \
 	    > $(SIGNOFF_OUT)/release_1.1/full.log 2>&1; \
 	    status=$$?; cat $(SIGNOFF_OUT)/release_1.1/full.log; exit $$status
+
+# The ECO's own scripts must fail on their bad inputs
+eco-selftest: $(BUILD)/setup/done
+	@mkdir -p $(ECO_DIR)/selftest
+	! $(PYTHON) scripts/eco_masks.py --output $(ECO_DIR)/selftest/masks.rpt tests/cases/gds_missing_cell.def \
+	    tests/cases/gds_missing_cell.def 2>&1 | tee $(ECO_DIR)/selftest/masks.log
+	grep -q "has no SPECIALNETS section" $(ECO_DIR)/selftest/masks.log
+	! $(PYTHON) scripts/eco_spare_table.py --layout none tests/cases/eco_spares_bad.rpt $(ECO_DIR)/selftest/spares.rst \
+	    2>&1 | tee $(ECO_DIR)/selftest/spares.log
+	grep -q "no function known for patch cell rank_cap_spare_2" $(ECO_DIR)/selftest/spares.log
+	! $(PYTHON) scripts/eco_cones.py --platform $(PLATFORM_DIR) --output $(ECO_DIR)/selftest/cones.rpt \
+	    tests/cases/eco_no_registers.v tests/cases/eco_no_registers.v 2>&1 | tee $(ECO_DIR)/selftest/cones.log
+	grep -q "a netlist has no registers" $(ECO_DIR)/selftest/cones.log
+	@echo "eco-selftest: every check failed on its bad input"
+
