@@ -126,12 +126,14 @@ $(ECO_DIR)/masks.rpt: $(FINAL_DB) $(ECO_FINAL_DB) scripts/eco_masks.py
 eco-doc: $(ECO_ROUTE_DB)
 	$(PYTHON) scripts/eco_spare_table.py --layout $(LAYOUT) $(ECO_DIR)/route/spares_used.rpt doc/eco_spares.rst
 
-eco-picture: $(ECO_DIR)/pictures/routed.png
+eco-picture: $(ECO_DIR)/pictures/eco.png
 
-$(ECO_DIR)/pictures/routed.png: $(ECO_FINAL_DB) scripts/layout_picture.py
+# The ECO over the die: the spares used and free, and the wires of the changed nets
+$(ECO_DIR)/pictures/eco.png: $(ECO_DIR)/masks.rpt $(ECO_ROUTE_DB) scripts/eco_picture.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/layout_picture.py --def $(ECO_FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    --top $(TOP) --wires --output $@
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_FINAL_DEF) --masks $(ECO_DIR)/masks.rpt \
+	    --spares $(ECO_DIR)/route/spares_used.rpt $(addprefix --lef ,$(filter %fakeram7_128x64.lef %fakeram7_256x32.lef \
+	    %_L_1x_220121a.lef,$(LAYOUT_LEFS))) --output $@
 
 # Sign-off of 1.1 from the 1.0 database: the ECO, its checks and views, then the whole sign-off run of
 # its own configuration. SIGNOFF_FLAGS=--release makes it the release run.
