@@ -181,9 +181,9 @@ SIGNOFF_CONFIG := signoff/sunshiner_srs.toml
 SIGNOFF_OUT := build/signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early gate
+.PHONY: ci ci-function ci-flow ci-early ci-eco gate
 
-ci: check-selftest ci-function ci-flow ci-early
+ci: check-selftest ci-function ci-flow ci-early ci-eco
 	@echo "ci: every step passed"
 
 ci-function:
@@ -197,6 +197,15 @@ gate: $(PLACE_DB)
 # The flow at full size through detailed routing and the final netlist, which must equal the RTL, and the
 # scan chains' count and balance in the final DEF
 ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route scan-check
+
+# Release 1.1: the patched sources through sign-off's lock, design, bench and coverage checks, and the ECO on the
+# 1.0 layout that ci-flow routed, which must route with no violation
+ci-eco: eco-src $(FINAL_DB)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci-eco \
+	    | tee $(SIGNOFF_OUT)/ci-eco.log
+	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-eco.log
+	$(MAKE) --no-print-directory eco
 
 ci-early: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
