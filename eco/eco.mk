@@ -5,7 +5,7 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := rtl model tb tests scripts tools flow constraints Makefile design.json
+ECO_COPY := rtl model tb tests scripts tools flow constraints eco Makefile design.json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 ECO_ROUTE_DB := $(ECO_DIR)/route/$(TOP).odb
