@@ -147,6 +147,57 @@ Second review
      - test=workload (FIGURE stream_cycles), test=noise (the second UE's pass and search behind the first one's,
        checked bit-exact)
 
+Release 1.1 review
+------------------
+
+The change plan of release 1.1 (the rank limit as a metal-only ECO) was reviewed once against the 1.0 documents, RTL
+and layout. Each finding below was checked against the RTL and the 1.0 layout and changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1-1
+     - high
+     - A limit register loaded at search start comes after the sequencer has fixed the allowed set: its job counts
+       are loaded in the cycle that it evaluates the request. Search A with max rank 3, then search B with max rank 0:
+       B's counts would follow A's value, and B could answer rank 4 where 1.0 answers rank 1.
+     - The limit enters the job-count load itself, beside sch_req_max_rank, in the evaluation cycle. The counts are
+       the per-search register, so a search cannot mix two limits.
+     - test=rank_limit (its stream part alternates max rank and limit, each checked against the model); the twelve
+       1.0 runs unchanged on the 1.1 RTL and netlists
+   * - E1-2
+     - medium
+     - In shift mode both clocks come from the tester clock, so the new config_offer to cfg_rank_limit paths need
+       hold delay like their 1.0 neighbours (config_offer to cfg_ki needed 13 hold buffers).
+     - The ECO builds hold delay from spare buffers, timed in shift mode at FF on the patched database before the
+       incremental route.
+     - the ECO stage's hold loop (run eco-1) and sign-off's slack check, shift mode at FF
+   * - E1-3
+     - medium
+     - With limit 3 a search stores valid rank-4 words. After the limit is lowered to 1, an override at rank 4 for
+       that tag would answer *ok* with rank 4, which the carrier's receiver cannot decode.
+     - An override above the limit that the core holds when it evaluates the override answers *no candidate*.
+     - test=rank_limit (its override part: search, limit lowered to 2, 1 and 0, overrides above and at the limit)
+   * - E1-4
+     - medium
+     - A sign-off configuration that keeps the 1.0 design file reads CONFIG as 0x152 after a ring reset where the
+       ECO netlist gives 0x752, and the 1.0 crossing entry does not name the spare flops that carry the new bits.
+     - Release 1.1 has its own design file (patched RTL, bench and model) and a crossing entry naming the spare
+       instances, with its reason.
+     - the whole sign-off run of release 1.1 (bench, rtl, equiv, crossings)
+   * - E1-5
+     - low
+     - The plan put the search's limit logic in the sequencer islands, about 90 um east of the job counts and the
+       queue head, which sit in the store's east face.
+     - The ECO takes the free spare nearest the 1.0 places of the cells that each patch cell connects to.
+     - the ECO's spare table (Spare cells of the release 1.1 ECO) and its timing
+
 Changes from the plan made in the specification
 -----------------------------------------------
 

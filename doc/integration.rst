@@ -490,6 +490,104 @@ onto the nets of the change, connects its output, and routes the changed nets ag
 so only metal and via masks change. The Floorplan document gives the islands' places and the procedure (section
 Spare cells). A block changed so is signed off again like any other layout, and its timing views are written again.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the carrier's rank limit, RANK_LIMIT in CONFIG[10:9] (interface page, section Register ring). At its
+default of 3 the block answers exactly as release 1.0 does. It is built as a metal-only ECO on the routed database of
+1.0 (run pd-6), with the spare cells that 1.0 placed, so the base layers, the placement, the pins and the clock tree
+of 1.0 stand unchanged. The 1.0 RTL, flow and limits are untouched and ``make signoff`` still rebuilds and signs off
+1.0. The change itself lives in eco/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``eco/rtl.patch``
+     - the RTL change, applied by make to a copy of the sources in ``build/eco/src``
+   * - ``eco/bench.patch``
+     - the reference model, the testbench (one new run, test=rank_limit) and the model self-test
+   * - ``eco/rank_limit.tcl``
+     - the patch as spare-cell logic: cells, their pins on 1.0 nets or new nets, rewired pins, dead gates
+   * - ``eco/eco.tcl``
+     - the ECO stage on the 1.0 routed database
+   * - ``eco/eco.mk``
+     - the make targets, from ``make eco`` to ``make signoff-1.1``
+   * - ``eco/design.json``
+     - sign-off's design file of 1.1 (patched RTL, bench and model)
+
+``make signoff-1.1`` rebuilds 1.0's database as ``make signoff`` does, applies the patches, synthesizes the patched
+RTL, runs the ECO, the final stage, GDS and views, the project's checks on the 1.1 layout, and then the whole sign-off
+run of ``signoff/sunshiner_srs_1_1.toml``.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL gives the netlist that equivalence compares the ECO with, and ``make eco-cones``
+compares its registers' fan-in cones with those of the 1.0 netlist. Seven registers are new (CONFIG[10:9] as
+config_rank_limit, config_offer[10:9], the core's copy cfg_rank_limit[1:0] and the override's scan_over_limit), and
+four groups of 1.0 registers read new registers: the job counts of ranks 2 to 4 (48 of the 80 bits of counts),
+result_valid, and ring_out_data[9] and [10]. The report lists a few more registers whose cones read a different set
+(a lane's noise_q bits, two alignment terms, slot_owner), which come from synthesis restructuring the same function.
+Equivalence of the 1.1 netlist with the patched RTL's netlist settles them.
+
+The patch expresses the same functions in spare cells, on nets that the 1.0 layout already has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - function
+     - built from
+   * - CONFIG[10:9], reset to 3, written by a ring write to CONFIG
+     - per bit a spare flop, an INV for its true output, an AOI22 that selects the write data or the held bit under
+       1.0's write and hold enables (each already gated by the ring reset), and a NAND2 with the ring reset that
+       forces 1
+   * - config_offer[10:9], loaded on a rising synchronized request
+     - per bit a spare flop, an INV, and an AO22 under 1.0's offer load and hold enables
+   * - CONFIG read of bits 9 and 10
+     - per bit an AO22 wired as an OR of 1.0's "not a CONFIG read" with the inverted RANK_LIMIT bit, and a NAND2 that
+       joins it with 1.0's read mux ahead of ring_out_data's D, where an INV stood (now dead, input tied)
+   * - cfg_rank_limit[1:0], reset to 3 with the core, loaded when the pull completes
+     - as CONFIG, under 1.0's load enables of KP, KI and ALIGN_EN (each gated by the core reset)
+   * - the job-count load: the request's max rank capped at the limit
+     - min(max_rank, limit) from six NOR2, which take every 1.0 load of the max-rank nets
+   * - an override above the limit takes no scan word
+     - a spare flop loaded with "rank above limit" (an INV, NOR2, NAND2 and AO22) when act_scan is high, held by
+       an AO22 otherwise, and a NOR2 that clears the scan word's valid bit into result_valid
+
+Spares, hold and masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``make eco``) takes, for each patch cell, the free spare of its kind nearest the 1.0 cells on its nets.
+It used 40 spares for the logic and 10 BUFx2 for hold delay, and left 937 of the 987 spare gates and flops free; the
+document Spare cells of the release 1.1 ECO lists every spare used, its function and the free ones by island.
+
+In shift mode both clocks come from the tester clock, so the new config_offer to cfg_rank_limit paths need hold delay
+as their 1.0 neighbours do. The stage adds spare buffers one at a time and times hold at FF in shift mode on the
+patched database after each, until the margin is 20 ps on the placement estimate. It took seven buffers on bit 9 and
+three on bit 10, and sign-off read +34.3 ps and +22.4 ps on the routed layout (run eco-1).
+
+Only the changed nets are routed again. The patch's wires use M2 to M7 with their vias, and the pin vias land on M1,
+so the metal and via masks M1 to M7 and V1 to V6 change. M8, M9, V7, V8 and every base layer are those of 1.0. The
+run record eco-1 gives the two attempts to keep the patch on M2 and M3 and why they failed.
+
+The seven new registers are spare flops, which stay out of scan: their scan inputs and enables remain on their tie
+nets, and the chain report of 1.0 lists them as left out. The 24 chains, their balance (579 to 580 flops) and the
+shift through every chain are checked on the 1.1 netlist by ``make eco-checks``. In scan test the new flops capture
+their functional inputs and are not observed through a chain, so the rank-limit logic is not covered by the
+stuck-at patterns of the chains.
+
+Crossings
+~~~~~~~~~
+
+config_offer[10:9] joins the existing qualified crossing: the word is held while config_ack is high and the core loads
+it only on the synchronized acknowledge, through the same enable as KP, KI and ALIGN_EN. Sign-off's configuration of
+1.1 names the spare flops that carry it: spare_ring_1_19 and spare_ring_1_20 (config_offer[9] and [10]) and
+spare_store_north_2_19 and spare_store_north_3_18 (cfg_rank_limit[0] and [1]).
+
 Known limits and open items
 ---------------------------
 

@@ -1,5 +1,45 @@
-Sunshiner-SRS 1.0 release notes
-===============================
+Sunshiner-SRS release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds RANK_LIMIT in CONFIG[10:9], the carrier's cap on the rank of every search (interface page, section
+Register ring). At its default of 3 the block answers exactly as release 1.0 does. It is a metal-only ECO on the 1.0
+layout of run pd-6: 50 spare cells are wired in and 92 nets routed again, while the base layers, the placement, the
+pins and the clock tree of 1.0 stay (integration notes, section Release 1.1). Release 1.1 will be identified by
+the commit that records its release run; the repository holds no tag for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict and figures
+   * - eco-1
+     - the ECO on pd-6: spares, hold delay, incremental route (``runs/eco-1.rst``)
+     - 40 patch cells and 10 hold buffers from the spares, 92 nets rerouted, 0 router violations; masks M1 to M7
+       and V1 to V6 change
+   * - signoff-6
+     - the whole sign-off run of release 1.1 with ``--record`` on eco-1 (``runs/signoff-6.rst``)
+     - SIGNOFF PASS, 30 checks, 4 not applicable; setup +26.0 ps, hold +6.3 ps (1.0's paths), IR drop 2.62% and
+       2.52%, 166.9 mW; frozen: 0 cells added, removed, moved or resized
+   * - release-2
+     - ``make signoff-1.1 SIGNOFF_FLAGS=--release`` from a clean checkout with ``build/`` empty
+       (``runs/release-2.rst``)
+     - not yet recorded
+
+The small views of 1.1 are committed in ``views/release_1.1/`` with their checksums, and sign-off holds each equal to
+the one rebuilt from the ECO layout. The LEF abstract and the SDC are those of 1.0, byte for byte. The Liberty
+models differ from 1.0's only in small figures of their tables, since the ECO changed the wiring of a few port nets
+(ring_in_data[9] and [10]).
+
+For the SoC, 1.1 is a drop-in replacement of 1.0: the same outline, pins and power grid, and the same timing at the
+ports within the Liberty's figures. Software that never writes CONFIG[10:9] sees the 1.0 behaviour, except that
+CONFIG reads 0x752 after a ring reset where 1.0 reads 0x152.
+
+Release 1.0
+-----------
 
 Release 1.0 is the hard block ``sunshiner_srs`` at LANES = 2 on ASAP7, core_clk 1.05 GHz (0.952 ns) and ring_clk
 250 MHz, 241.056 x 150.66 um with 19 fakeram7_128x64 and one fakeram7_256x32, for the SoC's four instances. The
@@ -8,7 +48,7 @@ run pd-6. Release 1.0 is identified by commit ade7197, the commit that completed
 commits after 63cbe7d up to it change documents only. The repository holds no tag for it.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +79,7 @@ Runs
      - 26 of 30 and 15 of 20; 28 of 30 and 15 of 20
 
 Views
------
+~~~~~
 
 The small views are committed in ``views/``, and sign-off's rebuilt check holds each equal to the one that
 ``make views`` builds from the layout (Liberty within 1% or 0.5 ps). The large views stay build products of
@@ -100,14 +140,14 @@ in the working build folder. The GDS differed in 1,278 bytes, all inside its 213
 records, which the GDS writer stamps with the time of writing. Every other record of the two files was equal.
 
 What is closed
---------------
+~~~~~~~~~~~~~~
 
 Everything the specification asks of the block is met and signed off, with the README's table of targets and
 figures. ``signoff/pending`` is empty: the flow gate's placed setup row of earlier layouts was closed at its cause by
 a setup repair at placement (+35.1 ps placed, run pd-5).
 
 Known limits and open items
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Sign-off's drc checks 80 of the die's 400 windows a run. Six draws on pd-6 covered 243 of the 400 windows (61%),
   mostly the logic, since the draws favour windows with cells. No marker was found.

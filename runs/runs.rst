@@ -142,3 +142,12 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 0
      - 0
      - 23,034 (66%)
+   * - eco-1 (release 1.1 ECO on pd-6; signoff-6)
+     - d6f1586
+     - GDS, ECO of 92 nets, whole sign-off run
+     - +20.9
+     - 0
+     - +6.3 (FF)
+     - 0 (incremental)
+     - 0
+     - 23,034 (66%)

@@ -13,12 +13,30 @@ The routed block at LANES = 2 (241.1 x 150.7 um), made by `make picture` from th
 5cafd60): the channel store's 16 SRAMs in four columns on the left, the covariance store's three in the middle, the
 capacity store on the right, and the lanes, sequencer and ports around them.
 
-**Release 1.0: SIGNOFF PASS** at the specification's targets. The whole sign-off run signoff-5 (both modes, every
-group, with `--record`) passed 29 checks with 5 not applicable, on the layout of pd-6 and the sources of commit
-208ebec (`runs/signoff-5.rst`). The release run release-1, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit 63cbe7d with `build/` empty, rebuilt everything and gave SIGNOFF PASS (30 checks, every figure equal to signoff-5's record, 69 minutes)
-(`runs/release-1.rst`). The RTL is frozen at commit 0549fd7. The release notes, the integration notes and the
-hand-off views are in `doc/release_notes.rst`, `doc/integration.rst` and `views/`.
+**Release 1.1 (rank limit, metal-only ECO on the 1.0 layout): SIGNOFF PASS** (run signoff-6). Release 1.1 adds RANK_LIMIT in
+CONFIG[10:9], which caps the rank of every search for the carrier (interface page, section Register ring). It is
+built as a metal-only ECO on the routed database of 1.0 with the spare cells that 1.0 placed: the RTL, model and bench
+changes are patches in `eco/`, applied by make to a copy in `build/eco/src`, and `make eco` wires 50 spares into the
+1.0 layout and routes only the 92 changed nets again. The whole sign-off run of its own configuration
+(`signoff/sunshiner_srs_1_1.toml`) with `--record` is run signoff-6: SIGNOFF PASS, 30 checks, 4 not applicable (`runs/signoff-6.rst`). The release
+run of 1.1 from a clean checkout, `make signoff-1.1 SIGNOFF_FLAGS=--release` with `build/` empty, is run release-2;
+its verdict is not yet recorded. The ECO, its spares, hold
+delay and masks are described in `doc/integration.rst` (section Release 1.1) and `runs/eco-1.rst`, with the spare
+table in `doc/eco_spares.rst`.
+
+![Release 1.1 ECO](doc/eco_layout.png)
+
+The ECO of run eco-1 over the die, made by `make eco-picture`: the 50 spare cells used in red, the free ones in grey
+and the wires of the 92 changed nets in blue: the ring side and the core's copy by the ring pins in the north, the
+capped max rank in the store's east face, and one net east to the capacity store's read register.
+
+**Release 1.0: SIGNOFF PASS** at the specification's targets, identified by commit ade7197 (no tag). The whole
+sign-off run signoff-5 (both modes, every group, with `--record`) passed 29 checks with 5 not applicable, on the
+layout of pd-6 and the sources of commit 208ebec (`runs/signoff-5.rst`). The release run release-1, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 63cbe7d with `build/` empty, rebuilt everything and gave
+SIGNOFF PASS (30 checks, every figure equal to signoff-5's record, 69 minutes) (`runs/release-1.rst`). The RTL is
+frozen at commit 0549fd7, and release 1.1 leaves it so. The release notes, the integration notes and the hand-off
+views are in `doc/release_notes.rst`, `doc/integration.rst` and `views/` (1.1's in `views/release_1.1/`).
 
 ## Targets against measured results
 
@@ -51,6 +69,28 @@ The worst paths of every group, the specification's risk paths and the clock ins
 `runs/timing-2.rst` (`make timing-record`). The block is one flat level with no hardened partition inside, so flat
 timing across a hierarchy does not apply.
 
+## Release 1.1 against its targets
+
+The same locked limits as 1.0, and the ECO's own targets. Figures from run signoff-6 (the whole sign-off run of
+release 1.1 with `--record`, on the layout of eco-1), unless another run is named.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (94 nets rerouted) | signoff-6 frozen, goals |
+| base layers, placement, pins, pin order, outline, clock tree, V7 to M9 | as in 1.0 | unchanged | signoff-6 frozen |
+| masks changed | as few as the change allows | M1 to M7 and V1 to V6 (94 nets); M2 and M3 alone was tried and failed | eco-1 |
+| netlist equals the patched RTL | proved | equiv passes; rtl proves all but 1,400 of 43,310 points, simulated 64 x 20,000 cycles, 0 differences | signoff-6 equiv, rtl |
+| bench on the patched RTL (12 runs, 1.0's decisions at the default limit) | every run | 12 runs pass; the 1.0 cases (eleven runs, mix now runs both seeds) give 1.0's responses cycle for cycle | signoff-6 bench; `eco/bench.patch` |
+| line and branch coverage | >= 90% | 99.95% lines, 99.87% branches | signoff-6 coverage |
+| mutants caught (all, control) | >= 85%, >= 70% | 29 of 30, 18 of 20 | signoff-6 mutants |
+| setup, hold slack, func and shift, SS/TT/FF | >= 0 | +26.0 ps, +6.3 ps (1.0's paths; the ECO's worst: +343.7 ps setup, +16.1 ps hold) | signoff-6 slack |
+| shift-mode hold on the new crossing, FF | >= 0 | +34.3 ps and +22.4 ps (7 and 3 spare buffers) | eco-1, signoff-6 |
+| crossings | each listed and of its scheme | 9 of 9, the new bits on the listed spare flops | signoff-6 crossings |
+| static IR drop, power | <= 3%, recorded | VDD 2.62%, 166.9 mW | signoff-6 ir, power |
+| scan | 24 chains within one flop | 24 chains of 579 to 580, shifted on the 1.1 netlist; the 7 new flops left out | `make eco-checks` |
+| DRC, LVS | clean | pass; DRC on 179 of the 400 windows over three draws, 21 of the 46 windows that the ECO's wires cross | signoff-6 drc, lvs; drc seeds 1 and 2 |
+| search cycles x lanes, stream | <= 33,400 | 31,932 and 31,928 (as 1.0) | signoff-6 bench workload |
+
 ## What is closed and what is open
 
 Closed for release 1.0 (layout pd-6, sources of commit 208ebec, records of commit 63cbe7d): the specification,
@@ -65,7 +105,25 @@ empty HOME). `signoff/pending` is empty.
 
 The constraints set no clock-path slew limit, so no project slew script stands beside sign-off's clocks check.
 
-Open (each with its figure and reason):
+Closed for release 1.1 (layout eco-1, sources of commit 4657d0f): the specification of RANK_LIMIT (interface page
+and block specification, marked new in 1.1), the RTL, model and bench patches, the ECO stage, the 1.1 views in
+`views/release_1.1/`, the spare-cell table, the review rows E1-1 to E1-5 (`doc/design_review.rst`), the whole
+sign-off run signoff-6 with `--record`, and the project's checks on the 1.1 layout (`make eco-checks`: threshold
+voltages, withdrawn shape, power sources, the 24 chains traced and shifted on the 1.1 netlist, four-state reset on
+the patched RTL and the 1.1 netlist). `make signoff` still rebuilds and signs off 1.0: the 1.0 sources, flow and
+limits are untouched.
+
+Open for release 1.1:
+
+- The ECO changes the masks M1 to M7 and V1 to V6. The two ways tried to keep it on M2 and M3 failed
+  (`runs/eco-1.rst`); holding every other net as special wires in a scratch session was not tried.
+- DRC checked 21 of the 46 windows that the ECO's wires cross, over three draws; the others were not checked.
+- The seven new flops are not in scan, so the rank-limit logic is not covered by the chains' stuck-at patterns.
+- The bench cannot see, at the ports, that the core uses the default limit between a core reset and its first pull,
+  since no search completes in that window; the reset value is proved by the rtl check.
+- The unit bench of the ring node (`tests/unit/`) still describes the 1.0 node and was not run on the patched RTL.
+
+Open for release 1.0 and 1.1 (each with its figure and reason):
 
 - Sign-off's drc checks 80 of the die's 400 windows a run. Six draws on pd-6 covered 243 of the 400 windows (61%), mostly the
   logic, since the draws favour windows with cells; the windows over the SRAM columns were hardly drawn
@@ -90,6 +148,10 @@ KLayout.
 - Sign-off from a clean checkout to GDS, the project's checks on the final layout, the timing record and the whole
   sign-off run: `make signoff` (`make signoff SIGNOFF_FLAGS=--release` for a release run); hand-off views (GDS, LEF,
   Liberty per corner, netlist, SPEF, SDC): `make views`, and `make views-commit` to commit the small ones
+- Release 1.1: `make signoff-1.1` rebuilds 1.0's database, applies `eco/`, runs the ECO, its checks and views and the
+  whole sign-off run of `signoff/sunshiner_srs_1_1.toml` (`SIGNOFF_FLAGS=--release` for a release run); by step
+  `make eco-src eco-synth eco-cones eco eco-final eco-gds eco-views eco-checks eco-masks eco-picture`,
+  `make eco-views-commit` and `make eco-doc LAYOUT=<run>` for the committed views and the spare table
 - Timing record of the routed layout: `make timing-record`; pin tables of the integration notes:
   `make doc-pins LAYOUT=<run>`
 - Bench: `make bench`; unit benches: `make unit unit-ctrl unit-front unit-lane`; model self-test: `make model-selftest`
