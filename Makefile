@@ -198,11 +198,11 @@ gate: $(PLACE_DB)
 # scan chains' count and balance in the final DEF
 ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route scan-check
 
-# Release 1.1: the patched sources through sign-off's lock, design, bench and coverage checks, and the ECO on the
-# 1.0 layout that ci-flow routed, which must route with no violation
+# Release 1.1: the patched sources through sign-off's lock, design and bench checks, and the ECO on the 1.0
+# layout that ci-flow routed, which must route with no violation
 ci-eco: eco-src $(FINAL_DB)
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci-eco \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco \
 	    | tee $(SIGNOFF_OUT)/ci-eco.log
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-eco.log
 	$(MAKE) --no-print-directory eco

@@ -1158,3 +1158,139 @@ index 1dd0293..11846a2 100644
    endfunction
  
    function automatic void test_framing();
+diff --git a/tests/unit/ctrl_tb.sv b/tests/unit/ctrl_tb.sv
+index 5c0007b..0e29e21 100644
+--- a/tests/unit/ctrl_tb.sv
++++ b/tests/unit/ctrl_tb.sv
+@@ -166,6 +166,7 @@ module ctrl_tb;
+     .req_coherence  (req_coherence),
+     .req_subset     (req_subset),
+     .req_rank       (req_rank),
++    .rank_limit     (2'd3),
+     .rsp_valid      (rsp_valid),
+     .rsp_tag        (rsp_tag),
+     .rsp_status     (rsp_status),
+diff --git a/tests/unit/ring_tb.sv b/tests/unit/ring_tb.sv
+index 497d73a..f736948 100644
+--- a/tests/unit/ring_tb.sv
++++ b/tests/unit/ring_tb.sv
+@@ -63,6 +63,7 @@ module ring_tb;
+   logic [3:0]  cfg_kp;
+   logic [3:0]  cfg_ki;
+   logic        cfg_align_en;
++  logic [1:0]  cfg_rank_limit;
+   logic [3:0]  status_flags = '0;
+   logic [15:0] ue_count = '0;
+   logic [23:0] error_count = '0;
+@@ -83,6 +84,7 @@ module ring_tb;
+     .cfg_kp         (cfg_kp),
+     .cfg_ki         (cfg_ki),
+     .cfg_align_en   (cfg_align_en),
++    .cfg_rank_limit (cfg_rank_limit),
+     .status_flags   (status_flags),
+     .ue_count       (ue_count),
+     .error_count    (error_count),
+@@ -99,10 +101,10 @@ module ring_tb;
+   endfunction
+ 
+   // Reference of the ring side
+-  localparam logic [8:0] CONFIG_DEFAULT = {1'b1, 4'd5, 4'd2};
++  localparam logic [10:0] CONFIG_DEFAULT = {2'd3, 1'b1, 4'd5, 4'd2};
+ 
+-  logic [8:0]  ref_config = CONFIG_DEFAULT;
+-  bit          config_seen [logic [8:0]];
++  logic [10:0] ref_config = CONFIG_DEFAULT;
++  bit          config_seen [logic [10:0]];
+   bit          status_stable = 0;
+   bit          core_held = 0;
+ 
+@@ -201,7 +203,7 @@ module ring_tb;
+       taken.check_value = 1;
+       case (address)
+         8'h00: taken.value = 32'(LANES) ^ 32'(bad_capability);
+-        8'h01: taken.value = {23'd0, ref_config};
++        8'h01: taken.value = {21'd0, ref_config};
+         8'h02: begin
+           if (core_held) begin
+             taken.value = 32'd1;
+@@ -223,7 +225,7 @@ module ring_tb;
+       if (!ring_rst_n) begin
+         ref_config = CONFIG_DEFAULT;
+       end else if (node == NODE && command == 2'd1 && address == 8'h01) begin
+-        ref_config = payload[8:0];
++        ref_config = payload[10:0];
+         config_seen[ref_config] = 1;
+       end
+     end else if (!ring_rst_n) begin
+@@ -248,9 +250,13 @@ module ring_tb;
+   end
+ 
+   // The core's configuration copy only ever holds a value that CONFIG held
++  logic [10:0] core_config;
++
++  assign core_config = {cfg_rank_limit, cfg_align_en, cfg_ki, cfg_kp};
++
+   always @(posedge core_clk) begin
+-    if (core_rst_n === 1'b1 && !config_seen.exists({cfg_align_en, cfg_ki, cfg_kp})) begin
+-      fail($sformatf("configuration copy %03h was never written", {cfg_align_en, cfg_ki, cfg_kp}));
++    if (core_rst_n === 1'b1 && !config_seen.exists(core_config)) begin
++      fail($sformatf("configuration copy %03h was never written", core_config));
+     end
+   end
+ 
+@@ -258,7 +264,7 @@ module ring_tb;
+     repeat (n) @(posedge ring_clk);
+   endtask
+ 
+-  task automatic write_config(logic [8:0] value);
++  task automatic write_config(logic [10:0] value);
+     send_queue.push_back(packet(2'd1, NODE, 8'h01, {$urandom, value}));
+   endtask
+ 
+@@ -275,9 +281,8 @@ module ring_tb;
+       @(posedge ring_clk);
+     end
+     ring_cycles(60);
+-    if ({cfg_align_en, cfg_ki, cfg_kp} !== ref_config) begin
+-      fail($sformatf("%s: configuration copy %03h, CONFIG %03h", where, {cfg_align_en, cfg_ki, cfg_kp},
+-                     ref_config));
++    if (core_config !== ref_config) begin
++      fail($sformatf("%s: configuration copy %03h, CONFIG %03h", where, core_config, ref_config));
+     end
+     status_stable = 1;
+     read_all();
+@@ -331,7 +336,7 @@ module ring_tb;
+   task automatic test_registers();
+     settle_and_check("after reset");
+     for (int n = 0; n < 20; n++) begin
+-      write_config(9'($urandom));
++      write_config(11'($urandom));
+       read_all();
+       ring_cycles($urandom_range(30));
+     end
+@@ -348,10 +353,10 @@ module ring_tb;
+ 
+   task automatic test_config();
+     for (int n = 0; n < 30; n++) begin
+-      write_config(9'($urandom));
++      write_config(11'($urandom));
+       ring_cycles($urandom_range(40));
+       if ($urandom_range(3) == 0) begin
+-        write_config(9'($urandom));
++        write_config(11'($urandom));
+       end
+     end
+     settle_and_check("after configuration writes");
+@@ -368,10 +373,10 @@ module ring_tb;
+ 
+   // Each reset alone and both, at the minimum length, started at every ring cycle of a configuration pull
+   task automatic test_resets();
+-    logic [8:0] value;
++    logic [10:0] value;
+     for (int offset = 0; offset < 24; offset++) begin
+       for (int which = 0; which < 3; which++) begin
+-        value = 9'($urandom);
++        value = 11'($urandom);
+         write_config(value);
+         ring_cycles(offset);
+         new_status();

@@ -121,7 +121,8 @@ Open for release 1.1:
 - The seven new flops are not in scan, so the rank-limit logic is not covered by the chains' stuck-at patterns.
 - The bench cannot see, at the ports, that the core uses the default limit between a core reset and its first pull,
   since no search completes in that window; the reset value is proved by the rtl check.
-- The unit bench of the ring node (`tests/unit/`) still describes the 1.0 node and was not run on the patched RTL.
+- The sequencer's unit bench drives the limit at its default of 3 only, so the limit in the job counts and the
+  override is checked by the top-level bench alone; the ring node's unit bench checks CONFIG[10:9] and the core's copy.
 
 Open for release 1.0 and 1.1 (each with its figure and reason):
 
