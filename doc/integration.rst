@@ -508,7 +508,8 @@ of 1.0 stand unchanged. The 1.0 RTL, flow and limits are untouched and ``make si
    * - ``eco/rtl.patch``
      - the RTL change, applied by make to a copy of the sources in ``build/eco/src``
    * - ``eco/bench.patch``
-     - the reference model, the testbench (one new run, test=rank_limit) and the model self-test
+     - the reference model, the testbench (one new run, test=rank_limit), the model self-test and the unit benches
+       of the sequencer and the ring node
    * - ``eco/rank_limit.tcl``
      - the patch as spare-cell logic: cells, their pins on 1.0 nets or new nets, rewired pins, dead gates
    * - ``eco/eco.tcl``
