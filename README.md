@@ -110,8 +110,16 @@ and block specification, marked new in 1.1), the RTL, model and bench patches, t
 `views/release_1.1/`, the spare-cell table, the review rows E1-1 to E1-5 (`doc/design_review.rst`), the whole
 sign-off run signoff-6 with `--record`, and the project's checks on the 1.1 layout (`make eco-checks`: threshold
 voltages, withdrawn shape, power sources, the 24 chains traced and shifted on the 1.1 netlist, four-state reset on
-the patched RTL and the 1.1 netlist). `make signoff` still rebuilds and signs off 1.0: the 1.0 sources, flow and
-limits are untouched.
+the patched RTL and the 1.1 netlist). CI (`make ci`) now also runs sign-off's lock, design and bench checks on the
+patched sources and the ECO on the layout that it routed (`make ci-eco`); `.ci/run` passed from a clean clone of
+commit 101619d in 36 minutes, on a machine that three sign-off runs shared, so above the aim of 30 (the ECO in CI
+wrote the same DEF as eco-1). The unit benches of the sequencer and the ring node pass on the patched RTL.
+
+The 1.0 sources, flow, constraints, limits, design file and views are untouched, so `make signoff` still rebuilds
+1.0: the clean rebuilds of release-2 gave the 1.0 database byte for byte as pd-6, and CI's 1.0 checks passed on the
+1.1 commits. The whole 1.0 sign-off run was started again on the 1.1 sources (`make signoff
+SIGNOFF_FLAGS=--release`): the project's checks passed, and the 11 sign-off checks that had finished (lock to
+equiv) passed, when it was stopped to free memory for release-2. It was not completed on them.
 
 Open for release 1.1:
 
