@@ -224,9 +224,9 @@ d = (sch_req_tag - UE tag) mod 256.
 A search evaluates every allowed job (resource, rank, TPMI) on all 8 groups and answers with the job of the highest
 capacity. A job is allowed when its rank minus one is at most both sch_req_max_rank and the RANK_LIMIT that the core
 holds (new in release 1.1; section Register ring), its resource exists, a two-port resource's rank is at most 2, and
-its class is within both the coherence and the subset. A capacity replaces the best only if it is strictly greater, and jobs are taken in the order resource, rank,
-TPMI, so a tie keeps the earlier job. Every legal request allows at least the non-coherent rank-1 precoders, so a
-search always has a candidate.
+its class is within both the coherence and the subset. A capacity replaces the best only if it is strictly greater,
+and jobs are taken in the order resource, rank, TPMI, so a tie keeps the earlier job. Every legal request allows at
+least the non-coherent rank-1 precoders, so a search always has a candidate.
 
 **Rank override.** An override scans the capacities that the last completed search stored, for the best SRI and TPMI at
 rank sch_req_rank + 1, with the same tie rule.
@@ -333,8 +333,9 @@ takes effect at the next resource.
 RANK_LIMIT (new in release 1.1) is read by the sequencer whenever it evaluates the request at the head of the queue.
 A search waiting for its UE is evaluated again each time, and the evaluation that pairs it with its UE fixes its
 allowed set. A change therefore takes effect at the first request evaluated after the pull that carries it completes:
-a search in progress keeps the set that it started with, and a search can never mix two limits. An override is judged against the limit that the core holds when the override is
-evaluated. At the default, 3, the limit allows every rank and the block behaves exactly as release 1.0.
+a search in progress keeps the set that it started with, and a search can never mix two limits. An override is judged
+against the limit that the core holds when the override is evaluated. At the default, 3, the limit allows every rank
+and the block behaves exactly as release 1.0.
 
 Where requests meet
 -------------------
@@ -391,8 +392,8 @@ to idle before the reset ends.
        The ingest discards beats until the next ch_first.
    * - ring_rst_n alone
      - CONFIG returns to its defaults (RANK_LIMIT to 3 from release 1.1) and is marked changed, so the core pulls the
-       defaults. Ring packets are dropped
-       until the reset ends. The core keeps working, and a search in progress completes.
+       defaults. Ring packets are dropped until the reset ends. The core keeps working, and a search in progress
+       completes.
    * - both
      - Everything returns to its reset state.
 
