@@ -7,8 +7,8 @@ Release 1.1
 Release 1.1 adds RANK_LIMIT in CONFIG[10:9], the carrier's cap on the rank of every search (interface page, section
 Register ring). At its default of 3 the block answers exactly as release 1.0 does. It is a metal-only ECO on the 1.0
 layout of run pd-6: 50 spare cells are wired in and 92 nets routed again, while the base layers, the placement, the
-pins and the clock tree of 1.0 stay (integration notes, section Release 1.1). Release 1.1 will be identified by
-the commit that records its release run; the repository holds no tag for it.
+pins and the clock tree of 1.0 stay (integration notes, section Release 1.1). Release 1.1 is identified by the
+commit that records its release run release-2; the repository holds no tag for it.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,8 @@ the commit that records its release run; the repository holds no tag for it.
    * - release-2
      - ``make signoff-1.1 SIGNOFF_FLAGS=--release`` from a clean checkout with ``build/`` empty
        (``runs/release-2.rst``)
-     - not yet recorded
+     - SIGNOFF PASS with the release bars, 31 checks, 3 not applicable, record 20 of 20; layout byte-identical
+       with eco-1 but for the GDS date records; 72 minutes
 
 The small views of 1.1 are committed in ``views/release_1.1/`` with their checksums, and sign-off holds each equal to
 the one rebuilt from the ECO layout. The LEF abstract and the SDC are those of 1.0, byte for byte. The Liberty

@@ -151,3 +151,12 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
      - 0 (incremental)
      - 0
      - 23,034 (66%)
+   * - release-2 (1.1, clean checkout)
+     - 8bc8e48
+     - GDS, ECO, release run
+     - +20.9
+     - 0
+     - +6.3 (FF)
+     - 0 (incremental)
+     - 0
+     - 23,034 (66%)

@@ -19,8 +19,11 @@ built as a metal-only ECO on the routed database of 1.0 with the spare cells tha
 changes are patches in `eco/`, applied by make to a copy in `build/eco/src`, and `make eco` wires 50 spares into the
 1.0 layout and routes only the 92 changed nets again. The whole sign-off run of its own configuration
 (`signoff/sunshiner_srs_1_1.toml`) with `--record` is run signoff-6: SIGNOFF PASS, 30 checks, 4 not applicable (`runs/signoff-6.rst`). The release
-run of 1.1 from a clean checkout, `make signoff-1.1 SIGNOFF_FLAGS=--release` with `build/` empty, is run release-2;
-its verdict is not yet recorded. The ECO, its spares, hold
+run of 1.1 from a clean checkout, `make signoff-1.1 SIGNOFF_FLAGS=--release` with `build/` empty, is run release-2:
+from a clean clone of commit 8bc8e48 it rebuilt 1.0's database and the ECO byte for byte and gave SIGNOFF PASS with
+the release bars (31 checks, 3 not applicable, record 20 of 20) in 72 minutes (`runs/release-2.rst`); a first attempt
+was killed for lack of memory while other runs shared the machine. Release 1.1 is identified by the commit that
+records release-2 (no tag). The ECO, its spares, hold
 delay and masks are described in `doc/integration.rst` (section Release 1.1) and `runs/eco-1.rst`, with the spare
 table in `doc/eco_spares.rst`.
 
