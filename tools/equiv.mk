@@ -5,6 +5,7 @@ EQUIV_LANES ?= $(LANES)
 EQUIV_RTL_FILES ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
+EQUIV_HINTS ?= $(BUILD)/synth/stages
 EQUIV_PLACE_NETLIST := $(EQUIV_DIR)/place_netlist/$(TOP).v
 EQUIV_BAD_NETLIST := $(EQUIV_DIR)/selftest_netlist/$(TOP).v
 
@@ -13,7 +14,7 @@ EQUIV_BAD_NETLIST := $(EQUIV_DIR)/selftest_netlist/$(TOP).v
 EQUIV_JOB = $(PYTHON) tools/equiv_job.py --top $(TOP) --parameter LANES=$(EQUIV_LANES) \
     --library-dir $(PLATFORM_DIR)/lib/NLDM --macro fakeram7_128x64 --macro fakeram7_256x32 \
     --clock core_clk --clock ring_clk --constant scan_en=0 --constant test_mode=0 --remove-port scan_out \
-    --hints $(BUILD)/synth/stages --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
+    --hints $(EQUIV_HINTS) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
 
 .PHONY: equiv-synth equiv-place equiv-route equiv-selftest
 
