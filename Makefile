@@ -99,7 +99,7 @@ checks: $(PLACE_DB)
 FLOORPLAN_PARTS := aspect utilization orientation halo inside grid edge_rows keep_out pin_sides pin_middle \
     routing_layers power_layers region_density
 
-check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest
+check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest recover-selftest
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
@@ -122,6 +122,9 @@ include tools/equiv.mk
 
 # Release 1.1, a metal-only ECO on the 1.0 layout
 include eco/eco.mk
+
+# Release 1.2, leakage recovery by threshold swap on the 1.1 layout
+include recover/recover.mk
 
 # Verification: unit benches, reference model self-test, top-level bench
 include tests/unit/unit.mk
@@ -181,10 +184,14 @@ SIGNOFF_CONFIG := signoff/sunshiner_srs.toml
 SIGNOFF_OUT := build/signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-eco gate
+.PHONY: ci ci-function ci-layout ci-flow ci-early ci-eco ci-recover gate
 
-ci: check-selftest ci-function ci-flow ci-early ci-eco
+# The function checks and the layout steps share no file, so they run side by side.
+ci: check-selftest
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	@echo "ci: every step passed"
+
+ci-layout: ci-flow ci-early ci-eco ci-recover
 
 ci-function:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -206,6 +213,11 @@ ci-eco: eco-src $(FINAL_DB)
 	    | tee $(SIGNOFF_OUT)/ci-eco.log
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-eco.log
 	$(MAKE) --no-print-directory eco
+
+# Release 1.2: the threshold swap on the 1.1 layout that ci-eco made, through the final stage, and the 1.2
+# netlist's equivalence with the patched RTL
+ci-recover: ci-eco
+	$(MAKE) --no-print-directory recover-final recover-equiv
 
 ci-early: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)

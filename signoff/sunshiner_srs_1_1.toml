@@ -125,3 +125,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Power corner: the typical one, which sign-off takes by default; make measure runs the power check once
+# more at the slow corner (-D power_corner=SS) for the standard cells' leakage there
+[vars]
+power_corner = "TT"
+
+[power]
+corner = "$power_corner"
