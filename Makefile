@@ -186,9 +186,10 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-flow ci-early ci-eco ci-recover gate
 
-# The function checks and the layout steps share no file, so they run side by side.
+# The function checks and the layout steps share no file, so they run side by side, and the early sign-off
+# checks of the placement beside the rest of the layout steps (three jobs at a time).
 ci: check-selftest
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j3 ci-function ci-layout
 	@echo "ci: every step passed"
 
 ci-layout: ci-flow ci-early ci-eco ci-recover
