@@ -66,6 +66,20 @@ def without_ports(text, top, ports):
     return text
 
 
+def renamed(text, pairs):
+    # A register that a later ECO built from a spare flop keeps the spare's instance name in the netlist. Each
+    # OLD=NEW pair gives the job's copy the RTL register's name instead, so that the checker pairs it by name
+    # as it does the others; the layout and the netlist itself are not changed.
+    for pair in pairs:
+        old, new = pair.split("=", 1)
+        pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        escaped = "\\" + new + " " if re.search(r"[^\w]", new) else new
+        text, count = pattern.subn(lambda match: match.group(1) + escaped + match.group(2), text)
+        if count != 1:
+            fail(f"the netlist has {count} instances named {old}, not one")
+    return text
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -92,6 +106,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1, an input held")
     parser.add_argument("--remove-port", action="append", default=[], help="an output left out of both designs")
+    parser.add_argument("--rename", action="append", default=[],
+                        help="OLD=NEW: a register instance of the netlist that the job's copy names as the RTL does")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget of the proof in seconds")
     parser.add_argument("--prepare-only", action="store_true", help="write the inputs and the job, and stop")
@@ -143,7 +159,7 @@ def main():
         netlist = source.read()
     candidate = os.path.join(inputs, "net.v")
     with open(candidate, "w") as copy:
-        copy.write(without_ports(netlist, args.top, args.remove_port))
+        copy.write(renamed(without_ports(netlist, args.top, args.remove_port), args.rename))
 
     hints = []
     if args.hints:
