@@ -160,12 +160,17 @@ recover-selftest: $(BUILD)/setup/done
 	grep -q "^FAIL" $(REC_DIR)/selftest/masks.log
 	@echo "recover-selftest: every check failed on its bad input"
 
-# Equivalence of the 1.2 netlist with the patched RTL, with the hints of the patched RTL's synthesis
+# Equivalence of the 1.2 netlist with the patched RTL, with the hints of the patched RTL's synthesis. The seven
+# registers that the 1.1 ECO built from spare flops are named as the RTL names them in the job's copy of the
+# netlist (recover/registers.txt); without that the checker found no partner for them and gave no answer.
 ECO_EQUIV_RTL = $(filter %_pkg.sv,$(ECO_RTL)) $(filter-out %_pkg.sv,$(ECO_RTL))
 
 recover-equiv: EQUIV_HINTS = $(ECO_DIR)/synth/stages
-recover-equiv: $(REC_FINAL_DB) $(ECO_SYNTH_NETLIST)
-	$(EQUIV_JOB) --netlist $(REC_FINAL_NETLIST) --work $(REC_DIR)/equiv -- $(ECO_EQUIV_RTL)
+recover-equiv: $(REC_FINAL_DB) $(ECO_SYNTH_NETLIST) recover/registers.txt
+	set -f; renames=$$(awk 'NR == FNR { if ($$1 !~ /^#/ && NF == 2) name[$$1] = $$2; next } \
+	    ($$1 in name) && $$3 ~ /^SDFH/ { printf "--rename %s=%s ", $$2, name[$$1]; found++ } END { if (found != 7) exit 1 }' \
+	    recover/registers.txt $(ECO_DIR)/route/spares_used.rpt) || { echo "recover-equiv: not 7 spare registers"; exit 1; }; \
+	$(EQUIV_JOB) $$renames --netlist $(REC_FINAL_NETLIST) --work $(REC_DIR)/equiv -- $(ECO_EQUIV_RTL)
 
 # Cells by threshold and unit in 1.1 and 1.2, and the swaps by unit
 recover-census: $(REC_DIR)/census.rpt
