@@ -184,7 +184,7 @@ SIGNOFF_CONFIG := signoff/sunshiner_srs.toml
 SIGNOFF_OUT := build/signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout ci-flow ci-early ci-eco ci-recover gate
+.PHONY: ci ci-function ci-layout ci-flow ci-early ci-eco-checks ci-eco ci-recover gate
 
 # The function checks and the layout steps share no file, so they run side by side, and the early sign-off
 # checks of the placement beside the rest of the layout steps (three jobs at a time).
@@ -192,7 +192,7 @@ ci: check-selftest
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-flow ci-early ci-eco ci-recover
+ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover
 
 ci-function:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -206,18 +206,21 @@ gate: $(PLACE_DB)
 # scan chains' count and balance in the final DEF
 ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route scan-check
 
-# Release 1.1: the patched sources through sign-off's lock, design and bench checks, and the ECO on the 1.0
-# layout that ci-flow routed, which must route with no violation
-ci-eco: eco-src $(FINAL_DB)
+# Release 1.1: the patched sources through sign-off's lock, design and bench checks (release 1.2 has the same
+# design file), beside the layout steps
+ci-eco-checks: eco-src
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco \
 	    | tee $(SIGNOFF_OUT)/ci-eco.log
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-eco.log
+
+# Release 1.1: the ECO on the 1.0 layout that ci-flow routed, which must route with no violation
+ci-eco: $(FINAL_DB)
 	$(MAKE) --no-print-directory eco
 
 # Release 1.2: the threshold swap on the 1.1 layout that ci-eco made, through the final stage, and the 1.2
-# netlist's equivalence with the patched RTL
-ci-recover: ci-eco
+# netlist's equivalence with the patched RTL (after ci-eco-checks, which makes the patched copy it reads)
+ci-recover: ci-eco ci-eco-checks
 	$(MAKE) --no-print-directory recover-final recover-equiv
 
 ci-early: $(PLACE_DB)
