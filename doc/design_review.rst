@@ -198,6 +198,68 @@ and layout. Each finding below was checked against the RTL and the 1.0 layout an
      - The ECO takes the free spare nearest the 1.0 places of the cells that each patch cell connects to.
      - the ECO's spare table (Spare cells of the release 1.1 ECO) and its timing
 
+Release 1.2 review
+------------------
+
+Release 1.2 (leakage recovery by threshold swap on the 1.1 layout) changes no RTL and no wire. Each row below is a
+weakness that the job found, by a run or by reasoning, with what was done about it; rows marked *open* stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - finding
+     - what was done
+     - covered by
+   * - E2-1
+     - high
+     - The swap spends the slack that 1.1 left: about 53,000 of the 99,456 candidates now lie within 30 ps of the
+       guard (runs/recover-1.rst), where 1.1 had 11,600. A top-level derate, clock skew or coupling beyond the 25 ps
+       that the guard keeps for the SoC then fails many paths at once, where 1.1 failed a few.
+     - The guard is 30 ps in the stage's timing, which read 6.4 ps below sign-off on 1.1's worst path; sign-off's worst
+       setup at SS is +28.0 ps. *Open:* the SoC must time the block with the 1.2 views, not reuse 1.1's margins.
+     - sign-off's slack check (goal setup_slack_ns of at least 0.025); runs/power-1.rst (the guard)
+   * - E2-2
+     - medium
+     - Scan flops swap too. An RVT flop's clock pin loads the tree about 3% less than its LVT twin, so the clock
+       insertion moves without any tree cell changing.
+     - Measured by the final stage's clock report: the mean arrival of core_clk's registers moves from 224.5 to
+       224.3 ps at SS and 134.5 to 134.3 ps at FF, ring_clk's by 0.3 ps; port registers stay within 5.5 ps of the
+       mean (bound 30). The SDC view names another reference register for ring_clk's port budgets, the one nearest
+       the new mean. Hold is checked at each endpoint near the worst.
+     - sign-off's clocks and slack checks; the final stage's clock report
+   * - E2-3
+     - medium
+     - The final stage's report times the shift-mode scenes without parasitics: it reads the SPEF for the slow and
+       fast scenes only, so its shift hold figure (-40.7 ps on 1.1, -37.9 ps on 1.2) is not the layout's. Sign-off
+       extracts and times every mode afresh and is not affected.
+     - The recovery stage reads the parasitics for every scene. *Open:* flow/final.tcl is 1.0's final stage and was
+       left as it is, so that 1.0 and 1.1 rebuild unchanged; its shift figures are not to be read.
+     - sign-off's slack check, shift mode at FF
+   * - E2-4
+     - medium
+     - The leakage target rests on the SRAM-free part of sign-off's instance tables. The SRAMs' views are typical
+       only, so their 2.58 mW is the same at SS and TT, and the block's leakage at SS as the SoC sees it is
+       understated by what the SRAMs leak more there.
+     - The target and the figures are on the standard cells alone, as the issue set them. *Open* with the SRAM
+       black-box item of 1.0.
+     - scripts/check_leakage.py (make recover-leakage)
+   * - E2-5
+     - low
+     - The stage's leakage estimate uses the flow's default activity; the leakage tables have states, so the
+       workload's figure differs (2.09 against 2.38 mW at SS on 1.1).
+     - The target is judged on sign-off's tables with the workload's activity, at SS by a power check run at that
+       corner (make recover-power-ss); the stage's estimate only steers.
+     - make recover-leakage
+   * - E2-6
+     - low
+     - Vt swap leaves the scan-enable tree, the reset bypass and the spare gates (dont_touch) in LVT.
+     - Left alone on purpose: the scan-enable change between shift and capture is untimed in both modes (an open
+       item of 1.0), so slowing its tree is not justified by any check; the spares keep their speed for later ECOs.
+     - runs/recover-1.rst (cells left alone)
+
 Changes from the plan made in the specification
 -----------------------------------------------
 

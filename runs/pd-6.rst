@@ -16,7 +16,7 @@ clock tree to the hand-off views at 8 threads in 14 minutes. Placement was uncha
    * - setup at SS after global route and repair (flow, ps)
      - +22.6
      - +14.8
-   * - setup at SS, extracted (flow's final report, core_clk, ps)
+   * - hold at SS, extracted (flow's final report, core_clk, ps)
      - +20.2
      - +20.9
    * - setup at SS (timing record, ps)
@@ -31,6 +31,9 @@ clock tree to the hand-off views at 8 threads in 14 minutes. Placement was uncha
    * - routed cell area (um2, macros included)
      - 23,012 (66%)
      - 23,034 (66%)
+
+The row of the flow's final report was first labelled setup at SS; it is the hold at SS, the first row of the
+report's check table (corrected in release 1.2's job; the worst setup path of the same report is +19.6 ps on pd-6).
 
 The hold buffers cost 22 um2 and a few ps of setup on the global routes, which the extracted layout does not show.
 Every project check passed again (scan chains traced and shifted on the final netlist, four-state reset, SLVT share,

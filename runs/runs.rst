@@ -4,6 +4,12 @@ Runs
 One row for each run of the flow, newest last. Timing is at the slow corner with the functional constraints,
 before the clock tree (ideal clocks), until the tree is built. Each run that decided something has its own record.
 
+Correction made in release 1.2's job: the rows of pd-6, release-1, eco-1 and release-2 gave +20.9 ps as WNS. That
+figure is the first core_clk row of the final stage's check table, which is the hold slack at SS; the worst setup
+path at SS in the same stage's path report is +19.6 ps (as the timing record timing-2 reads it), and the rows now
+give that. The rows of pd-5 and earlier were read from the same table, and their builds are gone, so they could not
+be read again: their WNS may be the hold at SS as well.
+
 .. list-table::
    :header-rows: 1
 
@@ -127,7 +133,7 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
    * - pd-6 (signoff-5)
      - 5cafd60
      - GDS, whole sign-off run
-     - +20.9
+     - +19.6
      - 0
      - +6.3 (FF)
      - 0
@@ -136,7 +142,7 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
    * - release-1 (clean checkout)
      - 63cbe7d
      - GDS, release run
-     - +20.9
+     - +19.6
      - 0
      - +6.3 (FF)
      - 0
@@ -145,7 +151,7 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
    * - eco-1 (release 1.1 ECO on pd-6; signoff-6)
      - d6f1586
      - GDS, ECO of 92 nets, whole sign-off run
-     - +20.9
+     - +19.6
      - 0
      - +6.3 (FF)
      - 0 (incremental)
@@ -154,7 +160,7 @@ before the clock tree (ideal clocks), until the tree is built. Each run that dec
    * - release-2 (1.1, clean checkout)
      - 8bc8e48
      - GDS, ECO, release run
-     - +20.9
+     - +19.6
      - 0
      - +6.3 (FF)
      - 0 (incremental)
