@@ -133,10 +133,11 @@ recover-leakage:
 	    --ss $(SIGNOFF_OUT)/release_1.2/power_ss/power/instances.tsv \
 	    --tt $(SIGNOFF_OUT)/release_1.2/full/power/instances.tsv | tee $(SIGNOFF_OUT)/release_1.2/leakage.rpt
 
-# Sign-off of 1.2 from the 1.1 database: the swap, its checks and views, then the whole sign-off run of its own
-# configuration beside sign-off's power check at SS, then the leakage target. SIGNOFF_FLAGS=--release makes it
+# Sign-off of 1.2 from the 1.1 database: the patched RTL's synthesis (sign-off's files.synth), the swap, its checks
+# and views, then the whole sign-off run of its own configuration beside sign-off's power check at SS, then the
+# leakage target. SIGNOFF_FLAGS=--release makes it
 # the release run.
-signoff-1.2: recover-checks recover-views recover-masks recover-picture recover-census
+signoff-1.2: eco-synth recover-checks recover-views recover-masks recover-picture recover-census
 	@mkdir -p $(SIGNOFF_OUT)/release_1.2
 	$(MAKE) --no-print-directory recover-power-ss > $(SIGNOFF_OUT)/release_1.2/power_ss.make.log 2>&1 & power=$$!; \
 	status=0; signoff run $(REC_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_1.2/full \
