@@ -253,6 +253,17 @@ weakness that the job found, by a run or by reasoning, with what was done about 
      - The target is judged on sign-off's tables with the workload's activity, at SS by a power check run at that
        corner (make recover-power-ss); the stage's estimate only steers.
      - make recover-leakage
+   * - E2-7
+     - medium
+     - The port buffers (input* and output* cells) swapped like any other cell. Within the budgets' 5 fF nothing
+       breaks, but an output's transition at a load far beyond it is much slower in the 1.2 views (ring_out_data[36]:
+       703 ps against 287 ps at the table's largest load, SS), and the port arcs use more of the budgets (input setup
+       constraints up to 192 ps more at SS).
+     - Found by comparing the 1.1 and 1.2 Liberty views after the swap. The integration notes (section Release 1.2)
+       give the figures and repeat the 5 fF rule. *Open:* keeping the port buffers at their 1.1 threshold would cost
+       little leakage (324 of the 327 port buffers swapped) and keep the port drive as 1.1 had it; not done in this
+       release.
+     - sign-off's slack and electrical checks at the SDC's drivers and loads
    * - E2-6
      - low
      - Vt swap leaves the scan-enable tree, the reset bypass and the spare gates (dont_touch) in LVT.

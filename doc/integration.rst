@@ -643,9 +643,18 @@ SLVT red, SRAMs grey (``make recover-picture``).
 
 For the SoC, 1.2 replaces 1.1 with:
 
-- new Liberty views, ``views/release_1.2/sunshiner_srs_slow.lib`` and ``_fast.lib``: the arcs inside the block are
-  slower where cells moved to a higher threshold, and the models' figures move within a few ps;
-- new leakage figures (section Power below; the specification's power figures are sign-off's at TT);
+- new Liberty views, ``views/release_1.2/sunshiner_srs_slow.lib`` and ``_fast.lib``: the port arcs are slower where
+  cells on the port paths moved to a higher threshold. At SS, at each table's first point, clock-to-output grew by
+  38 ps at the median (up to 78 ps), the inputs' setup constraints by 68 to 74 ps (up to 192 ps), and their hold
+  constraints fell by 52 to 60 ps; at FF by about a third of that. Every port path still keeps the guard inside its
+  budget at the SDC's drivers and 5 fF loads (sign-off's slack check). The port buffers moved to RVT too, so an
+  output's transition at loads far beyond 5 fF is much slower (ring_out_data[36]: 703 ps against 287 ps at the
+  table's largest load, SS): keep each output's load to the 5 fF of the budgets, or buffer it close to the pin, as
+  for 1.0 (section Budgets);
+- new leakage figures: the block's leakage at TT is 2.733 mW (signoff-7; 1.1: 2.911), of which 2.578 mW is the
+  SRAMs' typical figure and 0.155 mW the standard cells' (1.1: 0.333); at SS the standard cells leak 1.157 mW (1.1:
+  2.382), to which the SRAMs' 2.578 mW adds as their views stand (typical only); power at the workload is 165.6 mW at
+  TT (1.1: 166.9);
 - a new GDS, whose only changed layers are the threshold implants;
 - the same LEF (``views/release_1.2/sunshiner_srs.lef`` is byte-identical with 1.1's), pins and pin order, outline,
   power grid and bumps, and the same port budgets;
@@ -681,6 +690,16 @@ own checks left open:
 - The bits of ch_data and ch_noise are not in bus order along the west edge (section Pins).
 - Hold at FF is +6.3 ps (signoff-5). Timing at the SoC's top reads a block's hold a few ps worse than the block
   alone, so the SoC should time its paths to the block flat, or with the block's views, before tape-out.
+
+Release 1.2 adds (design review, rows E2-1 to E2-7):
+
+- The swap spends the setup slack that 1.1 had above the SoC's 25 ps: most paths now lie within 30 ps of it, so a
+  top-level effect beyond that margin fails many paths at once. Time the block with the 1.2 views.
+- The port buffers moved to RVT: keep each output's load within the budgets' 5 fF, or buffer it at the pin.
+- The SRAMs' leakage is the typical figure at every corner, so the block's leakage at SS is understated by what the
+  SRAMs leak more there.
+- Sign-off's drc checks a draw of windows: the windows of the 1.1 ECO's wires that no draw on 1.1 or 1.2 checked
+  are listed in run drc-2.
 
 Open for the integration:
 

@@ -225,3 +225,36 @@ Each on the same 1.1 database and guard, in a scratch folder; only the last is t
      - two phases as above
      - SLVT 8,257, LVT 37,620, RVT 65,143; flow estimate 48.0%
      - kept
+
+The project's checks on bad inputs
+----------------------------------
+
+``make recover-selftest`` (part of ``make check-selftest`` and so of CI) runs each of the stage's own checks on an
+input that must fail it. The leakage check (``scripts/check_leakage.py check``), against a hand-written baseline of
+1.51 mW at SS, on a table where only one of two SLVT cells moved to LVT::
+
+  new SS: standard cells 1.0900 mW (by threshold SL 0.5000, L 0.5800, R 0.0100; by kind logic 1.0900); SRAMs 0.1000 mW (1 macros)
+  FAIL leakage at SS: 1.0900 mW of standard cells, 72.2% of 1.5100 mW (at most 60%)
+  INFO leakage at TT: 0.2180 mW of standard cells, 72.4% of 0.3010 mW
+
+and on a table with a line that does not parse::
+
+  FAIL tests/cases/leakage_ss_bad_line.tsv:4: unparsed line: '_6_\tINVx1_ASAP7_75t_L\t0.0\t0.0\tnan-ish'
+
+The mask report (``scripts/vt_masks.py``) on a DEF whose second cell swapped its threshold and also moved::
+
+  FAIL _2_ changed place or orientation: + PLACED ( 2000 1080 ) N -> + PLACED ( 2216 1080 ) N
+  FAIL 1 instances changed place or orientation
+
+Equivalence
+-----------
+
+``make recover-equiv`` proves the 1.2 final netlist equal to the patched RTL with eqcheck (the reference written by
+gatesyn from the patched sources, the hints of the patched RTL's synthesis, scan_en and test_mode held at 0, the
+SRAMs compared at their pins): EQUIVALENT in 185 s. The first attempt gave no answer after 1,238 s (INCONCLUSIVE,
+"no relation between the registers was found", 369 registers without a partner): the seven registers that the 1.1
+ECO built from spare flops keep the spares' instance names in the netlist (spare_ring_1_18 for
+u_ring.config_rank_limit[0] and so on), and the checker pairs registers by name. The job now gives its copy of the
+netlist the RTL's names for those seven (``recover/registers.txt``, joined with the ECO's spare table); the netlist
+and the layout are not changed. A run with 1.0's synthesis hints in place of the patched RTL's was stopped after about
+10 minutes, its search then in the same state as the first attempt's (1,463 registers of the reference unknown).

@@ -10,6 +10,9 @@ path at SS in the same stage's path report is +19.6 ps (as the timing record tim
 give that. The rows of pd-5 and earlier were read from the same table, and their builds are gone, so they could not
 be read again: their WNS may be the hold at SS as well.
 
+power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1.rst``) and drc-2 (further drc draws on
+the 1.2 layout, ``runs/drc-2.rst``) built no layout and have no row.
+
 .. list-table::
    :header-rows: 1
 
@@ -164,5 +167,32 @@ be read again: their WNS may be the hold at SS as well.
      - 0
      - +6.3 (FF)
      - 0 (incremental)
+     - 0
+     - 23,034 (66%)
+   * - release-3 (1.0, clean checkout, on release 1.2's sources)
+     - b504807
+     - GDS, release run
+     - +19.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 23,034 (66%)
+   * - recover-1 (release 1.2 threshold swap on eco-1; signoff-7)
+     - 7b987d8
+     - GDS, 67,489 cells swapped, no net touched, whole sign-off run
+     - +21.2
+     - 0
+     - +8.0 (FF)
+     - 0 (not routed again)
+     - 0
+     - 23,034 (66%)
+   * - release-4 (1.2, clean checkout)
+     - 837136c
+     - GDS, ECO, swap, release run
+     - +21.2
+     - 0
+     - +8.0 (FF)
+     - 0 (not routed again)
      - 0
      - 23,034 (66%)

@@ -1,9 +1,9 @@
 signoff-7: the whole sign-off run of release 1.2, with --record
 ===============================================================
 
-``signoff run signoff/sunshiner_srs_1_2.toml --record`` on the layout of recover-1 (sources of commit bfb4f6e, which
-the release run release-4 cloned), in the working checkout, beside two drc draws of drc-2. It took 53 minutes and
-wrote 18 figures of release 1.2 to ``runs/signoff.csv``.
+``signoff run signoff/sunshiner_srs_1_2.toml --record`` on the layout of recover-1 (sources of commit e5d8422; the
+release run release-4 cloned the commit that records this run), in the working checkout, beside two drc draws of
+drc-2. It took 59 minutes and wrote 18 figures of release 1.2 to ``runs/signoff.csv``.
 
 A first attempt beside the first release attempt, its power check at SS and two drc draws was killed by the kernel
 for lack of memory in the rtl check, its last, after 29 checks had passed with the same results; nothing was
