@@ -187,8 +187,8 @@ the 1.2 layout, ``runs/drc-2.rst``) built no layout and have no row.
      - 0 (not routed again)
      - 0
      - 23,034 (66%)
-   * - release-4 (1.2, clean checkout)
-     - 837136c
+   * - release-4 (1.2, clean checkout, attempt 2)
+     - d7d4a92
      - GDS, ECO, swap, release run
      - +21.2
      - 0
