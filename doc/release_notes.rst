@@ -1,6 +1,86 @@
 Sunshiner-SRS release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block's leakage recovery. 67,489 standard cells of the routed 1.1 layout moved to a higher
+threshold voltage where their setup slack at SS allowed it (52,836 LVT to RVT, 11,532 SLVT to LVT, 3,121 SLVT to
+RVT); no cell was added, removed or moved, no net was routed again, and the RTL, bench and model are 1.1's. The
+standard cells' leakage at SS fell to 48.6% of 1.1's (1.157 against 2.382 mW), at TT to 46.4% (0.154 against
+0.333 mW). Release 1.2 is identified by the commit that records its release run release-4; the repository holds no
+tag for it. The release run cloned commit d7d4a92; the sources of signoff-7 are those of commit e5d8422, and the commits
+between change documents, records and, in d7d4a92, the make target ``signoff-1.2``, which now also builds the
+patched RTL's synthesis that sign-off reads (the first release attempt found it missing).
+
+Masks changed: the threshold implant layers only, 97/0 (SLVT) and 98/0 (LVT); the kit's RVT cells carry no
+implant layer. Every metal and via mask of 1.1 (M1 to M9, V1 to V8) and every other layer stays: the DEF is equal
+outside the masters of the swapped components, and the twins' layouts differ on no other drawn layer
+(``make recover-masks``, run recover-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict and figures
+   * - power-1
+     - sign-off's power at TT (signoff-6) and at SS (``--only power -D power_corner=SS``) on 1.1 (``runs/power-1.rst``)
+     - 1.1's standard cells leak 0.333 mW at TT and 2.382 mW at SS; SRAMs 2.578 mW at both
+   * - recover-1
+     - the swap on eco-1's database, its final stage, GDS, views, masks and census (``runs/recover-1.rst``)
+     - 67,489 cells swapped, SLVT 22,910 -> 8,257 (7.4%); guard 30 ps at SS in the stage's timing; only the implant
+       layers change; sign-off's power check at SS: 48.6% of 1.1's standard-cell leakage
+   * - signoff-7
+     - the whole sign-off run of release 1.2 with ``--record`` on recover-1 (``runs/signoff-7.rst``)
+     - SIGNOFF PASS, 30 checks, 4 not applicable; setup +28.0 ps, hold +7.5 ps, 165.6 mW and leakage 2.733 mW at
+       TT (1.1: 166.9 and 2.911), IR drop 2.62%; frozen: no metal or via changed, 0 cells added, removed or moved, 0
+       nets rerouted
+   * - drc-2
+     - sign-off's drc on further draws on the 1.2 layout (``runs/drc-2.rst``)
+     - pass on nine draws on 1.2; with 1.1's three, 291 of 400 windows and 40 of the 46 windows of the 1.1 ECO's
+       wires checked; six of them unchecked, listed
+   * - release-4
+     - ``make signoff-1.2 SIGNOFF_FLAGS=--release`` from a clean checkout of d7d4a92 with ``build/`` empty
+       (``runs/release-4.rst``)
+     - SIGNOFF PASS with the release bars, 31 checks, 3 not applicable, record 20 of 20; leakage target passed;
+       layouts byte-identical with recover-1; 60 minutes (a first attempt, from 837136c, found the patched synthesis
+       missing from the target)
+   * - release-3
+     - ``make signoff SIGNOFF_FLAGS=--release`` (1.0) from a clean clone, on this job's sources (``runs/release-3.rst``)
+     - SIGNOFF PASS, 29 checks, 5 not applicable (lock, run on its own: pass); layout byte-identical with pd-6
+
+Views of 1.2, in ``views/release_1.2/`` (SHA-256 of recover-1's build, which sign-off's rebuilt check holds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SHA-256
+     - against 1.1
+   * - sunshiner_srs.lef
+     - ``82be5da458a7d666027ea7098b076bc7c3d83a187924a3ab984380670f98b259``
+     - byte-identical
+   * - sunshiner_srs_slow.lib
+     - ``ec516d4dd91e29f867ac79cb4216f078215fc06e67c6d706340b638e3a19991e``
+     - new: the block's arcs at SS
+   * - sunshiner_srs_fast.lib
+     - ``2a7d5ec07f13750bf7e23cf11a880fdf071b06098753e3a4092d33816681626c``
+     - new: the block's arcs at FF
+   * - sunshiner_srs.sdc
+     - ``2534cb59ad3cd58e37270eddb1fdb1e33be91e1482733be1b2b982387d54f327``
+     - the same budgets; the ring ports' reference register is the one now nearest the mean clock arrival
+
+What the SoC must do to take 1.2 (integration notes, section Release 1.2): take the new Liberty views and leakage
+figures and the new GDS; the LEF, pins and pin order, outline, power grid and bumps, port budgets and clock insertion
+(within 0.3 ps) are unchanged. Time the block with the 1.2 views: the swap leaves the 25 ps of setup at SS that 1.1
+left the SoC, but most paths now lie near it (design review, E2-1).
+
+Open items of 1.2: six of the 46 windows of the 1.1 ECO's wires, and 109 of the 400 in all, were not checked by any
+drc draw (run drc-2); the port buffers moved to RVT, so outputs driving more than the budgets' 5 fF are much
+slower than in 1.1 (E2-7); the final stage's own report times the shift scenes without parasitics (E2-3); the
+SRAMs' leakage is typical only (E2-4); and the items of 1.1 and 1.0 below.
+
 Release 1.1
 -----------
 

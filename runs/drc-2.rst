@@ -84,8 +84,9 @@ which sign-off does not judge.
      - 291
 
 Together the draws checked 291 of the 400 windows (73%) and **40 of the 46 windows that the 1.1 ECO's wires cross**.
-Nine draws ran on 1.2 (the default and seeds 3 to 10), not ten: a draw with seed 11 was stopped by the run's own
-memory guard beside the release run of 1.2, and seed 12 was not started, for lack of memory and time. The draws
+Nine draws ran on 1.2 (the default and seeds 3 to 10), not ten: a draw with seed 11 was stopped by a memory guard
+beside the release run of 1.2; started again at its end, it had not finished when these records were written, and
+seed 12 was not started, for lack of memory and time. The draws
 favour windows with cells, and the six windows left lie over the SRAM columns' north ends and over the covariance
 store, where few cells stand. **Unchecked** (column and row of the 25 x 16 grid, from the south-west corner; die
 coordinates in um):

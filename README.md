@@ -13,6 +13,27 @@ The routed block at LANES = 2 (241.1 x 150.7 um), made by `make picture` from th
 5cafd60): the channel store's 16 SRAMs in four columns on the left, the covariance store's three in the middle, the
 capacity store on the right, and the lanes, sequencer and ports around them.
 
+**Release 1.2 (leakage recovery by threshold swap on the 1.1 layout): SIGNOFF PASS** (run signoff-7). Cells of the
+routed 1.1 layout with setup slack to spare at SS move to a higher threshold voltage (SLVT to LVT or RVT, LVT to RVT);
+a kit cell's three threshold versions have the same size, pins and obstructions, so no cell moves, no net is routed
+again, and every metal and via mask of 1.1 stays: only the threshold implant layers, the GDS and the timing views
+change. `make recover` (`recover/recover.tcl`) swapped 67,489 of the 111,020 standard cells on the 1.1 database
+(run recover-1), SLVT cells falling from 22,910 (20.6%) to 8,257 (7.4%), and the standard cells' leakage at SS fell
+to 48.6% of 1.1's (1.157 against 2.382 mW, sign-off's power check at SS with the bench's workload). The whole sign-off
+run of `signoff/sunshiner_srs_1_2.toml` with `--record` is run signoff-7, and the release run from a clean checkout
+is run release-4: from a clean clone of commit d7d4a92 it rebuilt 1.0, 1.1 and 1.2 byte for byte and gave SIGNOFF
+PASS with the release bars (31 checks, 3 not applicable, record 20 of 20) and the leakage target in 60 minutes
+(`runs/signoff-7.rst`, `runs/release-4.rst`); its first attempt found the patched RTL's synthesis missing from the
+make target, which was then added. Release 1.2 is identified by the commit that records release-4 (no tag). The swap, its guard and what the SoC must do to take
+1.2 are in `doc/integration.rst` (section Release 1.2), `runs/power-1.rst` and `runs/recover-1.rst`; the release
+notes in `doc/release_notes.rst`.
+
+![Release 1.2 by threshold](doc/vt_layout.png)
+
+The 1.2 layout (top) and the 1.1 layout (bottom) by threshold voltage, made by `make recover-picture` from the
+layouts of recover-1 and eco-1: RVT cells green, LVT amber, SLVT red, SRAMs grey. The SLVT cells left in 1.2 sit in
+the lanes' projection and solver and in the alignment unit, whose multiplier paths set the clock.
+
 **Release 1.1 (rank limit, metal-only ECO on the 1.0 layout): SIGNOFF PASS** (run signoff-6). Release 1.1 adds RANK_LIMIT in
 CONFIG[10:9], which caps the rank of every search for the carrier (interface page, section Register ring). It is
 built as a metal-only ECO on the routed database of 1.0 with the spare cells that 1.0 placed: the RTL, model and bench
@@ -72,6 +93,28 @@ The worst paths of every group, the specification's risk paths and the clock ins
 `runs/timing-2.rst` (`make timing-record`). The block is one flat level with no hardened partition inside, so flat
 timing across a hierarchy does not apply.
 
+## Release 1.2 against its targets
+
+The same locked limits as 1.0 and 1.1, and the swap's own targets. Figures from run signoff-7 (the whole sign-off run
+of release 1.2 with `--record`, on the layout of recover-1), unless another run is named.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| cells added, removed, moved; nets rerouted | 0 each | 0, 0, 0; 0 (67,489 cells resized: threshold swaps) | signoff-7 frozen, goals |
+| logic, placement, pins, pin order, outline, clock tree, M1 to M9 and V1 to V8 | as in 1.1 | unchanged | signoff-7 frozen |
+| masks changed | threshold implants only | implant layers 97/0 (SLVT) and 98/0 (LVT) only; DEF equal but for the masters | recover-1 (`make recover-masks`) |
+| standard cells' leakage at SS | <= 60% of 1.1's | 1.1568 mW, 48.6% of 2.3818 mW | power-1 and `make recover-power-ss`, `make recover-leakage` |
+| standard cells' leakage at TT (power corner) | reported | 0.1545 mW, 46.4% of 0.3330 mW | signoff-7 power, `make recover-leakage` |
+| leakage_power_mw, power_mw (TT, with SRAMs) | not above 1.1's (2.911, 166.878) | 2.733 mW, 165.6 mW | signoff-7 goals |
+| setup slack, func and shift, SS/TT/FF | >= 25 ps (1.1's margin for the SoC) | +28.0 ps (func, SS) | signoff-7 slack, goals |
+| hold slack, func and shift, SS/TT/FF | >= 6 ps (1.1's +6.3 ps) | +7.5 ps (FF) | signoff-7 slack, goals |
+| SLVT share | <= 35% | 7.4% (8,257 of 111,020) | `make recover-checks` |
+| netlist equals the patched RTL | proved | eqcheck EQUIVALENT on the 1.2 netlist (`make recover-equiv`); sign-off's equiv passes, rtl proves all but 1,400 of 43,310 points and simulates those | recover-1; signoff-7 equiv, rtl |
+| clock insertion | as 1.1 | mean arrival at the registers within 0.3 ps of 1.1's at SS and FF | final stage of recover-1 |
+| IR drop | <= 3% | 2.62% (18.3 mV) | signoff-7 ir |
+| DRC | clean | pass on every draw; with 1.1's, the draws checked 291 of 400 windows and 40 of the 46 windows of the 1.1 ECO's wires | signoff-7 drc; drc-2 |
+| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 3 not applicable, record 20 of 20, leakage target passed; 60 minutes; layouts byte-identical with the working ones (a first attempt found the patched synthesis missing from the target, now fixed) | release-4 |
+
 ## Release 1.1 against its targets
 
 The same locked limits as 1.0, and the ECO's own targets. Figures from run signoff-6 (the whole sign-off run of
@@ -122,13 +165,48 @@ The 1.0 sources, flow, constraints, limits, design file and views are untouched,
 1.0: the clean rebuilds of release-2 gave the 1.0 database byte for byte as pd-6, and CI's 1.0 checks passed on the
 1.1 commits. The whole 1.0 sign-off run was started again on the 1.1 sources (`make signoff
 SIGNOFF_FLAGS=--release`): the project's checks passed, and the 11 sign-off checks that had finished (lock to
-equiv) passed, when it was stopped to free memory for release-2. It was not completed on them.
+equiv) passed, when it was stopped to free memory for release-2. It was completed in release 1.2's job as run
+release-3 (`runs/release-3.rst`): SIGNOFF PASS from a clean clone, 65 minutes, the layout byte-identical with pd-6.
+
+Closed for release 1.2 (layout recover-1, sources of commit e5d8422): the measurement of 1.1 (run power-1), the
+swap stage and its final stage, GDS and views (`views/release_1.2/`), the mask report, the census by unit, the
+picture, the leakage check with its self-test, the 1.2 configuration with its [frozen] table and goals, the whole
+sign-off run signoff-7 with `--record`, the release run release-4 from a clean checkout, the review rows E2-1 to E2-7
+(`doc/design_review.rst`) and the release and integration notes. CI runs the swap on the 1.1 layout that it made and
+proves the 1.2 netlist equal to the patched RTL (`make ci-recover`), beside the function checks (`make ci` now runs
+them in three jobs). The whole 1.0 sign-off run on this job's sources (`make signoff SIGNOFF_FLAGS=--release` from a
+clean clone, run release-3) gave SIGNOFF PASS, its layout byte-identical with pd-6.
+
+Open for release 1.2:
+
+- DRC: nine draws on the 1.2 layout (the default and seeds 3 to 10) and release 1.1's three checked 291 of the
+  400 windows and 40 of the 46 windows that the 1.1 ECO's wires cross; six of those (over the SRAM columns' north
+  ends and the covariance store) and 109 windows in all were not checked. A tenth draw was stopped for memory
+  beside the release run (`runs/drc-2.rst` lists the windows).
+- The slack above the guard is spent: about 53,000 cells lie within 30 ps of it, so a top-level effect beyond the 25 ps
+  that the guard keeps fails many paths at once (review E2-1); the SoC must time the block with the 1.2 views.
+- The port buffers moved to RVT with the rest: within the budgets' 5 fF nothing breaks, but an output's
+  transition at loads far beyond it is much slower, and the port arcs use more of the budgets (review E2-7;
+  integration notes, section Release 1.2).
+- The final stage's own report times the shift scenes without parasitics (review E2-3); sign-off is not affected,
+  and the final stage of 1.0 was left unchanged so that 1.0 and 1.1 rebuild as they were.
+- The SRAMs' leakage is typical only, the same 2.58 mW at SS and TT (review E2-4).
+- The whole 1.1 sign-off run was not repeated on this job's sources. Its layout rebuilt byte for byte in release-4,
+  and its configuration changed only by the power corner becoming a variable (TT by default, as sign-off takes
+  it); a run of its lock and power checks on the final sources was stopped for memory beside the release run
+  after lock passed.
+- CI's duration with the 1.2 step was not measured: `.ci/run` was not run from a clean clone in this job, for lack
+  of memory beside the sign-off runs. `make ci` now runs the function checks, the early checks and sign-off's
+  checks of the patched sources beside the layout steps (three jobs); from the steps' times here, its longest path
+  (the flow to the routed 1.0 layout, the ECO, then the swap, its final stage and the equivalence job) comes to
+  about 30 minutes. The steps of `make ci-recover` ran here one by one (`make recover-final recover-equiv`).
 
 Open for release 1.1:
 
 - The ECO changes the masks M1 to M7 and V1 to V6. The two ways tried to keep it on M2 and M3 failed
   (`runs/eco-1.rst`); holding every other net as special wires in a scratch session was not tried.
-- DRC checked 21 of the 46 windows that the ECO's wires cross, over three draws; the others were not checked.
+- DRC checked 21 of the 46 windows that the ECO's wires cross, over three draws on 1.1; with the draws on the 1.2
+  layout, which keeps 1.1's metal, 40 of the 46 (run drc-2).
 - The seven new flops are not in scan, so the rank-limit logic is not covered by the chains' stuck-at patterns.
 - The bench cannot see, at the ports, that the core uses the default limit between a core reset and its first pull,
   since no search completes in that window; the reset value is proved by the rtl check.
@@ -164,6 +242,12 @@ KLayout.
   whole sign-off run of `signoff/sunshiner_srs_1_1.toml` (`SIGNOFF_FLAGS=--release` for a release run); by step
   `make eco-src eco-synth eco-cones eco eco-final eco-gds eco-views eco-checks eco-masks eco-picture`,
   `make eco-views-commit` and `make eco-doc LAYOUT=<run>` for the committed views and the spare table
+- Release 1.2: `make signoff-1.2` rebuilds 1.1 as `make signoff-1.1` does, runs the swap, its final stage, GDS,
+  views, checks, mask report, census and picture, then the whole sign-off run of `signoff/sunshiner_srs_1_2.toml`
+  beside sign-off's power check at SS, and the leakage target (`SIGNOFF_FLAGS=--release` for a release run); by
+  step `make recover recover-final recover-gds recover-views recover-checks recover-masks recover-census
+  recover-picture recover-equiv recover-power-ss recover-leakage`, `make recover-views-commit` for the committed
+  views, and `make measure-1.1 MEASURE_1_1=<run>` to measure 1.1 again (`recover/leakage_1_1.json`)
 - Timing record of the routed layout: `make timing-record`; pin tables of the integration notes:
   `make doc-pins LAYOUT=<run>`
 - Bench: `make bench`; unit benches: `make unit unit-ctrl unit-front unit-lane`; model self-test: `make model-selftest`
