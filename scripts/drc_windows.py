@@ -107,6 +107,14 @@ def main():
             print(f"drc_windows: {arguments.mark} names no window", file=sys.stderr)
             return 1
         print(f"marked windows checked: {len(marked & set(covered))} of {len(marked)}")
+        unchecked = sorted(marked - set(covered), key=lambda place: (-place[1], place[0]))
+        if unchecked:
+            width = die.width() / arguments.columns
+            height = die.height() / arguments.rows
+            print("marked windows unchecked (column row: x from-to, y from-to in um):")
+            for column, row in unchecked:
+                print(f"  {column:2d} {row:2d}: x {die.left + column * width:7.2f}-{die.left + (column + 1) * width:7.2f},"
+                      f" y {die.bottom + row * height:7.2f}-{die.bottom + (row + 1) * height:7.2f}")
     print("map, north at the top (digit: draws that checked the window, '.': none"
           + (", m and M: a marked window unchecked and checked)" if marked else ")"))
     for row in reversed(range(arguments.rows)):
