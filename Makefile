@@ -203,8 +203,11 @@ gate: $(PLACE_DB)
 	$(PYTHON) scripts/flow_gate.py $(BUILD)/place/gate.rpt --pending signoff/pending
 
 # The flow at full size through detailed routing and the final netlist, which must equal the RTL, and the
-# scan chains' count and balance in the final DEF
-ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route scan-check
+# scan chains' count and balance in the final DEF. The chain check reads the placement's chain report and the
+# final DEF, which it does not name as prerequisites, so it runs after them: under make -j it had started
+# before the flow and failed on the missing report.
+ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route
+	$(MAKE) --no-print-directory scan-check
 
 # Release 1.1: the patched sources through sign-off's lock, design and bench checks (release 1.2 has the same
 # design file), beside the layout steps
