@@ -38,8 +38,8 @@ outside the masters of the swapped components, and the twins' layouts differ on 
        nets rerouted
    * - drc-2
      - sign-off's drc on further draws on the 1.2 layout (``runs/drc-2.rst``)
-     - pass on nine draws on 1.2; with 1.1's three, 291 of 400 windows and 40 of the 46 windows of the 1.1 ECO's
-       wires checked; six of them unchecked, listed
+     - pass on ten draws on 1.2; with 1.1's three, 298 of 400 windows and 41 of the 46 windows of the 1.1 ECO's
+       wires checked; five of them unchecked, listed
    * - release-4
      - ``make signoff-1.2 SIGNOFF_FLAGS=--release`` from a clean checkout of d7d4a92 with ``build/`` empty
        (``runs/release-4.rst``)
@@ -76,7 +76,7 @@ figures and the new GDS; the LEF, pins and pin order, outline, power grid and bu
 (within 0.3 ps) are unchanged. Time the block with the 1.2 views: the swap leaves the 25 ps of setup at SS that 1.1
 left the SoC, but most paths now lie near it (design review, E2-1).
 
-Open items of 1.2: six of the 46 windows of the 1.1 ECO's wires, and 109 of the 400 in all, were not checked by any
+Open items of 1.2: five of the 46 windows of the 1.1 ECO's wires, and 102 of the 400 in all, were not checked by any
 drc draw (run drc-2); the port buffers moved to RVT, so outputs driving more than the budgets' 5 fF are much
 slower than in 1.1 (E2-7); the final stage's own report times the shift scenes without parasitics (E2-3); the
 SRAMs' leakage is typical only (E2-4); and the items of 1.1 and 1.0 below.

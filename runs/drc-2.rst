@@ -9,7 +9,8 @@ V8), so a draw on the 1.2 layout checks 1.1's wires as well as the new implant l
 
 Each draw below is ``signoff run signoff/sunshiner_srs_1_2.toml --only drc --seed N -j 3`` (or ``-j 4``) with its own
 output folder, on the layout of recover-1. ``scripts/drc_windows.py --mark build/eco/windows.txt`` places each draw's
-windows on the 25 x 16 grid and counts the ECO's windows among them.
+windows on the 25 x 16 grid and counts the ECO's windows among them; the counts below are from one run of it over
+all thirteen draws' folders.
 
 Every draw passed (3 of 3 items), with 34,769 to 38,971 markers in the 12 or 13 rules that stock blocks break too,
 which sign-off does not judge.
@@ -82,12 +83,17 @@ which sign-off does not judge.
      - pass
      - 5
      - 291
+   * - seed 11
+     - 1.2
+     - pass
+     - 7
+     - 298
 
-Together the draws checked 291 of the 400 windows (73%) and **40 of the 46 windows that the 1.1 ECO's wires cross**.
-Nine draws ran on 1.2 (the default and seeds 3 to 10), not ten: a draw with seed 11 was stopped by a memory guard
-beside the release run of 1.2; started again at its end, it had not finished when these records were written, and
-seed 12 was not started, for lack of memory and time. The draws
-favour windows with cells, and the six windows left lie over the SRAM columns' north ends and over the covariance
+Together the draws checked 298 of the 400 windows (74%) and **41 of the 46 windows that the 1.1 ECO's wires cross**.
+Ten draws ran on 1.2 (the default and seeds 3 to 11), which is where the job's rule stops. The seed 11 draw was
+stopped once by a memory guard beside the release run of 1.2, started again at that run's end, and passed
+(3 of 3 items, 1,629 s); it added one more of the ECO's windows (column 5, row 13). The draws
+favour windows with cells, and the five windows left lie over the SRAM columns' north ends and over the covariance
 store, where few cells stand. **Unchecked** (column and row of the 25 x 16 grid, from the south-west corner; die
 coordinates in um):
 
@@ -96,28 +102,27 @@ coordinates in um):
   10 15: x   96.42- 106.06, y  141.24- 150.66
   8 14: x   77.14-  86.78, y  131.83- 141.24
   11 14: x  106.06- 115.71, y  131.83- 141.24
-  5 13: x   48.21-  57.85, y  122.41- 131.83
   14 11: x  134.99- 144.63, y  103.58- 113.00
   15 11: x  144.63- 154.28, y  103.58- 113.00
 
 The map of all draws (digit: draws that checked the window; M and m: an ECO window checked and unchecked; north at
 the top)::
 
-  255214MMMMm13213326622133
-  92MMMMMMmMMmMMM7377452522
-  .1222mMMM6MMMMMM87835444.
-  43.21....3..MMMMMMM545742
-  21.15....2..2MmmMMMMMMM31
-  25..31......42..513524M12
-  41.......1..42..445653.32
-  12.13....3..63..55.111.45
-  32.21...11..53..164.17.11
-  35.12.......45..343258.34
-  22.12....7..24..444472353
-  23.23....5.153..548134252
-  22.21....5..51128.552372.
-  63355.33211.8236215454622
-  1529644344343546562315122
-  14812.5633.41224143..212.
+  255314MMMMm13313326622133
+  92MMMMMMmMMmMMM7477452522
+  .1232MMMM6MMMMMM87836544.
+  44.21....3..MMMMMMM545742
+  31.16....2..2MmmMMMMMMM41
+  25..31...1..43..513625M12
+  41.......1..43..556653.33
+  12.13....3..73..551211.55
+  32.21...11..54..164.27.11
+  35.12....1..55..343269.44
+  32.12....8..34..545473353
+  33.24....5.153..649144253
+  23.21....5..612391553373.
+  73355.3322118346325455622
+  1629755445343546662316133
+  14912.5633141224144..312.
 
-Windows not drawn by any draw (109 of 400) were not checked by the deck on either layout.
+Windows not drawn by any draw (102 of 400) were not checked by the deck on either layout.

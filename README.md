@@ -112,7 +112,7 @@ of release 1.2 with `--record`, on the layout of recover-1), unless another run 
 | netlist equals the patched RTL | proved | eqcheck EQUIVALENT on the 1.2 netlist (`make recover-equiv`); sign-off's equiv passes, rtl proves all but 1,400 of 43,310 points and simulates those | recover-1; signoff-7 equiv, rtl |
 | clock insertion | as 1.1 | mean arrival at the registers within 0.3 ps of 1.1's at SS and FF | final stage of recover-1 |
 | IR drop | <= 3% | 2.62% (18.3 mV) | signoff-7 ir |
-| DRC | clean | pass on every draw; with 1.1's, the draws checked 291 of 400 windows and 40 of the 46 windows of the 1.1 ECO's wires | signoff-7 drc; drc-2 |
+| DRC | clean | pass on every draw; with 1.1's, the draws checked 298 of 400 windows and 41 of the 46 windows of the 1.1 ECO's wires | signoff-7 drc; drc-2 |
 | release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 3 not applicable, record 20 of 20, leakage target passed; 60 minutes; layouts byte-identical with the working ones (a first attempt found the patched synthesis missing from the target, now fixed) | release-4 |
 
 ## Release 1.1 against its targets
@@ -179,10 +179,9 @@ clean clone, run release-3) gave SIGNOFF PASS, its layout byte-identical with pd
 
 Open for release 1.2:
 
-- DRC: nine draws on the 1.2 layout (the default and seeds 3 to 10) and release 1.1's three checked 291 of the
-  400 windows and 40 of the 46 windows that the 1.1 ECO's wires cross; six of those (over the SRAM columns' north
-  ends and the covariance store) and 109 windows in all were not checked. A tenth draw was stopped for memory
-  beside the release run (`runs/drc-2.rst` lists the windows).
+- DRC: ten draws on the 1.2 layout (the default and seeds 3 to 11) and release 1.1's three checked 298 of the
+  400 windows and 41 of the 46 windows that the 1.1 ECO's wires cross; five of those (over the SRAM columns' north
+  ends and the covariance store) and 102 windows in all were not checked (`runs/drc-2.rst` lists them).
 - The slack above the guard is spent: about 53,000 cells lie within 30 ps of it, so a top-level effect beyond the 25 ps
   that the guard keeps fails many paths at once (review E2-1); the SoC must time the block with the 1.2 views.
 - The port buffers moved to RVT with the rest: within the budgets' 5 fF nothing breaks, but an output's
@@ -206,7 +205,7 @@ Open for release 1.1:
 - The ECO changes the masks M1 to M7 and V1 to V6. The two ways tried to keep it on M2 and M3 failed
   (`runs/eco-1.rst`); holding every other net as special wires in a scratch session was not tried.
 - DRC checked 21 of the 46 windows that the ECO's wires cross, over three draws on 1.1; with the draws on the 1.2
-  layout, which keeps 1.1's metal, 40 of the 46 (run drc-2).
+  layout, which keeps 1.1's metal, 41 of the 46 (run drc-2).
 - The seven new flops are not in scan, so the rank-limit logic is not covered by the chains' stuck-at patterns.
 - The bench cannot see, at the ports, that the core uses the default limit between a core reset and its first pull,
   since no search completes in that window; the reset value is proved by the rtl check.
