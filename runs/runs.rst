@@ -196,3 +196,12 @@ the 1.2 layout, ``runs/drc-2.rst``) built no layout and have no row.
      - 0 (not routed again)
      - 0
      - 23,034 (66%)
+   * - ci-1 (CI from a clean clone: 1.0 flow, 1.1 ECO and 1.2 swap; ``runs/ci-1.rst``)
+     - 388a814
+     - final netlists of 1.0, 1.1 and 1.2, byte-identical with pd-6, eco-1 and recover-1
+     - +21.2
+     - 0
+     - +8.0 (FF)
+     - 0 (not routed again)
+     - 0
+     - 23,034 (66%)

@@ -174,7 +174,10 @@ picture, the leakage check with its self-test, the 1.2 configuration with its [f
 sign-off run signoff-7 with `--record`, the release run release-4 from a clean checkout, the review rows E2-1 to E2-7
 (`doc/design_review.rst`) and the release and integration notes. CI runs the swap on the 1.1 layout that it made and
 proves the 1.2 netlist equal to the patched RTL (`make ci-recover`), beside the function checks (`make ci` now runs
-them in three jobs). The whole 1.0 sign-off run on this job's sources (`make signoff SIGNOFF_FLAGS=--release` from a
+them in three jobs): `.ci/run` passed from a clean clone of 388a814 with an empty HOME in 16.7 minutes, its
+layouts byte-identical with the working ones (run ci-1); the first CI run with the 1.2 step had failed after 344 s,
+because under `make -j3` the scan chain check started before the flow had written the chain report
+(`runs/ci-1.rst`). The whole 1.0 sign-off run on this job's sources (`make signoff SIGNOFF_FLAGS=--release` from a
 clean clone, run release-3) gave SIGNOFF PASS, its layout byte-identical with pd-6.
 
 Open for release 1.2:
@@ -194,11 +197,6 @@ Open for release 1.2:
   and its configuration changed only by the power corner becoming a variable (TT by default, as sign-off takes
   it); a run of its lock and power checks on the final sources was stopped for memory beside the release run
   after lock passed.
-- CI's duration with the 1.2 step was not measured: `.ci/run` was not run from a clean clone in this job, for lack
-  of memory beside the sign-off runs. `make ci` now runs the function checks, the early checks and sign-off's
-  checks of the patched sources beside the layout steps (three jobs); from the steps' times here, its longest path
-  (the flow to the routed 1.0 layout, the ECO, then the swap, its final stage and the equivalence job) comes to
-  about 30 minutes. The steps of `make ci-recover` ran here one by one (`make recover-final recover-equiv`).
 
 Open for release 1.1:
 
