@@ -49,6 +49,14 @@ outside the masters of the swapped components, and the twins' layouts differ on 
    * - release-3
      - ``make signoff SIGNOFF_FLAGS=--release`` (1.0) from a clean clone, on this job's sources (``runs/release-3.rst``)
      - SIGNOFF PASS, 29 checks, 5 not applicable (lock, run on its own: pass); layout byte-identical with pd-6
+   * - release-5
+     - ``make signoff-1.1 SIGNOFF_FLAGS=--release`` (1.1) from a clean clone of 74bb447, on this job's final sources
+       (``runs/release-5.rst``)
+     - SIGNOFF PASS, 31 checks, 3 not applicable, record 20 of 20; layout byte-identical with eco-1; 62 minutes
+   * - ci-1
+     - ``.ci/run`` from a clean clone of 388a814 with an empty HOME (``runs/ci-1.rst``)
+     - passed in 16.7 minutes, the 1.0, 1.1 and 1.2 layouts byte-identical with the working ones (the CI run
+       before it failed on a step order under ``make -j3``, fixed in 388a814)
 
 Views of 1.2, in ``views/release_1.2/`` (SHA-256 of recover-1's build, which sign-off's rebuilt check holds):
 

@@ -205,3 +205,12 @@ the 1.2 layout, ``runs/drc-2.rst``) built no layout and have no row.
      - 0 (not routed again)
      - 0
      - 23,034 (66%)
+   * - release-5 (1.1, clean checkout, on release 1.2's final sources)
+     - 74bb447
+     - GDS, ECO, release run
+     - +19.6
+     - 0
+     - +6.3 (FF)
+     - 0 (incremental)
+     - 0
+     - 23,034 (66%)

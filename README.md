@@ -178,7 +178,9 @@ them in three jobs): `.ci/run` passed from a clean clone of 388a814 with an empt
 layouts byte-identical with the working ones (run ci-1); the first CI run with the 1.2 step had failed after 344 s,
 because under `make -j3` the scan chain check started before the flow had written the chain report
 (`runs/ci-1.rst`). The whole 1.0 sign-off run on this job's sources (`make signoff SIGNOFF_FLAGS=--release` from a
-clean clone, run release-3) gave SIGNOFF PASS, its layout byte-identical with pd-6.
+clean clone, run release-3) gave SIGNOFF PASS, its layout byte-identical with pd-6, and so did the whole 1.1
+sign-off run on the final sources (`make signoff-1.1 SIGNOFF_FLAGS=--release` from a clean clone of 74bb447, run
+release-5: 31 checks, 3 not applicable, record 20 of 20, 62 minutes, its layout byte-identical with eco-1).
 
 Open for release 1.2:
 
@@ -193,10 +195,6 @@ Open for release 1.2:
 - The final stage's own report times the shift scenes without parasitics (review E2-3); sign-off is not affected,
   and the final stage of 1.0 was left unchanged so that 1.0 and 1.1 rebuild as they were.
 - The SRAMs' leakage is typical only, the same 2.58 mW at SS and TT (review E2-4).
-- The whole 1.1 sign-off run was not repeated on this job's sources. Its layout rebuilt byte for byte in release-4,
-  and its configuration changed only by the power corner becoming a variable (TT by default, as sign-off takes
-  it); a run of its lock and power checks on the final sources was stopped for memory beside the release run
-  after lock passed.
 
 Open for release 1.1:
 
