@@ -35,9 +35,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner $corners {
     write_spef $stage_dir/${top}_$corner.spef
 }
-foreach corner $corners {
-    read_spef -corner $corner $stage_dir/${top}_$corner.spef
-}
+# The files are the same, and one read without -corner serves every scene. Read by corner, as before, the
+# parasitics reached only the func scenes, and the report timed the shift scenes with no wires.
+read_spef $stage_dir/${top}_[lindex $corners 0].spef
 
 # Timing
 report_stage final
