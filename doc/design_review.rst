@@ -235,9 +235,10 @@ weakness that the job found, by a run or by reasoning, with what was done about 
      - The final stage's report times the shift-mode scenes without parasitics: it reads the SPEF for the slow and
        fast scenes only, so its shift hold figure (-40.7 ps on 1.1, -37.9 ps on 1.2) is not the layout's. Sign-off
        extracts and times every mode afresh and is not affected.
-     - The recovery stage reads the parasitics for every scene. *Open:* flow/final.tcl is 1.0's final stage and was
-       left as it is, so that 1.0 and 1.1 rebuild unchanged; its shift figures are not to be read.
-     - sign-off's slack check, shift mode at FF
+     - The recovery stage reads the parasitics for every scene. Fixed in 5533c6a: the final stage reads the SPEF once
+       for every scene. Run final-1 reran the final stages of 1.0, 1.1 and 1.2: database, DEF, netlist, SPEF, clock
+       arrivals and path report byte-identical with CI run ci-1's, worst hold over all scenes +7.2, +7.2 and +8.0 ps.
+     - sign-off's slack check, shift mode at FF; runs/final-1.rst
    * - E2-4
      - medium
      - The leakage target rests on the SRAM-free part of sign-off's instance tables. The SRAMs' views are typical

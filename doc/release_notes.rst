@@ -86,8 +86,9 @@ left the SoC, but most paths now lie near it (design review, E2-1).
 
 Open items of 1.2: five of the 46 windows of the 1.1 ECO's wires, and 102 of the 400 in all, were not checked by any
 drc draw (run drc-2); the port buffers moved to RVT, so outputs driving more than the budgets' 5 fF are much
-slower than in 1.1 (E2-7); the final stage's own report times the shift scenes without parasitics (E2-3); the
-SRAMs' leakage is typical only (E2-4); and the items of 1.1 and 1.0 below.
+slower than in 1.1 (E2-7); the SRAMs' leakage is typical only (E2-4); and the items of 1.1 and 1.0 below. The
+final stage's report timed the shift scenes without parasitics (E2-3); fixed after the release run in 5533c6a, a
+change of the report only (run final-1: the 1.0, 1.1 and 1.2 outputs byte-identical).
 
 Release 1.1
 -----------

@@ -181,6 +181,8 @@ because under `make -j3` the scan chain check started before the flow had writte
 clean clone, run release-3) gave SIGNOFF PASS, its layout byte-identical with pd-6, and so did the whole 1.1
 sign-off run on the final sources (`make signoff-1.1 SIGNOFF_FLAGS=--release` from a clean clone of 74bb447, run
 release-5: 31 checks, 3 not applicable, record 20 of 20, 62 minutes, its layout byte-identical with eco-1).
+The final stage's report now times the shift scenes with the extracted wires (review E2-3, fixed in 5533c6a); its
+layouts, netlists and parasitics of 1.0, 1.1 and 1.2 came out byte-identical (run final-1).
 
 Open for release 1.2:
 
@@ -192,8 +194,6 @@ Open for release 1.2:
 - The port buffers moved to RVT with the rest: within the budgets' 5 fF nothing breaks, but an output's
   transition at loads far beyond it is much slower, and the port arcs use more of the budgets (review E2-7;
   integration notes, section Release 1.2).
-- The final stage's own report times the shift scenes without parasitics (review E2-3); sign-off is not affected,
-  and the final stage of 1.0 was left unchanged so that 1.0 and 1.1 rebuild as they were.
 - The SRAMs' leakage is typical only, the same 2.58 mW at SS and TT (review E2-4).
 
 Open for release 1.1:
