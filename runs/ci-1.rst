@@ -37,3 +37,7 @@ and 1.2 (recover-1) and the 1.2 netlist equal to those of the working build.
 
 The aim of about 30 minutes is met. The three parallel jobs each run tools of 4 to 8 threads; on the 15-core machine
 the load average rose to about 19 while the layout steps and the mutants overlapped.
+
+A second ``.ci/run`` from a clean clone of 6b70002 (after the final stage's report change of run final-1), with an
+empty HOME and nothing else running, passed in 942 s (15.7 minutes). Its final stages' reports give a worst hold of
++7.2, +7.2 and +8.0 ps on 1.0, 1.1 and 1.2, and its three final DEFs equal the working ones.

@@ -114,7 +114,7 @@ of release 1.2 with `--record`, on the layout of recover-1), unless another run 
 | IR drop | <= 3% | 2.62% (18.3 mV) | signoff-7 ir |
 | DRC | clean | pass on every draw; with 1.1's, the draws checked 298 of 400 windows and 41 of the 46 windows of the 1.1 ECO's wires | signoff-7 drc; drc-2 |
 | release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 3 not applicable, record 20 of 20, leakage target passed; 60 minutes; layouts byte-identical with the working ones (a first attempt found the patched synthesis missing from the target, now fixed) | release-4 |
-| CI (`.ci/run`) with the 1.2 step, from a clean clone | about 30 minutes | 16.7 minutes, passed; 1.0, 1.1 and 1.2 layouts byte-identical with the working ones | ci-1 |
+| CI (`.ci/run`) with the 1.2 step, from a clean clone | about 30 minutes | 16.7 minutes at 388a814 and 15.7 at 6b70002, passed; 1.0, 1.1 and 1.2 layouts byte-identical with the working ones | ci-1 |
 | 1.0 and 1.1 still sign off on the final sources | SIGNOFF PASS | 1.0: 29 checks, 5 not applicable (lock run on its own: pass); 1.1: 31 checks, 3 not applicable, record 20 of 20; each layout byte-identical | release-3, release-5 |
 
 ## Release 1.1 against its targets
