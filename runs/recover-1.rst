@@ -249,10 +249,11 @@ The mask report (``scripts/vt_masks.py``) on a DEF whose second cell swapped its
 Equivalence
 -----------
 
-``make recover-equiv`` proves the 1.2 final netlist equal to the patched RTL with eqcheck (the reference written by
-gatesyn from the patched sources, the hints of the patched RTL's synthesis, scan_en and test_mode held at 0, the
-SRAMs compared at their pins): EQUIVALENT in 185 s. The first attempt gave no answer after 1,238 s (INCONCLUSIVE,
-"no relation between the registers was found", 369 registers without a partner): the seven registers that the 1.1
+``make recover-equiv`` proves the 1.2 final netlist equal to the patched RTL with the equivalence checker (the
+reference written by synthesis from the patched sources, the hints of the patched RTL's synthesis, scan_en and
+test_mode held at 0, the SRAMs compared at their pins; the tool layer is described in ``tools/README.rst``):
+equivalent in 185 s. The first attempt gave no answer after 1,238 s (no relation found between the registers, 369
+registers without a partner): the seven registers that the 1.1
 ECO built from spare flops keep the spares' instance names in the netlist (spare_ring_1_18 for
 u_ring.config_rank_limit[0] and so on), and the checker pairs registers by name. The job now gives its copy of the
 netlist the RTL's names for those seven (``recover/registers.txt``, joined with the ECO's spare table); the netlist

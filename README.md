@@ -109,7 +109,7 @@ of release 1.2 with `--record`, on the layout of recover-1), unless another run 
 | setup slack, func and shift, SS/TT/FF | >= 25 ps (1.1's margin for the SoC) | +28.0 ps (func, SS) | signoff-7 slack, goals |
 | hold slack, func and shift, SS/TT/FF | >= 6 ps (1.1's +6.3 ps) | +7.5 ps (FF) | signoff-7 slack, goals |
 | SLVT share | <= 35% | 7.4% (8,257 of 111,020) | `make recover-checks` |
-| netlist equals the patched RTL | proved | eqcheck EQUIVALENT on the 1.2 netlist (`make recover-equiv`); sign-off's equiv passes, rtl proves all but 1,400 of 43,310 points and simulates those | recover-1; signoff-7 equiv, rtl |
+| netlist equals the patched RTL | proved | the equivalence checker proves the 1.2 netlist equal (`make recover-equiv`, tool layer in `tools/`); sign-off's equiv passes, rtl proves all but 1,400 of 43,310 points and simulates those | recover-1; signoff-7 equiv, rtl |
 | clock insertion | as 1.1 | mean arrival at the registers within 0.3 ps of 1.1's at SS and FF | final stage of recover-1 |
 | IR drop | <= 3% | 2.62% (18.3 mV) | signoff-7 ir |
 | DRC | clean | pass on every draw; with 1.1's, the draws checked 298 of 400 windows and 41 of the 46 windows of the 1.1 ECO's wires | signoff-7 drc; drc-2 |
