@@ -44,7 +44,14 @@ set_layout_estimate -figures {leak_price 0.10}
 read_rtl -top $top -parameter LANES=$lanes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $out_dir/stages
+# Effort
+# A faster grade may ask for more effort (SYNTH_EFFORT); without it the tool's default stands, so that
+# earlier releases build as before.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out_dir/stages
 
 # Results
 report_results > $out_dir/results.rpt
