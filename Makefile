@@ -132,6 +132,9 @@ include recover/recover.mk
 # Release 2.0, the 1.1 RTL laid out anew on a smaller outline
 include flow/release_2_0.mk
 
+# Release 2.1, the 1.15 GHz grade of 2.0 on its outline, pins and grid
+include flow/release_2_1.mk
+
 # Verification: unit benches, reference model self-test, top-level bench
 include tests/unit/unit.mk
 include tests/unit/ctrl.mk

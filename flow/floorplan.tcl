@@ -248,46 +248,85 @@ proc port_names {patterns} {
 }
 
 set die_middle [expr {$die_width / 2.0}]
-place_pin -pin_name core_clk -layer M5 -location [list $die_middle 0] -force_to_die_boundary
-place_pin -pin_name ring_clk -layer M5 -location [list $die_middle $die_height] -force_to_die_boundary
-
-# West pins in bus order, where the settings ask for it, so that the estimator can abut with its outputs
-# in the same order: ch_data from bit 0 in the south, the handshake and framing pins, then ch_noise, on M4
-# tracks at an even pitch about the edge's middle.
-if {[setting west_pins free] eq "bus_order"} {
-    proc bus {name} {
-        set width [llength [get_ports $name\[*\]]]
-        set bits {}
-        for {set bit 0} {$bit < $width} {incr bit} {
-            lappend bits $name\[$bit\]
+set pins_lef [setting pins_from_lef ""]
+if {$pins_lef ne ""} {
+    # Every signal pin on the layer and in the box that an earlier release's abstract gives it, so that
+    # the block drops into that release's place. A pin that one side has and the other lacks stops the stage.
+    set tech [$db getTech]
+    set stream [open $pins_lef r]
+    set pin ""
+    set placed {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+            set signal 1
+            set layer ""
+        } elseif {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+            set signal 0
+        } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer [$tech findLayer $name]
+        } elseif {$pin ne "" && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL"} {
+                error "floorplan: $pins_lef has pin $pin, which the design lacks"
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+            $bpin setPlacementStatus FIRM
+            lappend placed $pin
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
         }
-        return $bits
     }
-    set west_order [concat [bus ch_data] {ch_valid ch_ready ch_first ch_last} [bus ch_tag] [bus ch_noise]]
-    if {[llength $west_order] != [llength [get_ports ch_*]]} {
-        error "floorplan: the west order names [llength $west_order] of the [llength [get_ports ch_*]] ch_ ports"
+    close $stream
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: $pins_lef gives no place for pin [$bterm getName]"
+        }
     }
-    set west_pitch [setting west_pin_pitch 0.864]
-    set track_offset 0.012
-    set track_pitch 0.048
-    set first_y [expr {$die_height / 2.0 - ([llength $west_order] - 1) * $west_pitch / 2.0}]
-    set first_y [expr {$track_offset + round(($first_y - $track_offset) / $track_pitch) * $track_pitch}]
-    foreach pin $west_order index [lsearch -all $west_order *] {
-        place_pin -pin_name $pin -layer M4 -location [list 0 [expr {$first_y + $index * $west_pitch}]] \
-            -force_to_die_boundary
-    }
-    puts [format "floorplan: %d west pins in bus order, %.3f um apart, from y %.3f to %.3f um" [llength $west_order] \
-        $west_pitch $first_y [expr {$first_y + ([llength $west_order] - 1) * $west_pitch}]]
+    puts "floorplan: [llength $placed] pins placed as in $pins_lef"
 } else {
-    set_io_pin_constraint -pin_names [port_names {ch_*}] -region left:*
-}
+    place_pin -pin_name core_clk -layer M5 -location [list $die_middle 0] -force_to_die_boundary
+    place_pin -pin_name ring_clk -layer M5 -location [list $die_middle $die_height] -force_to_die_boundary
 
-set ring_span 30.0
-set_io_pin_constraint -pin_names [port_names {sch_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {ring_rst_n ring_id* ring_in_* ring_out_*}] \
-    -region top:[expr {$die_middle - $ring_span}]-[expr {$die_middle + $ring_span}]
-set_io_pin_constraint -pin_names [port_names {core_rst_n test_mode scan_en scan_in* scan_out*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance [expr {2.0 * $margin}] -min_distance 2 -min_distance_in_tracks
+    # West pins in bus order, where the settings ask for it, so that the estimator can abut with its outputs
+    # in the same order: ch_data from bit 0 in the south, the handshake and framing pins, then ch_noise, on M4
+    # tracks at an even pitch about the edge's middle.
+    if {[setting west_pins free] eq "bus_order"} {
+        proc bus {name} {
+            set width [llength [get_ports $name\[*\]]]
+            set bits {}
+            for {set bit 0} {$bit < $width} {incr bit} {
+                lappend bits $name\[$bit\]
+            }
+            return $bits
+        }
+        set west_order [concat [bus ch_data] {ch_valid ch_ready ch_first ch_last} [bus ch_tag] [bus ch_noise]]
+        if {[llength $west_order] != [llength [get_ports ch_*]]} {
+            error "floorplan: the west order names [llength $west_order] of the [llength [get_ports ch_*]] ch_ ports"
+        }
+        set west_pitch [setting west_pin_pitch 0.864]
+        set track_offset 0.012
+        set track_pitch 0.048
+        set first_y [expr {$die_height / 2.0 - ([llength $west_order] - 1) * $west_pitch / 2.0}]
+        set first_y [expr {$track_offset + round(($first_y - $track_offset) / $track_pitch) * $track_pitch}]
+        foreach pin $west_order index [lsearch -all $west_order *] {
+            place_pin -pin_name $pin -layer M4 -location [list 0 [expr {$first_y + $index * $west_pitch}]] \
+                -force_to_die_boundary
+        }
+        puts [format "floorplan: %d west pins in bus order, %.3f um apart, from y %.3f to %.3f um" [llength $west_order] \
+            $west_pitch $first_y [expr {$first_y + ([llength $west_order] - 1) * $west_pitch}]]
+    } else {
+        set_io_pin_constraint -pin_names [port_names {ch_*}] -region left:*
+    }
+
+    set ring_span 30.0
+    set_io_pin_constraint -pin_names [port_names {sch_*}] -region right:*
+    set_io_pin_constraint -pin_names [port_names {ring_rst_n ring_id* ring_in_* ring_out_*}] \
+        -region top:[expr {$die_middle - $ring_span}]-[expr {$die_middle + $ring_span}]
+    set_io_pin_constraint -pin_names [port_names {core_rst_n test_mode scan_en scan_in* scan_out*}] -region bottom:*
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance [expr {2.0 * $margin}] -min_distance 2 -min_distance_in_tracks
+}
 
 # Regions
 # Bands in data-flow order from west to east, for the density report at placement. Each line is a
