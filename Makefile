@@ -99,7 +99,7 @@ checks: $(PLACE_DB)
 FLOORPLAN_PARTS := aspect utilization orientation halo inside grid edge_rows keep_out pin_sides pin_middle pin_order \
     routing_layers power_layers region_density
 
-check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest recover-selftest
+check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest recover-selftest speed-selftest
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v

@@ -35,7 +35,7 @@ D21_SETUP_GUARD := 12
 
 .PHONY: flow-2.1 src-2.1 synth-2.1 floorplan-2.1 pdn-2.1 place-2.1 cts-2.1 route-2.1 routed-2.1 recover-2.1 \
     final-2.1 gds-2.1 views-2.1 views-2.1-commit checks-2.1 final-checks-2.1 equiv-2.1 picture-2.1 gate-2.1 \
-    early-2.1 signoff-2.1 ci-2.1 doc-pins-2.1
+    early-2.1 signoff-2.1 ci-2.1 doc-pins-2.1 dropin-2.1 clock-baseline-2.1 speed-selftest
 
 flow-2.1: final-2.1
 
@@ -220,3 +220,35 @@ $(D21)/pictures/routed.png: $(D21_FINAL_DB) scripts/layout_picture.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/layout_picture.py --def $(D21_FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	    --top $(TOP) --wires --output $@
+
+# The drop-in: 2.1's functional constraints are 2.0's but for the core period, its abstract is 2.0's but for
+# the obstructions, and each clock's mean arrival at its registers stays within 3 ps of 2.0's at SS and FF
+D21_CLOCK_BASELINE := speed/clock_arrivals_2_0.rpt
+
+dropin-2.1: $(D21_VIEWS_DIR)/done
+	$(PYTHON) scripts/check_sdc_change.py $(FUNC_SDC) $(D21_FUNC_SDC) --allow 'set core_period'
+	$(PYTHON) scripts/check_lef_dropin.py $(D21_PINS_LEF) $(D21_VIEWS_DIR)/$(TOP).lef
+	$(PYTHON) scripts/check_clock_arrival.py --baseline $(D21_CLOCK_BASELINE) --tolerance 3 $(D21)/final/clock_arrivals.rpt
+
+# 2.0's clock report of its final layout, kept as the grade's baseline
+clock-baseline-2.1: $(D20_FINAL_DB)
+	{ echo "# Copied by make clock-baseline-2.1 from release 2.0's final layout"; \
+	    cat $(D20)/final/clock_arrivals.rpt; } > $(D21_CLOCK_BASELINE)
+
+# The drop-in checks must fail on their bad inputs
+speed-selftest:
+	@mkdir -p $(D21)/selftest
+	$(PYTHON) scripts/check_lef_dropin.py tests/cases/lef_dropin_base.lef tests/cases/lef_dropin_base.lef
+	! $(PYTHON) scripts/check_lef_dropin.py tests/cases/lef_dropin_base.lef tests/cases/lef_dropin_moved_pin.lef \
+	    | tee $(D21)/selftest/lef_dropin.log
+	grep -q "^FAIL pin sch_rsp_valid: moved by (+0, +0.048) um" $(D21)/selftest/lef_dropin.log
+	! $(PYTHON) scripts/check_clock_arrival.py --baseline tests/cases/clock_arrival_base.rpt --tolerance 3 \
+	    tests/cases/clock_arrival_late.rpt | tee $(D21)/selftest/clock_arrival.log
+	grep -q "^FAIL core_clk SS:" $(D21)/selftest/clock_arrival.log
+	! $(PYTHON) scripts/check_clock_arrival.py --baseline tests/cases/clock_arrival_base.rpt --tolerance 3 \
+	    tests/cases/clock_arrival_no_corner.rpt | tee $(D21)/selftest/clock_corner.log
+	grep -q "^FAIL ring_clk FF: missing" $(D21)/selftest/clock_corner.log
+	$(PYTHON) scripts/check_sdc_change.py $(FUNC_SDC) $(D21_FUNC_SDC) --allow 'set core_period'
+	! $(PYTHON) scripts/check_sdc_change.py $(FUNC_SDC) tests/cases/func_2_1_bad.sdc --allow 'set core_period' \
+	    | tee $(D21)/selftest/sdc_change.log
+	grep -q "^FAIL line [0-9]*: changed" $(D21)/selftest/sdc_change.log
