@@ -179,7 +179,8 @@ def parse_path(lines):
         match = SLACK_LINE.match(line)
         if match:
             slack = float(match.group("slack"))
-            if (slack < 0) != (match.group("state") == "VIOLATED"):
+            # A slack that rounds to zero can carry either state
+            if slack != 0 and (slack < 0) != (match.group("state") == "VIOLATED"):
                 raise ReportError(f"path {start} to {end}: slack {slack} read as {match.group('state')}")
             break
     if slack is None:
