@@ -4,6 +4,9 @@
 SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+# Effort of the 2.1 grade's synthesis (SYNTH_EFFORT of tools/synth.tcl). At the default effort the tool
+# estimated that the layout would miss 870 ps by 36 ps, at high effort by 20 ps with 0.7% less area (g21-1).
+SYNTH_EFFORT_GRADE := high
 
 # Layout: laypnr runs the flow's Tcl stages, which keep to OpenROAD's commands
 PNR_TOOL := laypnr
