@@ -201,7 +201,7 @@ ci: check-selftest
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover ci-2.0
+ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover ci-2.0 ci-2.1-checks ci-2.1
 
 ci-function:
 	@mkdir -p $(SIGNOFF_OUT)

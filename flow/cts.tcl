@@ -77,6 +77,49 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer -apply_ndr none {*}$cts_args
 estimate_parasitics -placement
 
+# Insertion delay
+# A release that drops into an earlier one's place keeps the mean clock arrival at the registers that
+# the SoC's tree is balanced to. Its settings may then give each clock's root buffer and the buffers of
+# the tree's first level, which are chosen by trial on the extracted layout (flow/clock_root_trial.tcl),
+# since the placement estimate here did not foretell such a change. The means are printed before and
+# after the swap.
+foreach clock {core_clk ring_clk} {
+    set root_master [setting clock_root_$clock {}]
+    set level_master [setting clock_first_level_$clock {}]
+    if {$root_master eq {} && $level_master eq {}} {
+        continue
+    }
+    set loads [[[$block findBTerm $clock] getNet] getITerms]
+    if {[llength $loads] != 1} {
+        error "cts: $clock drives [llength $loads] pins from its port, not one root buffer"
+    }
+    set root [[lindex $loads 0] getInst]
+    set pins [register_pins $clock]
+    set before [list [mean [lmap pin $pins {rise_arrival $pin $clock slow}]] \
+        [mean [lmap pin $pins {rise_arrival $pin $clock fast}]]]
+    set built [[$root getMaster] getName]
+    if {$root_master ne {}} {
+        $root swapMaster [[ord::get_db] findMaster $root_master]
+    }
+    set level {}
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend level [$iterm getInst]
+        }
+    }
+    if {$level_master ne {}} {
+        foreach inst $level {
+            $inst swapMaster [[ord::get_db] findMaster $level_master]
+        }
+    }
+    estimate_parasitics -placement
+    set after [list [mean [lmap pin $pins {rise_arrival $pin $clock slow}]] \
+        [mean [lmap pin $pins {rise_arrival $pin $clock fast}]]]
+    puts [format "cts: %s root %s (built %s), first level %s (%d buffers), register mean %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
+        $clock [[$root getMaster] getName] $built [expr {$level_master ne {} ? $level_master : "as built"}] [llength $level] \
+        [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+}
+
 # Register tree of core_clk
 # Nets reached from the port through tree buffers only, so that no SRAM is hung behind a clock gate.
 set tree_nets {}
@@ -87,7 +130,7 @@ while {[llength $pending] > 0} {
     lappend tree_nets $net
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] getName] ni [list $tree_buffer $root_buffer]} continue
+        if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
         lappend pending [[$inst findITerm Y] getNet]
     }
 }

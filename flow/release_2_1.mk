@@ -30,12 +30,13 @@ D21_BACKEND_TCL := flow/corners.tcl flow/layers.tcl flow/settings.tcl flow/setti
 D21_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(D21_SETTINGS) SDC_FILE=$(D21_FUNC_SDC) \
     SHIFT_SDC_FILE=$(D21_SHIFT_SDC) THREADS=$(THREADS)
 
-# Threshold recovery on the routed 2.1 database, down to the grade's own guard
-D21_SETUP_GUARD := 12
+# Threshold recovery on the routed 2.1 database, down to the grade's own guard. The final setup must stay at
+# +10 ps or more in sign-off, which read 2.0's layout within 5 ps of the flow.
+D21_SETUP_GUARD := 15
 
 .PHONY: flow-2.1 src-2.1 synth-2.1 floorplan-2.1 pdn-2.1 place-2.1 cts-2.1 route-2.1 routed-2.1 recover-2.1 \
     final-2.1 gds-2.1 views-2.1 views-2.1-commit checks-2.1 final-checks-2.1 equiv-2.1 picture-2.1 gate-2.1 \
-    early-2.1 signoff-2.1 ci-2.1 doc-pins-2.1 dropin-2.1 clock-baseline-2.1 speed-selftest
+    early-2.1 signoff-2.1 ci-2.1 doc-pins-2.1 dropin-2.1 clock-baseline-2.1 speed-selftest ir-scaled-2.1 ci-2.1-checks root-trial-2.1
 
 flow-2.1: final-2.1
 
@@ -52,10 +53,8 @@ $(D21_SRC)/done: $(D21)/src_inputs.sha $(ECO_SRC)/done
 	for patch in $(D21_PATCHES); do patch -d $(D21_SRC) -p1 --batch --forward < $$patch; done
 	touch $@
 
-# Synthesis at 870 ps
-# At the default effort the 870 ps clock was missed by 36 ps by synthesis's estimate of the layout, at high
-# effort by 20 ps with 0.7% less area (run g21-1).
-D21_SYNTH_EFFORT := high
+# Synthesis at 870 ps, at the effort that the tool include gives the grade (run g21-1)
+D21_SYNTH_EFFORT := $(SYNTH_EFFORT_GRADE)
 
 synth-2.1: $(D21_NETLIST)
 
@@ -252,3 +251,95 @@ speed-selftest:
 	! $(PYTHON) scripts/check_sdc_change.py $(FUNC_SDC) tests/cases/func_2_1_bad.sdc --allow 'set core_period' \
 	    | tee $(D21)/selftest/sdc_change.log
 	grep -q "^FAIL line [0-9]*: changed" $(D21)/selftest/sdc_change.log
+
+# Timing records of the grade before detailed routing: the placement with ideal clocks, the clock tree with
+# hold repaired, and the global routes after their repair, each mode and corner in a session of its own.
+# The summaries hold the whole design's worst slack, every port group, the named paths by unit, the ten
+# worst paths with their split between cells and wires, and the SLVT share.
+D21_RECORD_SESSIONS := "func slow setup hold" "func fast hold" "shift slow setup hold" "shift fast hold"
+D21_RECORD_STAGES := place cts global_route
+
+.PHONY: record-2.1 $(addprefix record-2.1-,$(D21_RECORD_STAGES))
+
+record-2.1: $(addprefix record-2.1-,$(D21_RECORD_STAGES))
+record-2.1-place: $(D21)/record/place/summary.rst
+record-2.1-cts: $(D21)/record/cts/summary.rst
+record-2.1-global_route: $(D21)/record/global_route/summary.rst
+
+$(D21)/record/place/done: STAGE_DB = $(D21_PLACE_DB)
+$(D21)/record/place/done: STAGE_VARIABLES = PARASITICS=placement CLOCK_TREE_BUILT=0
+$(D21)/record/place/done: $(D21_PLACE_DB)
+$(D21)/record/cts/done: STAGE_DB = $(D21_CTS_DB)
+$(D21)/record/cts/done: STAGE_VARIABLES = PARASITICS=placement CLOCK_TREE_BUILT=1
+$(D21)/record/cts/done: $(D21_CTS_DB)
+$(D21)/record/global_route/done: STAGE_DB = $(D21)/route/$(TOP)_global_route.odb
+$(D21)/record/global_route/done: STAGE_VARIABLES = PARASITICS=global_route CLOCK_TREE_BUILT=1
+$(D21)/record/global_route/done: $(D21_ROUTE_DB)
+
+$(D21)/record/%/done: flow/stage_record.tcl flow/corners.tcl flow/layers.tcl $(D21_FUNC_SDC) $(D21_SHIFT_SDC)
+	@mkdir -p $(dir $@)
+	rm -f $@
+	set -e; for session in $(D21_RECORD_SESSIONS); do \
+	    set -- $$session; mode=$$1; corner=$$2; shift 2; \
+	    sdc=$$([ $$mode = func ] && echo $(D21_FUNC_SDC) || echo $(D21_SHIFT_SDC)); \
+	    PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(dir $@) STAGE_DB=$(STAGE_DB) $(STAGE_VARIABLES) CORNERS=$$corner \
+	    MODE=$$mode CHECKS="$$*" SDC_FILE=$$sdc THREADS=$(THREADS) $(PINNED) $(PNR) flow/stage_record.tcl 2>&1 \
+	    | tee $(dir $@)$${mode}_$$corner.log; \
+	done
+	touch $@
+
+$(D21)/record/%/summary.rst: $(D21)/record/%/done scripts/stage_record.py
+	$(PYTHON) scripts/stage_record.py --output $@ $(addprefix $(dir $@),func_slow.rpt func_fast.rpt shift_slow.rpt shift_fast.rpt)
+
+# Static drop with the SRAM power scaled by 952/870, an estimate for the power grid document
+ir-scaled-2.1: $(D21_FINAL_GDS)
+	@mkdir -p $(SIGNOFF_OUT)/release_2.1
+	signoff run signoff/sunshiner_srs_2_1_sram_scaled.toml --only power,ir --out $(SIGNOFF_OUT)/release_2.1/ir_scaled \
+	    | tee $(SIGNOFF_OUT)/release_2.1/ir_scaled.log
+	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/release_2.1/ir_scaled.log
+
+# The project's checks on the final layout: threshold share, the withdrawn shape, the bump sources equal to
+# 2.0's, the 24 chains and their shift, and the four-state reset on the 2.1 netlist
+final-checks-2.1: $(D21_FINAL_GDS)
+	$(PYTHON) scripts/check_slvt.py $(D21_FINAL_NETLIST) $(D21_FINAL_DEF)
+	$(PYTHON) scripts/check_withdrawn.py $(D21_FINAL_NETLIST) $(D21_FINAL_DEF) $(D21_FINAL_GDS)
+	$(PYTHON) scripts/power_sources.py $(D21_FINAL_DEF) $(D21)/final/power_sources.toml
+	cmp signoff/power_sources_2_0.toml $(D21)/final/power_sources.toml
+	$(MAKE) --no-print-directory scan-check scan-shift xprop-netlist SCAN_REPORT=$(D21)/place/scan_chains.txt \
+	    SCAN_DEF=$(D21_FINAL_DEF) SCAN_NETLIST=$(D21_FINAL_NETLIST) SCAN_BUILD=$(D21)/scan_checks
+
+# Sign-off of 2.1: the 2.1 synthesis, the layout, its checks, drop-in checks and views, the whole sign-off run
+# of its own configuration, then the drop with the SRAM power scaled. SIGNOFF_FLAGS=--release makes it the
+# release run.
+signoff-2.1: checks-2.1 final-checks-2.1 dropin-2.1 picture-2.1
+	@mkdir -p $(SIGNOFF_OUT)/release_2.1
+	signoff run $(D21_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_2.1/full \
+	    > $(SIGNOFF_OUT)/release_2.1/full.log 2>&1; \
+	    status=$$?; cat $(SIGNOFF_OUT)/release_2.1/full.log; exit $$status
+	$(MAKE) --no-print-directory ir-scaled-2.1
+
+# Release 2.1's sources through sign-off's lock, design and bench checks at 870 ps
+ci-2.1-checks: src-2.1
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(D21_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-2.1 | tee $(SIGNOFF_OUT)/ci-2.1.log
+	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-2.1.log
+
+# Continuous integration: the 2.1 flow at full size through routing, recovery and the final netlist, its gate,
+# floorplan checks and early sign-off checks on the placement, the final netlist's equivalence with the 2.1
+# RTL, the views and the drop-in checks, then the chains in the final DEF
+ci-2.1: gate-2.1 checks-2.1 early-2.1 equiv-2.1 dropin-2.1
+	$(MAKE) --no-print-directory scan-check SCAN_REPORT=$(D21)/place/scan_chains.txt SCAN_DEF=$(D21_FINAL_DEF)
+
+# Pin tables of the integration notes for 2.1, from the final DEF; LAYOUT names its run
+doc-pins-2.1: $(D21_FINAL_DB)
+	$(PYTHON) scripts/pin_table.py $(D21_FINAL_DEF) $(LAYOUT) doc/pins_2_1.rst
+
+# Root and first-level buffer sizes tried on the routed and extracted 2.1 layout, for the clock insertion
+# settings; each corner in a session of its own
+root-trial-2.1: $(D21_ROUTED_DB)
+	@mkdir -p $(D21)/root_trial
+	set -e; for corner in slow fast; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FINAL_DIR=$(D21)/routed CORNERS=$$corner SDC_FILE=$(D21_FUNC_SDC) THREADS=$(THREADS) \
+	    $(PINNED) $(PNR) flow/clock_root_trial.tcl 2>&1 | tee $(D21)/root_trial/$$corner.log; \
+	done
+	grep -h '^root_trial' $(D21)/root_trial/slow.log $(D21)/root_trial/fast.log > $(D21)/root_trial/root_trial.rpt

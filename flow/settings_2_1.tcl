@@ -13,3 +13,13 @@ set settings(setup_margin_place) 20
 set settings(setup_margin_cts) 20
 set settings(setup_margin_route) 20
 set settings(hold_margin) 20
+
+# Clock insertion
+# The SoC's tree is balanced to 2.0's mean arrival at the registers (230.6 and 136.7 ps for core_clk,
+# 82.8 and 48.0 ps for ring_clk, at SS and FF on 2.0's final layout). The root buffers and core_clk's
+# first level are sized for it by trial on the extracted layout of run g21-3 (make root-trial-2.1),
+# which gave 228.9 and 135.7 ps for core_clk and 82.8 and 47.4 ps for ring_clk with these sizes
+# (Floorplan document, section Release 2.1).
+set settings(clock_root_core_clk) BUFx12f_ASAP7_75t_L
+set settings(clock_first_level_core_clk) BUFx16f_ASAP7_75t_L
+set settings(clock_root_ring_clk) BUFx12_ASAP7_75t_L
