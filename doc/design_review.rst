@@ -382,6 +382,63 @@ and each changed the plan. Rows D20-5 to D20-10 are weaknesses that the 2.0 job 
        threshold are the first places to look.
      - signoff-8 goals; release-6 leakage target
 
+Release 2.1 review
+------------------
+
+Release 2.1 is the 1.15 GHz grade of 2.0, the 1.1 function closed at 870 ps on 2.0's outline, pins, bump map and
+clock insertion. Its plan was reviewed once against the requirements, the plan, the 2.0 plan, the locked limits and
+the project's specification, interface, constraints and run records. Rows S21-1 to S21-4 are the faults that the
+review showed, each checked against the runs it cites, and each changed the plan. Rows S21-5 and later are
+weaknesses that the 2.1 job found by its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S21-1
+     - high
+     - The plan took the east port's slack at 870 ps from fp-1's placement (outputs +11, inputs +93 ps), which has
+       ideal clocks and no hold repair. The routed 1.0 layouts read +75.1 ps on the sch\_ inputs and +73.2 ps on the
+       outputs at 952 ps (timing-1, timing-2), so both land at about -7 and -9 ps at 870 ps, under the +10 ps goal.
+       The inputs lose about 100 ps from placement to routing to the hold repair that the 0 ps minimum input delay
+       needs, and the port can take no stage.
+     - Every port group is judged after the clock tree with hold repaired, against the routed baseline, and closes
+       by placement, drive and the port registers' clock arrival within their 30 ps of the mean. No stage is added.
+     - Stage timing records of g21-1 and g21-4 at placement, after the tree with hold repaired, and at global route
+       (``make record-2.1``); sign-off's slack check and the setup_slack_ns goal of at least 0.010 (signoff-9)
+   * - S21-2
+     - medium
+     - The plan called the channel ingest "not a risk" and judged only named paths. ch_valid to u_ingest.ue_waiting
+       read +79.8 ps routed at 952 ps through 13 cells (timing-1), so about -2 ps at 870 ps. It can't be pipelined,
+       because ch_ready must fall in the cycle after ch_last is taken.
+     - The gate is the whole design's worst slack per mode and corner, with every port group and the named paths
+       by unit. The ingest logic may be restructured, not pipelined; the trial needed neither.
+     - The records of g21-1 and g21-4 (ingest group); sign-off's slack check (signoff-9)
+   * - S21-3
+     - medium
+     - The plan kept the locked design data, whose core_clk period_ns and target_ns are 0.952 and whose file list is
+       1.1's RTL. Sign-off runs the bench and the power workload at the design file's period, and the power check
+       needs it within 1% of the SDC's 870 ps, so power and IR would fail.
+     - 2.1 has a design file of its own, ``speed/design.json``: the 2.1 sources, the locked bench and model, and
+       period_ns = target_ns = 0.870. The locked ``eco/design.json`` stays 2.0's.
+     - Sign-off's design, bench and power checks in the 2.1 whole run (signoff-9) and in CI (``make ci-2.1-checks``)
+   * - S21-4
+     - medium
+     - "Drop-in" held the outline, pins and straps but left the clock insertion free. Every port budget counts from
+       the mean clock arrival, which the SoC balances its tree to (230.6 ps at SS and 136.7 ps at FF in 2.0). 2.0's
+       new layout moved it 6.3 ps against 1.0, which equals the whole +6 ps hold margin. The setup margin also falls
+       from 2.0's +25 ps to +10 ps without the SoC being told.
+     - Each clock's mean arrival at SS and FF is held within 3 ps of 2.0's and checked on the final layout
+       (``scripts/check_clock_arrival.py``, failing case ``tests/cases/clock_arrival_late.rpt``). The drop-in is
+       physical: the integration notes tell the SoC to re-time the block at 870 ps with 2.1's Liberty and SDC, and
+       give the new setup margin.
+     - ``make dropin-2.1`` on the final layout of g21-4; the integration notes, section Release 2.1
+
 Changes from the plan made in the specification
 -----------------------------------------------
 

@@ -524,3 +524,70 @@ tie cells. The lane band, now 28 um wide, takes its ten islands in one column at
 
 The M8 and M9 straps are 1.7 um wide, and the M9 straps run through the pin margin to the die's south and north
 edges. The Power grid document gives the reasons (section Release 2.0).
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1.15 GHz grade of 2.0 and drops into 2.0's place in the SoC, so its floorplan is 2.0's. Its
+settings, ``flow/settings_2_1.tcl``, read 2.0's and add two things: where the pins come from and how the clock roots
+are sized. The figures below come from run g21-4 (commit 371a0bc).
+
+Outline, macros, regions and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows and sites are 2.0's numbers (513 rows of 4,152 sites), so the die is again 228.528 x 142.83 um. The
+netlist synthesized at 870 ps has 14,560.8 um2 of cells, 0.3% less than 2.0's, and the outline that it would give
+at 70% is the same. The macros, the east face and the ten regions come out exactly as in 2.0, because they depend
+only on the outline and the settings.
+
+The pins are no longer placed by the stage's rules. With ``pins_from_lef`` set, the floorplan stage reads every
+signal pin's layer and box from 2.0's committed abstract (``views/release_2.0/sunshiner_srs.lef``), creates it as
+given and fixes it. A pin that the abstract has and the design lacks, or the reverse, stops the stage. The pin
+placer would have chosen places from the new netlist's connections, which could move the east, north and south pins.
+In g21-4 the PINS section of the floorplan DEF equals 2.0's, and ``make dropin-2.1`` finds the final abstract equal
+to 2.0's in size and in all 381 pins, VDD and VSS included.
+
+The placement density target stays at 0.80, and the densest region after detailed placement is the covariance column
+at 78.4% (85% allowed). The global route has no overflow.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The SoC balances its tree to 2.0's mean clock arrival at the block's registers, so 2.1 holds each clock's mean within
+3 ps of 2.0's at SS and FF. The tree is built as in 2.0, and the settings then size the root buffer of each clock
+and the buffers of core_clk's first level, the four tree buffers on the root's net. With 2.0's sizes (BUFx16f root,
+BUFx12f first level) the 2.1 netlist came out 6.8 ps early for core_clk and 6.1 ps early for ring_clk at SS (g21-1),
+because its tree has a different shape.
+
+The placement estimate at the tree stage did not foretell a change at the root well (it read about half of the
+effect, run g21-2), so the sizes were chosen by trial on an extracted layout. ``make root-trial-2.1`` swaps each
+root and first-level size in turn on the routed layout, keeps the extracted wires, and times every register's clock
+pin at each corner in a session of its own. On g21-3 it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - root
+     - first level
+     - mean at SS / FF, trial on g21-3 (ps)
+     - final, g21-4 (ps)
+     - 2.0 (ps)
+   * - core_clk
+     - BUFx12f
+     - BUFx16f
+     - 228.9 / 135.7
+     - 228.0 / 135.8
+     - 230.6 / 136.7
+   * - ring_clk
+     - BUFx12
+     - BUFx12f, as built
+     - 82.8 / 47.4
+     - 82.4 / 47.1
+     - 82.8 / 48.0
+
+No root size alone brought core_clk within 3 ps at both corners: the step from BUFx12f to BUFx12 moved it from
+-3.4 to +4.3 ps at SS. The larger first level loads the root more and adds 1.7 ps at SS and 1.8 ps at FF, but it
+drives subtrees of different sizes, so the spread of core_clk's registers at SS rose from 40 to 48 ps and the port
+registers now lie from -20.4 to +10.1 ps of the mean (30 ps allowed). The SRAM clocks are then hung on the tree
+as in 2.0, 50 ps ahead of the register mean.
