@@ -87,7 +87,14 @@ foreach inst [$block getInsts] {
 }
 set store_from_x [expr {$store_x0 - $core_x0}]
 set store_to_x [expr {$store_x1 - $core_x0}]
-add_mesh_layer M7 $landing_width $core_width $store_from_x $store_to_x
+# A grade that draws more current may also land the rails in every slot up to the covariance column. The
+# rows between the two stores end at macro halos on both sides, and with one stack of each net in their
+# 18 um, VSS dropped 3.1% at the clock root there at 870 ps (signoff-9).
+set landing_to_x $store_to_x
+if {[setting landing_straps_to_covariance 0]} {
+    set landing_to_x [expr {$sram_x1 - $core_x0}]
+}
+add_mesh_layer M7 $landing_width $core_width $store_from_x $landing_to_x
 add_mesh_layer M8 $strap_width $core_height [expr {$store_y0 - $core_y0}] [expr {$store_y1 - $core_y0}]
 # On a die whose edge cuts a row of bumps, the M9 straps run through the pin margin to the die edges, so
 # that the bumps that overlap the die still feed them.

@@ -8,8 +8,9 @@ set settings(pins_from_lef) views/release_2.0/sunshiner_srs.lef
 
 # Placement, clock tree and routing
 # The grade must end at +10 ps or more on the extracted layout, which read about 5 ps above the global
-# routes in 2.0, so repair aims at 20 ps at every stage.
-set settings(setup_margin_place) 20
+# routes in 2.0, so repair aims at 20 ps from the clock tree on. At placement it aims at 10 ps: at 20 ps
+# it left 36.3% of the cells SLVT, over the specification's 35%, once the grid changed (run g21-5).
+set settings(setup_margin_place) 10
 set settings(setup_margin_cts) 20
 set settings(setup_margin_route) 20
 set settings(hold_margin) 20
@@ -23,3 +24,8 @@ set settings(hold_margin) 20
 set settings(clock_root_core_clk) BUFx12f_ASAP7_75t_L
 set settings(clock_first_level_core_clk) BUFx16f_ASAP7_75t_L
 set settings(clock_root_ring_clk) BUFx12_ASAP7_75t_L
+
+# Power grid
+# M7 landing straps in every slot from the channel store to the covariance column (Power grid document,
+# section Release 2.1)
+set settings(landing_straps_to_covariance) 1
