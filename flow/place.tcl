@@ -105,8 +105,13 @@ estimate_parasitics -placement
 # Every signal port meets a buffer of its own, so that the pins' timing and load stay the same
 # whatever logic lies behind them. buffer_ports leaves out the ports that the constraints hold
 # constant (scan_en, test_mode, scan_in), and those get theirs one at a time.
-buffer_ports -inputs -outputs
-set port_buffer_cell BUFx2_ASAP7_75t_L
+# A grade whose port paths are short of time may ask for a stronger buffer at every port.
+set port_buffer_cell [setting port_buffer_cell BUFx2_ASAP7_75t_L]
+if {[info exists ::settings(port_buffer_cell)]} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+} else {
+    buffer_ports -inputs -outputs
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk ring_clk}} {

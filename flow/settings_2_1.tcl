@@ -11,18 +11,21 @@ set settings(pins_from_lef) views/release_2.0/sunshiner_srs.lef
 # routes in 2.0, so repair aims at 20 ps from the clock tree on. At placement it aims at 10 ps: at 20 ps
 # it left 36.3% of the cells SLVT, over the specification's 35%, once the grid changed (run g21-5).
 set settings(setup_margin_place) 10
+# Every port gets a BUFx6f. With 2.0's BUFx2 the scheduler inputs were the worst paths of g21-6 (+8.7 ps at SS):
+# the port buffer drove 15 fF of wire to its pin register with a 96 ps slew, which cost 44 ps in the buffer
+# and 35 ps of setup time at the register.
+set settings(port_buffer_cell) BUFx6f_ASAP7_75t_L
 set settings(setup_margin_cts) 20
 set settings(setup_margin_route) 20
 set settings(hold_margin) 20
 
 # Clock insertion
 # The SoC's tree is balanced to 2.0's mean arrival at the registers (230.6 and 136.7 ps for core_clk,
-# 82.8 and 48.0 ps for ring_clk, at SS and FF on 2.0's final layout). The root buffers and core_clk's
-# first level are sized for it by trial on the extracted layout of run g21-3 (make root-trial-2.1),
-# which gave 228.9 and 135.7 ps for core_clk and 82.8 and 47.4 ps for ring_clk with these sizes
-# (Floorplan document, section Release 2.1).
-set settings(clock_root_core_clk) BUFx12f_ASAP7_75t_L
-set settings(clock_first_level_core_clk) BUFx16f_ASAP7_75t_L
+# 82.8 and 48.0 ps for ring_clk, at SS and FF on 2.0's final layout). core_clk's root keeps the tree's
+# BUFx16f and its first level takes BUFx12, and ring_clk's root takes BUFx12, as the trial on the extracted
+# layout of run g21-7 chose (make root-trial-2.1: 229.4 and 136.1 ps, 83.6 and 47.6 ps; Floorplan
+# document, section Release 2.1).
+set settings(clock_first_level_core_clk) BUFx12_ASAP7_75t_L
 set settings(clock_root_ring_clk) BUFx12_ASAP7_75t_L
 
 # Power grid

@@ -1,7 +1,8 @@
-g21-4: the release 2.1 layout
-=============================
+g21-4: the first 2.1 layout with 2.0's clock insertion
+======================================================
 
-g21-4 is the layout of release 2.1. ``make final-2.1 record-2.1`` built it from the sources of commit 371a0bc, which
+g21-4 was the first 2.1 layout to go to sign-off. Its whole sign-off run, signoff-9, failed on the static drop (VSS
+3.113% at the core_clk root in the strip between the two stores), and g21-5 replaced it with a denser grid there. ``make final-2.1 record-2.1`` built it from the sources of commit 371a0bc, which
 are those of g21-3 with the clock roots that g21-3's trial chose (run record g21-2): core_clk's root BUFx12f with its
 first level of four buffers at BUFx16f, and ring_clk's root BUFx12. The synthesis and placement are g21-1's, the same
 files. The flow from floorplan to the final stage, with the three timing records, took 9 min 46 s at 8 threads.
