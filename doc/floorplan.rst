@@ -529,8 +529,9 @@ Release 2.1
 -----------
 
 Release 2.1 is the 1.15 GHz grade of 2.0 and drops into 2.0's place in the SoC, so its floorplan is 2.0's. Its
-settings, ``flow/settings_2_1.tcl``, read 2.0's and add two things: where the pins come from and how the clock roots
-are sized. The figures below come from run g21-4 (commit 371a0bc).
+settings, ``flow/settings_2_1.tcl``, read 2.0's and add where the pins come from, a denser grid between the two
+stores, a stronger buffer at every port, lower repair margins and the sizes of the clock roots. The figures below come
+from run g21-8 (commit 2b86472).
 
 Outline, macros, regions and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,25 +545,41 @@ The pins are no longer placed by the stage's rules. With ``pins_from_lef`` set, 
 signal pin's layer and box from 2.0's committed abstract (``views/release_2.0/sunshiner_srs.lef``), creates it as
 given and fixes it. A pin that the abstract has and the design lacks, or the reverse, stops the stage. The pin
 placer would have chosen places from the new netlist's connections, which could move the east, north and south pins.
-In g21-4 the PINS section of the floorplan DEF equals 2.0's, and ``make dropin-2.1`` finds the final abstract equal
-to 2.0's in size and in all 381 pins, VDD and VSS included.
+The PINS section of the floorplan DEF equals 2.0's, and ``make dropin-2.1`` finds the final abstract equal to 2.0's
+in size and in all 381 pins, VDD and VSS included.
 
-The placement density target stays at 0.80, and the densest region after detailed placement is the covariance column
-at 78.4% (85% allowed). The global route has no overflow.
+Placement
+~~~~~~~~~
+
+The placement density target stays at 0.80, and the densest region after detailed placement is the sequencer at
+78.2% (85% allowed). The global route has no overflow. Setup repair aims at 10 ps at placement and 20 ps from the
+clock tree on. At 20 ps the placement left more than 35% of its cells SLVT once the grid changed (run g21-5).
+
+Every port now meets a BUFx6f rather than 2.0's BUFx2 (``port_buffer_cell``). A port buffer drives the wire to its pin
+register, which the placer puts where the register's other connections want it. In g21-6 that was up to 15 fF of
+wire, which took a BUFx2 44 ps and left an 88 ps slew at the register, and the scheduler inputs were the worst paths
+of the design.
+
+Power grid
+~~~~~~~~~~
+
+The M7 landing straps stand in every slot from the channel store to the covariance column
+(``landing_straps_to_covariance``), rather than over the channel store only. The Power grid document gives the reason
+in its section Release 2.1.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
 The SoC balances its tree to 2.0's mean clock arrival at the block's registers, so 2.1 holds each clock's mean within
-3 ps of 2.0's at SS and FF. The tree is built as in 2.0, and the settings then size the root buffer of each clock
-and the buffers of core_clk's first level, the four tree buffers on the root's net. With 2.0's sizes (BUFx16f root,
-BUFx12f first level) the 2.1 netlist came out 6.8 ps early for core_clk and 6.1 ps early for ring_clk at SS (g21-1),
-because its tree has a different shape.
+3 ps of 2.0's at SS and FF. The tree is built as in 2.0, and the settings may then size the root buffer of each
+clock and the buffers of its first level, the tree buffers on the root's net. With 2.0's sizes the 2.1 netlist came
+out 6.8 ps early for core_clk and 6.1 ps early for ring_clk at SS (g21-1), because its tree has a different shape,
+and each change of the placement moved the means again by up to 10 ps (g21-5, g21-7).
 
 The placement estimate at the tree stage did not foretell a change at the root well (it read about half of the
-effect, run g21-2), so the sizes were chosen by trial on an extracted layout. ``make root-trial-2.1`` swaps each
-root and first-level size in turn on the routed layout, keeps the extracted wires, and times every register's clock
-pin at each corner in a session of its own. On g21-3 it gave:
+effect, run g21-2), so the sizes are chosen by trial on an extracted layout of the same placement. ``make
+root-trial-2.1`` swaps each root and first-level size in turn on the routed layout, keeps the extracted wires, and
+times every register's clock pin at each corner in a session of its own. On g21-7 it gave:
 
 .. list-table::
    :header-rows: 1
@@ -570,24 +587,22 @@ pin at each corner in a session of its own. On g21-3 it gave:
    * - clock
      - root
      - first level
-     - mean at SS / FF, trial on g21-3 (ps)
-     - final, g21-4 (ps)
+     - mean at SS / FF, trial on g21-7 (ps)
+     - final, g21-8 (ps)
      - 2.0 (ps)
    * - core_clk
-     - BUFx12f
-     - BUFx16f
-     - 228.9 / 135.7
-     - 228.0 / 135.8
+     - BUFx16f, as built
+     - BUFx12 (3 buffers)
+     - 229.4 / 136.1
+     - 228.9 / 135.8
      - 230.6 / 136.7
    * - ring_clk
      - BUFx12
      - BUFx12f, as built
-     - 82.8 / 47.4
-     - 82.4 / 47.1
+     - 83.6 / 47.6
+     - 83.1 / 47.3
      - 82.8 / 48.0
 
-No root size alone brought core_clk within 3 ps at both corners: the step from BUFx12f to BUFx12 moved it from
--3.4 to +4.3 ps at SS. The larger first level loads the root more and adds 1.7 ps at SS and 1.8 ps at FF, but it
-drives subtrees of different sizes, so the spread of core_clk's registers at SS rose from 40 to 48 ps and the port
-registers now lie from -20.4 to +10.1 ps of the mean (30 ps allowed). The SRAM clocks are then hung on the tree
-as in 2.0, 50 ps ahead of the register mean.
+A smaller first level loads the root less but adds its own delay. The spread of core_clk's registers at SS is 29 ps
+(216.3 to 245.4 ps), and the port registers lie from -5.3 to +11.9 ps of the mean (30 ps allowed). The SRAM clocks are
+then hung on the tree as in 2.0, 50 ps ahead of the register mean.

@@ -14,7 +14,9 @@ power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1
 draws on the 1.2 and 2.0 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``) and signoff-8 (the whole 2.0 sign-off run on
 the layout of d20-2, ``runs/signoff-8.rst``) built no layout and have no row.
 
-The rows of release 2.0 (fp-1, d20-1 and d20-2) give the area as a share of the 2.0 core of 31,055 um2.
+The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
+the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold
+recovery.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +282,75 @@ The rows of release 2.0 (fp-1, d20-1 and d20-2) give the area as a share of the 
      - 0
      - 0
      - 23,539 (76%)
+   * - g21-1 (2.1 trial at 870 ps before any RTL change; ``runs/g21-1.rst``)
+     - 0ce5491, recovery guard 12 ps
+     - detailed route, recovery, final stage
+     - +12.0
+     - 0
+     - +19.1 (FF)
+     - 0
+     - 0
+     - 23,605 (76%)
+   * - g21-2 (clock roots sized on the tree's estimate; ``runs/g21-2.rst``)
+     - 0ce5491 with the root search on the tree's estimate
+     - final stage; core_clk 6.1 ps late at SS
+     - +15.0
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 23,667 (76%)
+   * - g21-3 (core_clk root BUFx12f, ring_clk root BUFx10; ``runs/g21-2.rst``)
+     - 0ce5491 with fixed root sizes, as 371a0bc without the first level
+     - final stage, root trial; core_clk 3.6 ps early at SS
+     - +15.0
+     - 0
+     - +18.7 (FF)
+     - 0
+     - 0
+     - 23,591 (76%)
+   * - g21-4 (first 2.1 layout with 2.0's insertion; signoff-9; ``runs/g21-4.rst``)
+     - 371a0bc
+     - GDS, views, project's checks; sign-off failed on IR
+     - +15.0
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 23,581 (76%)
+   * - g21-5 (landing straps up to the covariance column; ``runs/g21-5.rst``)
+     - 709d6e7 with the grid change of ae9f6a4, placement repair at 20 ps
+     - final stage; 36.3% SLVT at placement
+     - +15.0
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 23,630 (76%)
+   * - g21-6 (placement repair at 10 ps; ``runs/g21-5.rst``)
+     - ae9f6a4
+     - final stage; sign-off slack only: +11.1 ps
+     - +9.9
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 23,600 (76%)
+   * - g21-7 (BUFx6f at every port; ``runs/g21-5.rst``)
+     - ae9f6a4 with the port buffer of 2b86472, 2b86472's parent clock sizes
+     - final stage, root trial; core_clk 9.9 ps early at SS
+     - +15.0
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0
+     - 23,574 (76%)
+   * - g21-8 (release 2.1 layout; signoff-10; ``runs/g21-8.rst``)
+     - 2b86472
+     - GDS, views, project's checks
+     - +15.0
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 23,585 (76%)

@@ -71,3 +71,21 @@ sunshiner_srs_2_0,setup_slack_ns,0.034966
 sunshiner_srs_2_0,synth_cells,99481
 sunshiner_srs_2_0,timed_endpoints,72570
 sunshiner_srs_2_0,wire_length_um,672362
+sunshiner_srs_2_1,bench_lanes,2
+sunshiner_srs_2_1,bench_search_cycles,15966
+sunshiner_srs_2_1,bench_stream_cycles,15964
+sunshiner_srs_2_1,cell_area_um2,16221.4
+sunshiner_srs_2_1,core_area_um2,31055.1
+sunshiner_srs_2_1,die_area_um2,32640.7
+sunshiner_srs_2_1,excepted_endpoints,354
+sunshiner_srs_2_1,exceptions,12
+sunshiner_srs_2_1,hold_slack_ns,0.013938
+sunshiner_srs_2_1,lane_search_cycles,31932
+sunshiner_srs_2_1,lane_stream_cycles,31928
+sunshiner_srs_2_1,max_delays_ns,0.87
+sunshiner_srs_2_1,period_ns,0.87
+sunshiner_srs_2_1,power_mw,174.836
+sunshiner_srs_2_1,setup_slack_ns,0.011741
+sunshiner_srs_2_1,synth_cells,98530
+sunshiner_srs_2_1,timed_endpoints,72570
+sunshiner_srs_2_1,wire_length_um,691263
