@@ -409,8 +409,8 @@ weaknesses that the 2.1 job found by its runs.
        needs, and the port can take no stage.
      - Every port group is judged after the clock tree with hold repaired, against the routed baseline, and closes
        by placement, drive and the port registers' clock arrival within their 30 ps of the mean. No stage is added.
-     - Stage timing records of g21-1 and g21-4 at placement, after the tree with hold repaired, and at global route
-       (``make record-2.1``); sign-off's slack check and the setup_slack_ns goal of at least 0.010 (signoff-9)
+     - Stage timing records of g21-1 and g21-8 at placement, after the tree with hold repaired, and at global route
+       (``make record-2.1``); sign-off's slack check and the setup_slack_ns goal of at least 0.010 (signoff-10)
    * - S21-2
      - medium
      - The plan called the channel ingest "not a risk" and judged only named paths. ch_valid to u_ingest.ue_waiting
@@ -418,7 +418,7 @@ weaknesses that the 2.1 job found by its runs.
        because ch_ready must fall in the cycle after ch_last is taken.
      - The gate is the whole design's worst slack per mode and corner, with every port group and the named paths
        by unit. The ingest logic may be restructured, not pipelined; the trial needed neither.
-     - The records of g21-1 and g21-4 (ingest group); sign-off's slack check (signoff-9)
+     - The records of g21-1 and g21-8 (ingest group); sign-off's slack check (signoff-10)
    * - S21-3
      - medium
      - The plan kept the locked design data, whose core_clk period_ns and target_ns are 0.952 and whose file list is
@@ -426,7 +426,7 @@ weaknesses that the 2.1 job found by its runs.
        needs it within 1% of the SDC's 870 ps, so power and IR would fail.
      - 2.1 has a design file of its own, ``speed/design.json``: the 2.1 sources, the locked bench and model, and
        period_ns = target_ns = 0.870. The locked ``eco/design.json`` stays 2.0's.
-     - Sign-off's design, bench and power checks in the 2.1 whole run (signoff-9) and in CI (``make ci-2.1-checks``)
+     - Sign-off's design, bench and power checks in the 2.1 whole run (signoff-10) and in CI (``make ci-2.1-checks``)
    * - S21-4
      - medium
      - "Drop-in" held the outline, pins and straps but left the clock insertion free. Every port budget counts from
@@ -437,7 +437,53 @@ weaknesses that the 2.1 job found by its runs.
        (``scripts/check_clock_arrival.py``, failing case ``tests/cases/clock_arrival_late.rpt``). The drop-in is
        physical: the integration notes tell the SoC to re-time the block at 870 ps with 2.1's Liberty and SDC, and
        give the new setup margin.
-     - ``make dropin-2.1`` on the final layout of g21-4; the integration notes, section Release 2.1
+     - ``make dropin-2.1`` on the final layout of g21-8, and in CI (``make ci-2.1``); the integration notes,
+       section Release 2.1
+   * - S21-5
+     - high
+     - At 870 ps the clock root and the first-level buffers in the strip between the channel store and the covariance
+       column draw 9% more current, and that strip had one VSS rail stack for rows that end at a macro halo on both
+       sides. VSS dropped 3.113% at the core_clk root (signoff-9, g21-4).
+     - M7 landing straps in every slot from the channel store to the covariance column in 2.1, so that VSS has three
+       stacks in the strip and VDD three.
+     - Sign-off's ir check: VDD 2.89%, VSS 2.87% (signoff-10)
+   * - S21-6
+     - medium
+     - Repair to 20 ps at placement left 36.3% of the cells SLVT on g21-5's placement, and the routed database
+       before the threshold recovery holds 35.7% (g21-8). The specification's 35% is met only once the recovery has
+       run (9.2%), and a change that adds logic can push the placement over it.
+     - Placement repair aims at 10 ps in 2.1 (32.5% at placement); ``make checks-2.1`` holds the placement and
+       ``make final-checks-2.1`` the final layout to 35%. The routed database is not checked, and its share is
+       given in the run records.
+     - ``make checks-2.1`` and ``make final-checks-2.1`` on g21-8
+   * - S21-7
+     - medium
+     - The clock insertion is held by root and first-level sizes chosen on an extracted layout of the same
+       placement. Each change of the grid or placement moved core_clk's mean by up to 10 ps (g21-5, g21-7), and the
+       tree stage's estimate does not foretell a change at the root (g21-2).
+     - After any change ahead of the tree, ``make root-trial-2.1`` runs on the new routed layout and the settings
+       take its sizes. ``make dropin-2.1`` fails when a mean is more than 3 ps off.
+     - ``make dropin-2.1`` in ``make signoff-2.1`` and in CI (``make ci-2.1``)
+   * - S21-8
+     - medium
+     - The scheduler inputs are the worst paths of 2.1 (+11.7 ps in signoff-10, 1.7 ps over the goal). The pin
+       registers are placed where their other connections want them, up to 15 fF of wire from the pin, and hold
+       buffers at the pin cost up to 80 ps at SS (g21-6).
+     - A BUFx6f at every port (g21-7). The pin registers are not moved to the pins in 2.1; the SoC's margin on
+       these ports is the block's +10 ps.
+     - Sign-off's slack check and setup_slack_ns goal (signoff-10)
+   * - S21-9
+     - low
+     - The recovery's guard reads the final layout 3.3 ps better than sign-off (15.0 against 11.7 ps), so a lower
+       guard would miss the goal.
+     - The guard stays at 15 ps.
+     - signoff-10, ``build/release_2.1/recover/recover.rpt``
+   * - S21-10
+     - low
+     - Power at TT rises from 165.6 to 174.8 mW and the standard cells' leakage estimate at SS by 25% (10,733 SLVT
+       cells against 7,266), with no goal for the grade.
+     - Reported against 2.0 in the release notes and the integration notes.
+     - signoff-10 power figures; g21-8 recovery report
 
 Changes from the plan made in the specification
 -----------------------------------------------

@@ -918,3 +918,113 @@ For the SoC, 2.0 keeps:
 - 47 islands of spare cells for metal-only ECOs on the 2.0 layout, as in 1.0
 - the 3% limit on the static drop, with its share between the SoC and the block still to be set
 - four identical instances in the SoC, each with its own ring_id
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1.15 GHz grade of 2.0: the 1.1 function closed with core_clk at 870 ps instead of 952 ps, so that
+a four-resource, four-port search comes back in 13.9 us instead of 15.2 us (15,966 cycles). It is a physical
+drop-in for 2.0. The outline, every pin, the M9 supply pins, the bump sources and the mean clock arrival at the
+registers are 2.0's, so the SoC takes the new abstract, Liberty, SDC and GDS without touching its floorplan or its
+clock tree. The RTL, bench and model are 1.1's, synthesized again at 870 ps; ``speed/`` holds no RTL patch, since no
+path asked for one (run record g21-1). The layout is that of run g21-8 (commit 2b86472), built by ``make flow-2.1``
+under ``build/release_2.1``, and its LEF, Liberty and SDC views are committed in ``views/release_2.1`` (commit
+ddff9d6). ``make signoff-2.1`` runs the sign-off of ``signoff/sunshiner_srs_2_1.toml``; run signoff-10 is its whole
+run on g21-8.
+
+Re-timing at 870 ps
+~~~~~~~~~~~~~~~~~~~
+
+The drop-in is physical, not a timing one. The SoC must time the block again at 870 ps with the 2.1 views,
+``views/release_2.1/sunshiner_srs_slow.lib`` (SS), ``views/release_2.1/sunshiner_srs_fast.lib`` (FF) and
+``views/release_2.1/sunshiner_srs.sdc``. The constraints are 2.0's with one change, the core period, and ``make
+dropin-2.1`` checks that no other line differs. Every port budget is absolute and unchanged (ch\_ 380 ps, sch\_ 620 ps,
+ring\_ 1.8 ns), so the block's own share of each core_clk port path shrinks by the 82 ps that the period loses. The
+bounded crossings and the reset arrivals, which are held to one core period, are now held to 870 ps.
+
+The block gives the SoC less setup margin than before. 1.1 to 2.0 kept at least 25 ps at SS; 2.1 keeps at least
+10 ps, a goal of its sign-off configuration, and signoff-10 read +11.7 ps at a scheduler input (sch_req_tag[0] to
+its pin register). Hold stays at least 6 ps, and signoff-10 read +13.9 ps at FF.
+
+.. list-table:: Sign-off of 2.1 (signoff-10) against 2.0 (signoff-8)
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 2.1
+   * - core_clk period
+     - 952 ps
+     - 870 ps
+   * - worst setup at SS, func and shift
+     - +35.0 ps
+     - +11.7 ps
+   * - worst hold at FF, func and shift
+     - +9.1 ps
+     - +13.9 ps
+   * - power at TT on the workload, leakage
+     - 165.6 mW, 2.730 mW
+     - 174.8 mW, 2.778 mW
+   * - static drop VDD, VSS
+     - 2.63%, 2.52%
+     - 2.89%, 2.87%
+
+Outline, pins, bumps and clock insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract ``views/release_2.1/sunshiner_srs.lef`` equals 2.0's in size (228.528 x 142.83 um), class and every one
+of its 381 pins, VDD and VSS included, by name, direction, layer and shape, and differs only in its obstructions
+(``make dropin-2.1``). The floorplan stage took every signal pin from 2.0's committed abstract, so the pin tables of
+``doc/pins_2_0.rst`` hold for 2.1 too. The bump sources are 2.0's (``signoff/power_sources_2_0.toml``), and the final
+DEF gives the same list.
+
+Each clock's mean arrival at its registers, from which every port budget counts, stays within 3 ps of 2.0's at SS
+and FF, so the SoC's tree needs no change:
+
+.. list-table:: Clock insertion at the registers (g21-8, final stage)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean, 2.1 (ps)
+     - mean, 2.0 (ps)
+     - port registers against the mean, 2.1 (ps)
+   * - core_clk
+     - SS
+     - 228.9
+     - 230.6
+     - -5.3 to +11.9
+   * - core_clk
+     - FF
+     - 135.8
+     - 136.7
+     - -3.7 to +11.8
+   * - ring_clk
+     - SS
+     - 83.1
+     - 82.8
+     - -0.6 to +0.7
+   * - ring_clk
+     - FF
+     - 47.3
+     - 48.0
+     - -0.7 to +0.6
+
+The check is ``scripts/check_clock_arrival.py`` against 2.0's clock report (``speed/clock_arrivals_2_0.rpt``), run by
+``make dropin-2.1``. The Floorplan document tells how the roots were sized (section Release 2.1).
+
+Ports, power and test
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port now meets a BUFx6f inside the block rather than a BUFx2, and the threshold recovery leaves the port
+buffers at their threshold, as in 2.0. The outputs drive the budgets' 5 fF more strongly than before. The power
+and leakage figures above are estimates, since they rest on the specification's SRAM power, which was given at
+1.05 GHz (Power grid document, section Release 2.1). Scan is as in 2.0: 13,921 flops in 24 chains of 580 to 581 with
+one lockup latch, the seven rank-limit flops included, scan_en timed in shift mode, and the reset synchronizers' first
+stages and the 141 spare flops out of the chains with tied scan inputs. ``make final-checks-2.1`` traced the chains
+in the final DEF and shifted every chain on the final netlist of g21-8.
+
+What stays
+~~~~~~~~~~
+
+For the SoC, 2.1 keeps everything that 2.0 keeps (section Release 2.0, What stays) but the core_clk period and the
+setup margin given above, and adds the same outline, pins, bump map and clock insertion as 2.0.

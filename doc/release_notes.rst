@@ -1,6 +1,139 @@
 Sunshiner-SRS release notes
 ===========================
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.15 GHz grade of 2.0. It closes the 1.1 function with core_clk at 870 ps instead of 952 ps, so
+that a four-resource, four-port search comes back in 13.9 us instead of 15.2 us, and it drops into 2.0's place in
+the SoC: the outline, every pin, the M9 supply pins, the bump sources and each clock's mean arrival at the registers
+are 2.0's. The RTL, bench and model are 1.1's, synthesized again at 870 ps, with a design file of its own
+(``speed/design.json``) at 0.870 ns. The trial at 870 ps (g21-1) found no path bound by its logic, so the grade has
+no RTL change. The settings of 2.1 stand in ``flow/settings_2_1.tcl``, and ``make flow-2.1`` builds the layout under
+``build/release_2.1``.
+
+The layout is that of run g21-8, built from the sources of commit 2b86472, and its hand-off views were committed in
+ddff9d6. The whole sign-off run of ``signoff/sunshiner_srs_2_1.toml`` with ``--record`` is run signoff-10
+(``runs/signoff-10.rst``), which commit 09ec83f records. It gave SIGNOFF PASS with 29 checks passed and 5 not
+applicable, and met the configuration's seven goals. Run rebuild-2 rebuilt 1.0, 1.1, 1.2 and 2.0 from the 2.1
+sources byte for byte. The floorplan, the power grid and the integration notes each have a section Release 2.1, and
+the design review table has rows S21-1 to S21-10.
+
+.. figure:: layout_2_1.png
+   :alt: Release 2.1 routed
+
+   The routed 2.1 block (228.5 x 142.8 um), made by ``make picture-2.1`` from the layout of run g21-8 (commit
+   2b86472).
+
+Changes from 2.0
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - 2.0
+     - 2.1
+     - run
+   * - core_clk
+     - 952 ps (1.05 GHz); ``constraints/func.sdc``
+     - 870 ps (1.15 GHz); ``constraints/func_2_1.sdc``, 2.0's with the period the only change
+     - g21-1
+   * - synthesis
+     - at 952 ps, default effort; 99,501 cells, 20,473 um2
+     - at 870 ps, high effort (the default missed the estimate by 36 ps, high by 20); 98,550 cells, 20,425 um2
+     - g21-1
+   * - pins
+     - placed by the floorplan stage's rules
+     - taken from 2.0's committed abstract, every one with its layer and box; the LEF equals 2.0's but for its
+       obstructions
+     - g21-1, g21-8
+   * - port buffers
+     - BUFx2 at every port
+     - BUFx6f at every port (the scheduler inputs were the worst paths with BUFx2)
+     - g21-6, g21-7
+   * - power grid
+     - M7 landing straps in every slot over the channel store, every other slot elsewhere
+     - every slot from the channel store to the covariance column (VSS dropped 3.113% at the clock root in that strip
+       without it)
+     - signoff-9, g21-5
+   * - repair margins, recovery
+     - setup 30 ps at every stage, hold 20 ps; recovery guard 30 ps
+     - setup 10 ps at placement and 20 ps from the tree on, hold 20 ps; recovery guard 15 ps
+     - g21-1, g21-6
+   * - clock roots
+     - core_clk and ring_clk roots BUFx16f, first level BUFx12f
+     - core_clk's first level BUFx12, ring_clk's root BUFx12, chosen by trial on an extracted layout
+       (``make root-trial-2.1``) for 2.0's mean arrival
+     - g21-2, g21-3, g21-7, g21-8
+   * - threshold voltages
+     - 7,266 SLVT of 117,126 cells (6.2%)
+     - 10,733 SLVT of 116,873 cells (9.2%); 32.5% at placement, 35.7% on the routed database before the recovery
+     - g21-8
+   * - setup and hold margin for the SoC
+     - at least 25 ps and 6 ps
+     - at least 10 ps and 6 ps; the SoC re-times the block at 870 ps with the 2.1 views
+     - signoff-10
+
+Targets
+~~~~~~~
+
+The same locked limits as 1.0 to 2.0, and the grade's own goals and checks. Figures are from run signoff-10 (the
+whole sign-off run of release 2.1 with ``--record``, on the layout of g21-8), unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - core_clk period
+     - at most 870 ps
+     - 870 ps
+     - signoff-10 goals
+   * - setup slack, func and shift, SS/TT/FF
+     - at least 10 ps
+     - +11.7 ps (func, SS, sch_req_tag[0] to u_sched.pin_request[14])
+     - signoff-10 slack, goals
+   * - hold slack, func and shift, SS/TT/FF
+     - at least 6 ps
+     - +13.9 ps (FF, u_align.rot_data[101] to the scan input of u_cov.prod_phase[1])
+     - signoff-10 slack, goals
+   * - die area
+     - at most 32,641 um2 (2.0's die)
+     - 32,640.7 um2 (228.528 x 142.83 um)
+     - signoff-10 goals
+   * - abstract against 2.0's
+     - same size and pins, obstructions aside
+     - equal: size, class and all 381 pins by name, direction, layer and shape
+     - g21-8, ``make dropin-2.1``
+   * - mean clock arrival at the registers, SS and FF
+     - within 3 ps of 2.0's
+     - core_clk -1.7 and -0.9 ps, ring_clk +0.3 and -0.7 ps
+     - g21-8, ``make dropin-2.1``
+   * - static IR drop, the specification's SRAM power
+     - at most 3% per rail
+     - VDD 2.89% (20.3 mV), VSS 2.87% (20.1 mV)
+     - signoff-10 ir
+   * - SLVT share
+     - at most 35%
+     - 9.2% on the final layout
+     - g21-8, ``make final-checks-2.1``
+   * - scan
+     - every functional flop in 24 chains within one flop
+     - 13,921 flops in 24 chains of 580 to 581, one lockup latch; shifted on the final netlist
+     - g21-8, ``make final-checks-2.1``
+   * - equivalence of the final netlist with the 2.1 RTL
+     - proved
+     - equivalent (50 s)
+     - g21-8, ``make equiv-2.1``
+   * - throughput and decisions
+     - as 1.1
+     - 31,932 and 31,928 lane-cycles; every bench and gatesim item passed on the RTL, the synthesized and the final
+       netlists
+     - signoff-10 bench, gatesim
+
 Release 2.0
 -----------
 

@@ -7,39 +7,37 @@ covariances, and a row of candidate lanes evaluates every allowed precoder for t
 described in `doc/`: the block specification, the interface, the floorplan, the power grid, the design review table,
 the integration notes and the release notes.
 
-![Routed layout of release 2.0](doc/layout_2_0.png)
+![Routed layout of release 2.1](doc/layout_2_1.png)
 
-Release 2.0 routed (228.5 x 142.8 um), drawn by `make picture-2.0` from the layout of run d20-2 (commit 32bdf03):
+Release 2.1 routed (228.5 x 142.8 um), drawn by `make picture-2.1` from the layout of run g21-8 (commit 2b86472):
 the channel store's 16 SRAMs in four columns on the west, the covariance store's three east of the middle, the
 capacity store in the east, with the lanes, sequencer and ports around them.
 
 ## Targets against measured results
 
-Release 2.0, the current release, lays 1.1's RTL out anew for a full mask set on a die 10% smaller. Figures are
-from signoff-8, its whole sign-off run with `--record` on the layout of d20-2, unless another run is named. The runs
-are recorded in `runs/`.
+Release 2.1, the current release, is the 1.15 GHz grade of 2.0: the 1.1 function closed at 870 ps on 2.0's
+outline, pins, bump map and clock insertion. Figures are from signoff-10, its whole sign-off run with `--record` on
+the layout of g21-8, unless another run is named. The runs are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| die area | <= 32,750 um2 | 32,640.7 um2 (228.528 x 142.83 um; 1.0: 36,317.5) | signoff-8 goals |
-| search cycles x lanes, stream interval x lanes | <= 33,400 | 15,966 x 2 = 31,932, 15,964 x 2 = 31,928 | signoff-8 bench workload |
-| decisions bit-exact to the model | every run | bench 16 of 16 items (12 runs), gatesim 24 of 24 | signoff-8 bench, gatesim |
-| channel-store read, alignment recursion | <= 3, <= 6 cycles | held by assertions in every bench run | signoff-8 bench |
-| line, branch coverage | >= 90% | 99.95%, 99.87% | signoff-8 coverage |
-| mutants caught (all, control) | >= 85%, >= 70% | 29 of 30, 18 of 20 | signoff-8 mutants |
-| setup, hold slack, both modes, SS/TT/FF | >= 25 ps, >= 6 ps | +35.0 ps (func, SS), +9.1 ps (shift, FF) | signoff-8 slack, goals |
-| static IR drop | <= 3% (2.7% aimed) | VDD 2.63% (18.4 mV), VSS 2.52% | signoff-8 ir |
-| power_mw, leakage_power_mw (TT) | not above 1.2's 165.623, 2.7325 | 165.620 mW, 2.7299 mW | signoff-8 goals |
-| standard cells' leakage at SS | not above 1.2's 1.1568 mW | 1.1544 mW (0.1519 mW at TT) | release-6, `make leakage-2.0` |
-| SLVT share, withdrawn 256x64 shape | <= 35%, absent | 6.2% (7,266 of 117,126 cells), absent from netlist, DEF and GDS | d20-2, `make final-checks-2.0` |
-| west pins | bus order | 156 ch_ pins from ch_data[0] in the south, 0.864 um apart | fp-1, `make checks-2.0` |
-| region density after detailed placement | <= 85% | 78.4% (ingest strip) | fp-1, `make checks-2.0` |
-| scan | every functional flop, 24 chains within one flop | 13,921 flops in 24 chains of 580 to 581, shifted on the final netlist | d20-2, `make final-checks-2.0` |
-| final netlist equals the patched RTL | proved | equivalent; rtl leaves 1,412 of 43,309 points to simulation | d20-2; signoff-8 equiv, rtl |
-| routing, DRC, LVS | clean | 0 router violations; DRC passed on ten draws, 246 of 345 windows; LVS pass | signoff-8; drc-3 |
-| 1.0, 1.1 and 1.2 rebuilt from this checkout | byte for byte | DEFs, netlists, SPEF and views equal, GDS but for date records | rebuild-1 |
-| release run from a clean checkout | SIGNOFF PASS | 30 checks, record 20 of 20, layout byte-identical with d20-2, 63 minutes | release-6 |
-| CI (`.ci/run`) with the 2.0 step | about 30 minutes | 19.3 minutes, every step passed | ci-2 |
+| core_clk period | <= 870 ps (1.15 GHz) | 870 ps; a search of 15,966 cycles takes 13.9 us | signoff-10 goals |
+| setup, hold slack, both modes, SS/TT/FF | >= 10 ps, >= 6 ps | +11.7 ps (func, SS, a scheduler input), +13.9 ps (FF) | signoff-10 slack, goals |
+| die area, pins, bump sources | 2.0's | 32,640.7 um2; LEF equal to 2.0's in size and all 381 pins; same bump sources | signoff-10 goals; g21-8, `make dropin-2.1`, `make final-checks-2.1` |
+| mean clock arrival at the registers | within 3 ps of 2.0's at SS and FF | core_clk 228.9 / 135.8 ps (2.0: 230.6 / 136.7), ring_clk 83.1 / 47.3 ps (82.8 / 48.0) | g21-8, `make dropin-2.1` |
+| search cycles x lanes, stream interval x lanes | <= 33,400 | 15,966 x 2 = 31,932, 15,964 x 2 = 31,928 | signoff-10 bench workload |
+| decisions bit-exact to the model | every run | bench 16 of 16 items (12 runs), gatesim 24 of 24 on the synthesized and final netlists | signoff-10 bench, gatesim |
+| channel-store read, alignment recursion | <= 3, <= 6 cycles | held by assertions in every bench run; no RTL change | signoff-10 bench; g21-1 |
+| line, branch coverage; mutants (all, control) | >= 90%; >= 85%, >= 70% | 99.95%, 99.87%; 29 of 30, 18 of 20 | signoff-10 coverage, mutants |
+| static IR drop | <= 3% | VDD 2.89%, VSS 2.87%; with the SRAM power scaled by 952/870 see the open items | signoff-10 ir |
+| power, leakage (TT) | reported against 2.0 | 174.8 mW, 2.778 mW (2.0: 165.6, 2.730) | signoff-10 power |
+| SLVT share, withdrawn 256x64 shape | <= 35%, absent | 9.2% (10,733 of 116,873 cells); absent from netlist, DEF and GDS | g21-8, `make final-checks-2.1` |
+| scan | every functional flop, 24 chains within one flop | 13,921 flops in 24 chains of 580 to 581, shifted on the final netlist | g21-8, `make final-checks-2.1` |
+| final netlist equals the 2.1 RTL | proved | equivalent (eqcheck); rtl leaves 1,455 of 43,309 points to simulation | g21-8, `make equiv-2.1`; signoff-10 rtl |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | signoff-10 |
+| 1.0, 1.1, 1.2 and 2.0 rebuilt from this checkout | byte for byte | DEFs, netlists, SPEF and views equal, GDS equal in layout | rebuild-2 |
+| release run from a clean checkout | SIGNOFF PASS | see the release notes (release-7) | release-7 |
+| CI (`.ci/run`) with the 2.1 step | about 30 minutes | see the release notes (ci-3) | ci-3 |
 
 ## Releases
 
@@ -51,8 +49,10 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   and release-2 (clean clone of 8bc8e48).
 - 1.2, leakage recovery by threshold swap on 1.1's layout: SIGNOFF PASS, commit f79ff75, runs signoff-7
   (layout recover-1) and release-4 (clean clone of d7d4a92).
-- 2.0 (current), 1.1's RTL on a new layout 10% smaller: SIGNOFF PASS, runs signoff-8 (layout d20-2, sources of
-  197ab22) and release-6 (clean clone of 28610d3); identified by commit c36c9de, which records release-6.
+- 2.0, 1.1's RTL on a new layout 10% smaller: SIGNOFF PASS, runs signoff-8 (layout d20-2, sources of 197ab22) and
+  release-6 (clean clone of 28610d3); identified by commit c36c9de, which records release-6.
+- 2.1 (current), the 1.15 GHz grade of 2.0 at 870 ps, a physical drop-in on 2.0's outline, pins, bumps and clock
+  insertion: SIGNOFF PASS in signoff-10 (layout g21-8, sources of 2b86472); the release run is release-7.
 
 ## Open items
 
