@@ -255,3 +255,56 @@ estimate rests on the SRAMs' estimated power, and it is an estimate, not a measu
    * - VSS
      - 2.52% (17.7 mV)
      - 2.48% (17.4 mV)
+
+Release 2.1
+-----------
+
+Release 2.1 runs core_clk at 870 ps on 2.0's die, bumps and M9 straps, which are its supply pins and may not move.
+The logic and the clock tree switch 9.4% more often, and the specification's SRAM power (3.5 mW per 128x64 and 3 mW
+per 256x32 macro) was given at 1.05 GHz. One thing changes in the grid, set in ``flow/settings_2_1.tcl`` and read by
+``flow/pdn.tcl``: the M7 landing straps stand in every slot from the channel store to the covariance column, not over
+the channel store only.
+
+Strip between the stores
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows between the channel store's last column and the covariance column (x = 115.04 to 133.04 um) end at a macro
+halo on both sides. With the landing straps of 2.0 they had one VSS stack, at x = 122.96 um, and VDD stacks at 117.56
+and 128.36 um, so a cell at a row's end drew its current up to 8 um along the M1 and M2 rails. On the first 2.1
+layout that went to sign-off (signoff-9, g21-4) the core_clk root buffer stood at the west end of such a row, and VSS
+dropped 3.113% (21.8 mV) there, over the limit; the row 5 um away read 11 to 13 mV. With a stack in every slot the
+strip has VSS stacks at 120.26, 125.66 and 131.06 um and VDD stacks at 117.56, 122.96 and 128.36 um. Each stack
+closes M4 and M6 tracks in its column, which the global route absorbed with no overflow.
+
+Drop of the 2.1 layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measured the drop of g21-8 at the specification's SRAM power (signoff-10), and the same analysis ran again
+with the SRAM power scaled by 952/870, to 3.830 mW per 128x64 and 3.283 mW per 256x32 macro, as an estimate of the
+SRAMs at 1.15 GHz (``make ir-scaled-2.1``, with its own configuration
+``signoff/sunshiner_srs_2_1_sram_scaled.toml``, with the same bump sources, corner, workload and 3% limit; it cannot
+include the locked limits, whose SRAM figures it replaces). Both rest on
+the SRAMs' estimated power, so both are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - 2.0, measured (signoff-8)
+     - 2.1, the specification's SRAM power (signoff-10)
+     - 2.1, SRAM power scaled by 952/870 (ir-scaled-2.1 on g21-8)
+   * - total power at TT
+     - 165.6 mW
+     - 174.8 mW
+     - 181.4 mW
+   * - VDD
+     - 2.63% (18.4 mV)
+     - 2.89% (20.3 mV at clkbuf_leaf_14_core_clk)
+     - 2.96% (20.7 mV, same place)
+   * - VSS
+     - 2.52% (17.7 mV)
+     - 2.87% (20.1 mV at sram_clock_buffer_6)
+     - 2.89% (20.2 mV, same place)
+
+Both are within 3% per rail, but the scaled estimate leaves 0.04% on VDD, and the worst points are now clock buffers
+rather than SRAMs. How the 3% is split between the SoC above the bumps and the block is still open, as for 1.0.

@@ -56,16 +56,24 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 
 ## Open items
 
-- The power goal is met by 0.003 mW, the leakage target by 0.0024 mW, and the IR drop sits at 2.63% against the
-  2.7% that the grid was sized for.
-- The ten drc draws on 2.0 checked 246 of the 345 windows; the 99 never drawn, mostly over the SRAM columns, are
-  listed in `runs/drc-3.rst`.
-- The threshold recovery spends setup slack down to its 30 ps guard, as in 1.2, so the SoC must time the block with
-  the 2.0 views (design review, E2-1).
+- Release 2.1 keeps 1.7 ps over its setup goal at a scheduler input (+11.7 ps against 10), whose pin registers are
+  placed away from the pins; the SoC's margin on the block is now 10 ps, and it must re-time the block at 870 ps
+  with the 2.1 views (design review, S21-8).
+- With the SRAM power scaled by 952/870 the drop is 2.96% on VDD, 0.04% under the limit, at a clock buffer; the
+  specification's SRAM figures give 2.89% (Power grid, section Release 2.1).
+- 2.1's clock insertion rests on root and first-level sizes chosen by trial on an extracted layout; any change ahead
+  of the clock tree must run `make root-trial-2.1` again (S21-7). core_clk's mean sits 1.7 ps under 2.0's at SS.
+- SLVT is 9.2% on the final 2.1 layout but 32.5% at placement and 35.7% on the routed database before the threshold
+  recovery; only the placement and the final layout are checked against 35% (S21-6).
+- 2.1's power and leakage rise over 2.0's (174.8 against 165.6 mW at TT), with no goal for the grade (S21-10).
+- The threshold recovery spends setup slack down to its guard (15 ps in 2.1, 30 ps in 2.0), so the SoC must time the
+  block with its own release's views (design review, E2-1).
 - The two reset synchronizers' first stages stay out of the chains, as in 1.0, so that no chain crosses a clock
   there (design review, D20-5).
 - The SRAMs are the kit's black boxes, timed typical only, with estimated power and typical leakage (E2-4).
-- The rtl check leaves 1,412 of 43,309 points in the lanes' projection to simulation.
+- The rtl check leaves 1,455 of 43,309 points in the lanes' projection to simulation in 2.1 (1,412 in 2.0).
+- Sign-off's drc draws part of the die's windows a run; the ten draws on 2.0 checked 246 of 345 (`runs/drc-3.rst`),
+  and 2.1 had only the default draw of its whole runs, 69 of the 345 windows (signoff-10).
 - The mutant survivors change only what the interface leaves free, or nothing at the ports (`runs/mutants-1.rst`,
   `runs/mutants-2.rst`).
 - A lane is about 28,000 cells against the plan's 8,000, so LANES = 2 (`runs/synth-1.rst`), and search_seq and
@@ -78,13 +86,19 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 ## Build and test
 
 The flow needs the `signoff` command, which is the project's sign-off, and OpenROAD, Verilator, Yosys and KLayout.
+`FLOW_HOME` must name the OpenROAD-flow-scripts installation, whose ASAP7 platform the set-up step copies.
 The synthesis, layout, simulation and equivalence tools, and which of them runs each step, are in `tools/README.rst`.
 `build/` may be a link to a cache folder, since every result rebuilds from the committed files.
 
 - Test command (CI): `make ci`
-- Sign-off of 2.0 from a clean checkout to GDS, with the project's checks, views and whole sign-off run:
-  `make signoff-2.0`; `make signoff`, `make signoff-1.1` and `make signoff-1.2` for the earlier releases (steps in
-  the release notes); add `SIGNOFF_FLAGS=--release` for a release run
+- Sign-off of 2.1 from a clean checkout to GDS, with the project's checks, drop-in checks, views, the whole sign-off
+  run and the drop with the SRAM power scaled: `make signoff-2.1`; `make signoff-2.0`, `make signoff`,
+  `make signoff-1.1` and `make signoff-1.2` for the earlier releases (steps in the release notes); add
+  `SIGNOFF_FLAGS=--release` for a release run
+- The 2.1 flow by stage: `make synth-2.1 floorplan-2.1 pdn-2.1 place-2.1 cts-2.1 route-2.1 routed-2.1 recover-2.1
+  final-2.1`, with its settings in `flow/settings_2_1.tcl`; timing records before detailed routing:
+  `make record-2.1`; clock root trial on the routed layout: `make root-trial-2.1`; drop-in checks against 2.0:
+  `make dropin-2.1`
 - The 2.0 flow by stage: `make floorplan-2.0 pdn-2.0 place-2.0 cts-2.0 route-2.0 routed-2.0 recover-2.0 final-2.0`,
   with its settings in `flow/settings_2_0.tcl`
 - Hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC): `make views`, and `make views-commit` to commit
