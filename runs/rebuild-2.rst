@@ -41,5 +41,7 @@ runs.
        stamps)
 
 Commits after 371a0bc changed ``flow/pdn.tcl`` and ``flow/place.tcl`` again, each by a step that runs only under a
-2.1 setting (``landing_straps_to_covariance``, ``port_buffer_cell``). Those two changes were not rebuilt for the
-earlier releases here; with the settings unset the scripts run the same commands as at 371a0bc.
+2.1 setting (``landing_straps_to_covariance``, ``port_buffer_cell``). The same clone was then fast-forwarded to
+09ec83f and the same ``make`` ran again (02:01 to 02:36, exit 0). The grid and placement stages of 1.0 and 2.0 ran
+anew on the changed scripts, and every later stage of 1.0, 1.1, 1.2 and 2.0 after them. All the files above compared
+byte-identical again, the grid DEFs of 1.0 and 2.0 too, and ``strmcmp`` found the four GDS equal.
