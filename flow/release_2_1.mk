@@ -237,8 +237,8 @@ clock-baseline-2.1: $(D20_FINAL_DB)
 # The drop-in checks must fail on their bad inputs
 speed-selftest:
 	@mkdir -p $(D21)/selftest
-	$(PYTHON) scripts/check_lef_dropin.py tests/cases/lef_dropin_base.lef tests/cases/lef_dropin_base.lef
-	! $(PYTHON) scripts/check_lef_dropin.py tests/cases/lef_dropin_base.lef tests/cases/lef_dropin_moved_pin.lef \
+	$(PYTHON) scripts/check_lef_dropin.py tests/cases/lef_dropin/base.lef tests/cases/lef_dropin/base.lef
+	! $(PYTHON) scripts/check_lef_dropin.py tests/cases/lef_dropin/base.lef tests/cases/lef_dropin/moved_pin.lef \
 	    | tee $(D21)/selftest/lef_dropin.log
 	grep -q "^FAIL pin sch_rsp_valid: moved by (+0, +0.048) um" $(D21)/selftest/lef_dropin.log
 	! $(PYTHON) scripts/check_clock_arrival.py --baseline tests/cases/clock_arrival_base.rpt --tolerance 3 \
