@@ -15,8 +15,10 @@ no RTL change. The settings of 2.1 stand in ``flow/settings_2_1.tcl``, and ``mak
 The layout is that of run g21-8, built from the sources of commit 2b86472, and its hand-off views were committed in
 ddff9d6. The whole sign-off run of ``signoff/sunshiner_srs_2_1.toml`` with ``--record`` is run signoff-10
 (``runs/signoff-10.rst``), which commit 09ec83f records. It gave SIGNOFF PASS with 29 checks passed and 5 not
-applicable, and met the configuration's seven goals. Run rebuild-2 rebuilt 1.0, 1.1, 1.2 and 2.0 from the 2.1
-sources byte for byte. The floorplan, the power grid and the integration notes each have a section Release 2.1, and
+applicable, and met the configuration's seven goals. The release run from a clean clone, release-7, gave SIGNOFF PASS with the
+release bars (30 checks, record 20 of 20), its layout byte-identical with g21-8, and the drop with the SRAM power
+scaled by 952/870 stayed within 3% (VDD 2.96%, VSS 2.89%). CI with the 2.1 step passed in 22 minutes (ci-3). Run
+rebuild-2 rebuilt 1.0, 1.1, 1.2 and 2.0 from the 2.1 sources byte for byte. The floorplan, the power grid and the integration notes each have a section Release 2.1, and
 the design review table has rows S21-1 to S21-10.
 
 .. figure:: layout_2_1.png
@@ -133,6 +135,32 @@ whole sign-off run of release 2.1 with ``--record``, on the layout of g21-8), un
      - 31,932 and 31,928 lane-cycles; every bench and gatesim item passed on the RTL, the synthesized and the final
        netlists
      - signoff-10 bench, gatesim
+   * - static IR drop, SRAM power scaled by 952/870 (estimate)
+     - at most 3% per rail
+     - VDD 2.96% (20.7 mV), VSS 2.89% (20.2 mV)
+     - ``make ir-scaled-2.1`` on g21-8, release-7
+   * - release run from a clean clone
+     - SIGNOFF PASS with the release bars
+     - 30 checks passed, record 20 of 20, layout byte-identical with g21-8
+     - release-7
+   * - 1.0, 1.1, 1.2 and 2.0 from the 2.1 sources
+     - byte for byte
+     - DEFs, netlists, SPEF and views equal, GDS equal in layout
+     - rebuild-2
+
+What is open in 2.1
+~~~~~~~~~~~~~~~~~~~
+
+- The setup margin is 1.7 ps over the goal, at a scheduler input, and the SoC's margin on the block is now 10 ps
+  (design review, S21-8).
+- The scaled-SRAM drop leaves 0.04% on VDD, at a clock buffer (Power grid, section Release 2.1).
+- The clock insertion rests on sizes chosen by trial on an extracted layout (S21-7); core_clk's mean is 1.7 ps under
+  2.0's at SS.
+- SLVT is 35.7% on the routed database before the recovery; only the placement (32.5%) and the final layout (9.2%)
+  are checked (S21-6).
+- Power and leakage rose over 2.0's, with no goal (S21-10). The SRAMs' power and timing remain estimates.
+- Sign-off's drc ran its default draw only, 69 of the die's 345 windows, in each whole run.
+- The rtl check leaves 1,455 of 43,309 compare points to random simulation.
 
 Release 2.0
 -----------

@@ -31,7 +31,8 @@ Clocks, resets and modes
      - 4.0 ns (250 MHz), asynchronous to core_clk
      - 10 ns, from the same tester clock as core_clk
 
-Both clocks have 30 ps setup and 8 ps hold uncertainty in every mode. Timing uses 5% OCV derates on cells and nets,
+Release 2.1, the faster grade, runs core_clk at 0.870 ns (1.15 GHz) with the same RTL, so every cycle count in
+this specification holds for it unchanged. Both clocks have 30 ps setup and 8 ps hold uncertainty in every mode. Timing uses 5% OCV derates on cells and nets,
 and 10% on the SRAMs, whose views are typical only. Setup is closed at SS (0.63 V, 100 C), hold at SS and FF.
 
 In ``func``, scan_en and test_mode are 0. In ``shift``, both are 1, both clock ports carry the 100 MHz tester clock and

@@ -12,7 +12,8 @@ be read again: their WNS may be the hold at SS as well.
 
 power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1.rst``), drc-2 and drc-3 (further drc
 draws on the 1.2 and 2.0 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``) and signoff-8 (the whole 2.0 sign-off run on
-the layout of d20-2, ``runs/signoff-8.rst``) built no layout and have no row.
+the layout of d20-2, ``runs/signoff-8.rst``), signoff-9 and signoff-10 (the whole 2.1 sign-off runs on g21-4 and
+g21-8) built no layout and have no row.
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold
@@ -348,6 +349,24 @@ recovery.
    * - g21-8 (release 2.1 layout; signoff-10; ``runs/g21-8.rst``)
      - 2b86472
      - GDS, views, project's checks
+     - +15.0
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 23,585 (76%)
+   * - rebuild-2 (1.0 to 2.0 rebuilt from the 2.1 sources in a clean clone; ``runs/rebuild-2.rst``)
+     - 371a0bc, then 09ec83f
+     - GDS and views of 1.0, 1.1, 1.2 and 2.0, byte-identical with pd-6, eco-1, recover-1 and d20-2
+     - +30.0 (2.0)
+     - 0
+     - +15.5 (FF, 2.0)
+     - 0
+     - 0
+     - 23,539 (76%)
+   * - release-7 (2.1, clean clone; ``runs/release-7.rst``)
+     - ddff9d6 built, 09ec83f signed off
+     - GDS, views, project's checks, release run, byte-identical with g21-8
      - +15.0
      - 0
      - +16.7 (FF)

@@ -36,8 +36,8 @@ the layout of g21-8, unless another run is named. The runs are recorded in `runs
 | final netlist equals the 2.1 RTL | proved | equivalent (eqcheck); rtl leaves 1,455 of 43,309 points to simulation | g21-8, `make equiv-2.1`; signoff-10 rtl |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | signoff-10 |
 | 1.0, 1.1, 1.2 and 2.0 rebuilt from this checkout | byte for byte | DEFs, netlists, SPEF and views equal, GDS equal in layout | rebuild-2 |
-| release run from a clean checkout | SIGNOFF PASS | see the release notes (release-7) | release-7 |
-| CI (`.ci/run`) with the 2.1 step | about 30 minutes | see the release notes (ci-3) | ci-3 |
+| release run from a clean checkout | SIGNOFF PASS | 30 checks, record 20 of 20, layout byte-identical with g21-8; scaled-SRAM drop VDD 2.96%, VSS 2.89% | release-7 |
+| CI (`.ci/run`) with the 2.1 step | about 30 minutes | 22 minutes, every step passed | ci-3 |
 
 ## Releases
 
@@ -52,7 +52,9 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 - 2.0, 1.1's RTL on a new layout 10% smaller: SIGNOFF PASS, runs signoff-8 (layout d20-2, sources of 197ab22) and
   release-6 (clean clone of 28610d3); identified by commit c36c9de, which records release-6.
 - 2.1 (current), the 1.15 GHz grade of 2.0 at 870 ps, a physical drop-in on 2.0's outline, pins, bumps and clock
-  insertion: SIGNOFF PASS in signoff-10 (layout g21-8, sources of 2b86472); the release run is release-7.
+  insertion: SIGNOFF PASS, runs signoff-10 (layout g21-8, sources of 2b86472) and release-7 (clean clone of ddff9d6
+  signed off at 09ec83f); identified by the commit that records release-7 and ci-3 (the latest commit that changes
+  more than documents is 5ac655f).
 
 ## Open items
 
