@@ -19,7 +19,8 @@ applicable, and met the configuration's seven goals. The release run from a clea
 release bars (30 checks, record 20 of 20), its layout byte-identical with g21-8, and the drop with the SRAM power
 scaled by 952/870 stayed within 3% (VDD 2.96%, VSS 2.89%). CI with the 2.1 step passed in 22 minutes (ci-3). Run
 rebuild-2 rebuilt 1.0, 1.1, 1.2 and 2.0 from the 2.1 sources byte for byte. The floorplan, the power grid and the integration notes each have a section Release 2.1, and
-the design review table has rows S21-1 to S21-10.
+the design review table has rows S21-1 to S21-10. Release 2.1 is identified by commit d14c3d4, which records
+release-7 and ci-3; the repository holds no tag for it.
 
 .. figure:: layout_2_1.png
    :alt: Release 2.1 routed

@@ -53,8 +53,8 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   release-6 (clean clone of 28610d3); identified by commit c36c9de, which records release-6.
 - 2.1 (current), the 1.15 GHz grade of 2.0 at 870 ps, a physical drop-in on 2.0's outline, pins, bumps and clock
   insertion: SIGNOFF PASS, runs signoff-10 (layout g21-8, sources of 2b86472) and release-7 (clean clone of ddff9d6
-  signed off at 09ec83f); identified by the commit that records release-7 and ci-3 (the latest commit that changes
-  more than documents is 5ac655f).
+  signed off at 09ec83f); identified by commit d14c3d4, which records release-7 and ci-3 (the latest commit that
+  changes more than documents is 5ac655f).
 
 ## Open items
 
