@@ -33,7 +33,7 @@ the layout of g21-8, unless another run is named. The runs are recorded in `runs
 | power, leakage (TT) | reported against 2.0 | 174.8 mW, 2.778 mW (2.0: 165.6, 2.730) | signoff-10 power |
 | SLVT share, withdrawn 256x64 shape | <= 35%, absent | 9.2% (10,733 of 116,873 cells); absent from netlist, DEF and GDS | g21-8, `make final-checks-2.1` |
 | scan | every functional flop, 24 chains within one flop | 13,921 flops in 24 chains of 580 to 581, shifted on the final netlist | g21-8, `make final-checks-2.1` |
-| final netlist equals the 2.1 RTL | proved | equivalent (eqcheck); rtl leaves 1,455 of 43,309 points to simulation | g21-8, `make equiv-2.1`; signoff-10 rtl |
+| final netlist equals the 2.1 RTL | proved | equivalent by the equivalence checker; rtl leaves 1,455 of 43,309 points to simulation | g21-8, `make equiv-2.1`; signoff-10 rtl |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | signoff-10 |
 | 1.0, 1.1, 1.2 and 2.0 rebuilt from this checkout | byte for byte | DEFs, netlists, SPEF and views equal, GDS equal in layout | rebuild-2 |
 | release run from a clean checkout | SIGNOFF PASS | 30 checks, record 20 of 20, layout byte-identical with g21-8; scaled-SRAM drop VDD 2.96%, VSS 2.89% | release-7 |
