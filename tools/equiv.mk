@@ -6,13 +6,14 @@ EQUIV_RTL_FILES ?= $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_F
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
 EQUIV_HINTS ?= $(BUILD)/synth/stages
+EQUIV_MACROS ?= fakeram7_128x64 fakeram7_256x32
 EQUIV_PLACE_NETLIST := $(EQUIV_DIR)/place_netlist/$(TOP).v
 EQUIV_BAD_NETLIST := $(EQUIV_DIR)/selftest_netlist/$(TOP).v
 
 # Both clocks are listed. The scan outputs go from both designs, and scan_en and test_mode are held
 # at 0, so that scan flops and chains act as plain flops. The SRAMs are compared at their pins.
 EQUIV_JOB = $(PYTHON) tools/equiv_job.py --top $(TOP) --parameter LANES=$(EQUIV_LANES) \
-    --library-dir $(PLATFORM_DIR)/lib/NLDM --macro fakeram7_128x64 --macro fakeram7_256x32 \
+    --library-dir $(PLATFORM_DIR)/lib/NLDM $(addprefix --macro ,$(EQUIV_MACROS)) \
     --clock core_clk --clock ring_clk --constant scan_en=0 --constant test_mode=0 --remove-port scan_out \
     --hints $(EQUIV_HINTS) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
 

@@ -16,8 +16,12 @@ foreach vt {LVT SLVT RVT} {
         read_liberty $library_dir/asap7sc7p5t_[string map [list VT $vt] $group]
     }
 }
-read_liberty $library_dir/fakeram7_128x64.lib
-read_liberty $library_dir/fakeram7_256x32.lib
+# SRAM views that the platform copy holds: a release may withdraw a shape
+foreach macro {fakeram7_128x64 fakeram7_256x32} {
+    if {[file exists $library_dir/$macro.lib]} {
+        read_liberty $library_dir/$macro.lib
+    }
+}
 
 # Cell choice
 # Every flop must have a scan twin: DFFHQNx1-3 become SDFHx1-3 at the floorplan. DFFHQx4 has none,
