@@ -628,3 +628,157 @@ cells. The first whole sign-off run on the routed block (signoff-1 in runs/) fou
 gate-level simulation, the RTL-to-netlist check, equivalence and crossings passed. From here on an RTL change needs
 a reason from a sign-off report, a review finding or a failing test, given in its commit message and recorded in
 runs/. The die outline of the frozen design (241.1 x 150.7 um) is the one that 63% utilization gave, and it is kept.
+
+Release 3.0: the stores on the 256x32 shape
+--------------------------------------------
+
+The memory release of the SoC's next revision withdraws the 128x64 single-port shape as well as the 256x64, so
+release 3.0 keeps the 1.1 function and builds both stores from the 256x32 macro alone. Every cycle count of this
+specification stands, the channel-store read at 3 cycles from address issue to registered data included. Ingest, pass
+control, the engine, the sequencer and the lanes are unchanged. They still name a half bank {resource, group[2]} and
+a word {group[1:0], receive port}, and the top joins the two into the store's bank and word. The units table, the
+pipelines and the sizes above describe releases 1.0 to 2.1, and this section replaces their rows for the two stores.
+
+Channel store in 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+The store has four banks, one for each resource, and each bank is four macros wide. Macro ``4b + t`` holds the 32
+bits of transmit port t (beat bits 32t + 31 to 32t) of bank b. A bank's word is {group, receive port}, so all 256
+words of every macro are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - 2.0 (128x64)
+     - 3.0 (256x32)
+   * - bank
+     - {resource, group[2]}, 8 banks
+     - resource, 4 banks
+   * - word
+     - {group[1:0], receive port}, 7 bits
+     - {group, receive port}, 8 bits
+   * - macros of a bank
+     - 2, the low and high 64 bits
+     - 4, one for each transmit port
+   * - write of a beat
+     - 64 bits to each of 2 macros
+     - 32 bits to each of 4 macros
+   * - read mux
+     - 1,024 bits, 4:1 in each pair of columns and 2:1 at the read register
+     - 512 bits, 4:1 at the read register
+
+**Write.** The ingest's store register presents wr_en, the bank, the word and the beat. In that cycle the bank's
+address register takes the word and the shared write-data register takes the beat. The four macros of the bank
+write at the next edge, each its transmit port's 32 bits.
+
+**Read.** The pass issues a read with rd_en, the bank and the word. The issue register takes them, the bank's address
+register takes the word one cycle later, the bank's four macros are read at the next edge, and a registered one-hot
+select steers the 4:1 AND-OR mux into the read register. rd_valid and rd_data follow rd_en by 3 cycles. For resource
+0 the pass reads one beat every 3 cycles. For a later resource it reads the reference beat (bank 0) and then the
+resource beat (bank k) of the same group and receive port in consecutive cycles, which never meet in one bank.
+
+**Reads against writes.** A read that the issue register holds in cycle t and a write presented in cycle t meet at
+one macro edge and must not name the same bank. The ingest takes a new UE only after the pass has read the whole
+store (store_free), so a pass never reads a bank while the ingest writes it.
+
+**Half banks.** The pass releases a half bank {resource, group[2]} after its last read, and each half bank has an
+unread flag that its last word (word 127 or 255 of the bank) sets and its release clears. A write into a half bank
+whose flag is set is an error that the store's assertion reports. Reset clears every flag.
+
+**Collisions inside the stores.** None of these arises in the block, but the unit testbenches hold the stores to
+them. A channel-store read and a write of the same word presented at the same macro edge return the new data (and
+break the store's assertion). A release and a last-word write of one half bank in the same cycle leave its flag set.
+A covariance broadcast issued in the cycle after a write was taken returns the new entry. In test mode the macros
+are not enabled, so a write is lost and a read returns the macro's held output, while rd_valid and bc_valid keep
+their timing.
+
+Covariance store in 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The store keeps three banks, so a broadcast still reads three entries a cycle. Each bank is two macros: macro ``2w``
+holds the low 32 bits of bank w's entries and macro ``2w + 1`` the high 32 bits. Entry e is in bank e mod 3 at word e
+div 3, as in 2.0, so 107 of the 256 words of each macro are used. A write goes to both macros of its bank. A broadcast
+reads the same word of all six macros into the 192-bit broadcast register, with entry 3a + m of word a in
+bc_data[64m+63:64m].
+
+A group's 10 entries (entry 80 r + 10 g to 80 r + 10 g + 9 of resource r and group g) lie in four consecutive words,
+split 3, 3, 3 and 1, or 2, 3, 3 and 2, or 1, 3, 3 and 3 by where the group starts. They take four broadcast reads, so
+a slot of 16 cycles that broadcasts four resources uses every cycle. With two banks a group would take five reads and
+a slot 20, so the store keeps three banks.
+
+Read paths in 3.0
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - path
+     - register stages
+     - cycles
+   * - channel-store read
+     - issue register, address register of the bank beside its macros, macro, 4:1 bank mux into the read register
+     - 3 from issue to registered data, bank select included
+   * - covariance broadcast
+     - issue register, six macros, broadcast register, spine register at the middle of the lane array, lane input
+       register
+     - 2 from issue to the broadcast register, as in 2.0
+   * - capacity store
+     - request register, macro, read register
+     - 2, unchanged
+
+Sizes in 3.0
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - bits
+     - macros
+     - words used
+   * - channel
+     - 4 x 8 x 32 x 4 x 32 = 131,072
+     - 16 x 256x32 (4 banks of 4)
+     - 256 of 256
+   * - covariance
+     - 320 x 64 = 20,480
+     - 6 x 256x32 (3 banks of 2)
+     - 107 of 256
+   * - capacity
+     - 248 x 32 = 7,936
+     - 1 x 256x32
+     - 248 of 256
+
+The 23 macros take 23 x 351.1 = 8,075.8 um2 against 7,213.0 um2 for 2.0's 20.
+
+Macro map of 3.0
+~~~~~~~~~~~~~~~~
+
+Instance names are those of the flat netlist. The place and orientation of each macro on the 3.0 layout are in the
+macro map of the 3.0 integration notes, which is generated from the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - instance
+     - bank
+     - bits
+   * - channel
+     - ``u_chan_store.g_macro[4b + t].u_sram.u_macro`` (b, t = 0 to 3)
+     - b (resource b)
+     - beat bits 32t + 31 to 32t (transmit port t), word {group, receive port}
+   * - covariance
+     - ``u_cov_store.g_macro[2w].u_sram.u_macro`` (w = 0 to 2)
+     - w (entries e with e mod 3 = w)
+     - entry bits 31 to 0, word e div 3
+   * - covariance
+     - ``u_cov_store.g_macro[2w + 1].u_sram.u_macro`` (w = 0 to 2)
+     - w
+     - entry bits 63 to 32, word e div 3
+   * - capacity
+     - ``u_cap_store.u_sram.u_macro``
+     - none
+     - word r * 62 + base(L) + TPMI, as in 2.0

@@ -1,0 +1,4 @@
+build/release_3.0/src/rtl/models/fakeram7_256x32.sv
+build/release_3.0/src/rtl/sram_256x32.sv
+build/release_3.0/src/rtl/chan_store.sv
+tests/rebank/chan_store_tb.sv
