@@ -99,7 +99,8 @@ checks: $(PLACE_DB)
 FLOORPLAN_PARTS := aspect utilization orientation halo inside grid edge_rows keep_out pin_sides pin_middle pin_order \
     routing_layers power_layers region_density
 
-check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest recover-selftest speed-selftest
+check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest recover-selftest speed-selftest \
+    rebank-selftest
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
@@ -135,6 +136,9 @@ include flow/release_2_0.mk
 # Release 2.1, the 1.15 GHz grade of 2.0 on its outline, pins and grid
 include flow/release_2_1.mk
 
+# Release 3.0, the 1.1 function on the 256x32 shape alone, on an outline of its own
+include flow/release_3_0.mk
+
 # Verification: unit benches, reference model self-test, top-level bench
 include tests/unit/unit.mk
 include tests/unit/ctrl.mk
@@ -143,6 +147,7 @@ include tests/unit/lane.mk
 include tests/model/model.mk
 include tests/bench.mk
 include tests/scan/scan.mk
+include tests/rebank/rebank.mk
 
 # Checks on the final layout
 # The power sources for the drop analysis are generated from the final DEF and committed, so the
@@ -201,7 +206,7 @@ ci: check-selftest
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover ci-2.0 ci-2.1-checks ci-2.1
+ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover ci-2.0 ci-2.1-checks ci-2.1 unit-3.0 ci-3.0-checks ci-3.0
 
 ci-function:
 	@mkdir -p $(SIGNOFF_OUT)

@@ -606,3 +606,147 @@ times every register's clock pin at each corner in a session of its own. On g21-
 A smaller first level loads the root less but adds its own delay. The spread of core_clk's registers at SS is 29 ps
 (216.3 to 245.4 ps), and the port registers lie from -5.3 to +11.9 ps of the mean (30 ps allowed). The SRAM clocks are
 then hung on the tree as in 2.0, 50 ps ahead of the register mean.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps the 1.1 function and builds both stores from the 256x32 macro alone, 23 of them (specification,
+section Release 3.0). It gets a new slot in the SoC, so the outline, the macros, the pins and the grid are its own.
+Its settings stand in ``flow/settings_3_0.tcl``, and its macros and regions in ``flow/macros_3_0.tcl``, which the
+floorplan stage sources in place of 1.0's macro rules. The figures below come from the trial layout, run g30-1.
+
+Outline
+~~~~~~~
+
+The 256x32 macro is 8.36 x 42 um. Its 2 um halo costs 217 um2 against 169 um2 for a 128x64, and the 23 halos take
+about 1,570 um2 more rows than 2.0's 20, so 2.0's rule of 70% of cells and macros would leave too few rows (design
+review, R30-1). The outline comes instead from the rows that the cells need. 2.0's scan netlist had 14,608.6 um2 of
+cells on 20,360.6 um2 of rows, a row density of 71.75%, which was 73.9% at its first global placement once taps, port
+buffers, scan buffers and spares had joined. 3.0 takes the same density:
+
+    core area = 14,449.0 um2 of cells / 0.7175 + 23 x (8.36 + 4) x (42 + 4) um2 = 20,138.0 + 13,076.9 = 33,214.9 um2
+
+With the 1.6:1 rectangle and the 2.16 um margin this is 530 rows of 4,288 sites, rounded down. The macro placer moves a
+macro up onto the 0.048 um grid of the M4 tracks, and with 530 rows that pushed the north level of macros 36 nm past
+the core, which the floorplan check failed. The core therefore keeps 528 rows, the nearest count below at which the
+core's north edge minus 42 um lies on that grid, and 4,272 sites at 1.6:1. The core is 230.688 x 142.56 um and the die
+235.008 x 146.88 um (34,518 um2, against the cap of 35,300 um2). At the first global placement the cells fill 75.2%
+of the rows (floorplan check: 74% +-2).
+
+Macros
+~~~~~~
+
+A core of 142.56 um holds three 46 um macro footprints in a column. Each column has a macro flush with the south edge,
+one flush with the north edge and one between them, so the rows between two levels are about 4.3 um tall
+and join the channels. No row is left under 14 um against the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - orientation
+     - lower left x (um)
+     - lower left y (um)
+   * - channel store, pairs 0 to 2, west columns
+     - channel macros of transmit ports 0, 1, 2 in banks 0 and 2, and port 3 in banks 0 and 2
+     - MY
+     - 18.160, 50.880, 83.600
+     - 2.160, 52.416 (lower two levels); 102.720 (top level, pairs 0 and 1)
+   * - channel store, pairs 0 to 2, east columns
+     - the same ports in banks 1 and 3
+     - R0
+     - 38.520, 71.240, 103.960
+     - as above
+   * - covariance store, west column
+     - low macros of banks 0, 1, 2
+     - MY
+     - 134.320
+     - 2.160, 52.416, 102.720
+   * - covariance store, east column
+     - high macros of banks 0, 1, 2
+     - R0
+     - 154.680
+     - as above
+   * - capacity store
+     - the one macro
+     - R0
+     - 208.488
+     - 52.416
+
+The channel store stands at the west side, 16 um from the core edge, in three facing pairs around 12 um channels:
+94.16 um wide, as 2.0's four columns were 94.9 um. Two rows of eight in facing pairs would be 126.9 um wide and leave
+the lanes too few rows (R30-1). Each transmit port's four macros, one of each bank, stand together, so that the 4:1
+mux of a port's 32 bits and its write data stay in one channel. Ports 0, 1 and 2 take the two lower levels of pairs
+0, 1 and 2, and port 3 takes the top level of pairs 0 and 1. The top level of pair 2 stays free and gives the read
+side rows next to the store's east face. The bank address registers drive one macro in each port group.
+
+East of the store an 18 um strip of rows (``east_face_rows``, as in 2.0) holds the alignment fit and the covariance
+engine. The covariance store follows as a facing pair, bank w at level w, its low macro west and its high macro east,
+so the channel between them holds the issue register and the broadcast register, which drives the lanes to the east.
+The capacity store stands 16 um from the east edge with its pins west towards the sequencer, as in 2.0. The exact
+places of every instance are in the macro map (``doc/macro_map_3_0.rst``, generated from the final DEF).
+
+Rows by band
+~~~~~~~~~~~~
+
+The regions are bands over the core's height in data-flow order (``build/release_3.0/floorplan/regions.txt``). The
+table holds each band's rows against the cells that 2.0 placed in the same band (run d20-2), which is the check that
+R30-1 asks for, and gives the density measured after the 3.0 trial's detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x (um)
+     - 3.0 rows (um2)
+     - 2.0's cells there (um2)
+     - density with 2.0's cells
+     - 3.0 trial, g30-1
+   * - ingest strip
+     - 2.16 to 16.16
+     - 1,994.0
+     - 1,519.2
+     - 76.2%
+     - 80.2%
+   * - channel store, pairs 0 to 2
+     - 16.16 to 114.32
+     - 5,090.6
+     - 3,865.4 (channels, north and south pockets)
+     - 75.9%
+     - 80.5%, 80.4%, 78.8%
+   * - east face
+     - 114.32 to 132.32
+     - 2,558.7
+     - 1,874.7
+     - 73.3%
+     - 79.2%
+   * - covariance pair
+     - 132.32 to 165.04
+     - 1,332.4
+     - 903.9
+     - 67.8%
+     - 77.5%
+   * - lanes, sequencer and scheduler strip
+     - 165.04 to 232.85
+     - 9,084.8
+     - 7,192.2
+     - 79.2%
+     - 79.6%, 79.3%, 47.5%
+
+Every band lies within the 85% that any region may reach after detailed placement. The strip east of the stores,
+which R30-1 found at 119% to 136% with a wider store, holds 2.0's 7,192 um2 of lanes, sequencer and scheduler port at
+79%. The trial placed the cells of 3.0 as the placer saw fit, and the covariance engine spread into the store's
+channels, while the lanes took the east face. The global route had no overflow.
+
+Pins
+~~~~
+
+The pins are placed by 1.0's rules on the new outline: the ch_ pins on the west edge in bus order, 0.864 um apart
+from y = 6.492 to 140.412 um, sch_ on the east edge, ring_ on the north edge around ring_clk at its middle, and clock,
+resets and scan on the south edge around core_clk. The integration notes give the pin table of 3.0.
+
+The 65 flops behind the scheduler pins, 24 input registers and 41 output registers, are held to a strip 6 um wide
+along the east core edge (``pin_register_strip_east``): the placement stage puts them in a group with a region over
+that strip before global placement. In 2.1 the placer drew them towards their logic, and their port buffers then drove
+up to 15 fF of wire (design review, S21-8). In g30-1 all 65 stand in the strip after legalisation.

@@ -20,7 +20,11 @@ foreach corner $corners {
             lappend files $library_dir/asap7sc7p5t_$group
         }
     }
-    lappend files $library_dir/fakeram7_128x64.lib $library_dir/fakeram7_256x32.lib
+    foreach macro {fakeram7_128x64 fakeram7_256x32} {
+        if {[file exists $library_dir/$macro.lib]} {
+            lappend files $library_dir/$macro.lib
+        }
+    }
     foreach file $files {
         read_liberty -corner $corner $file
     }

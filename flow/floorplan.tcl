@@ -14,8 +14,11 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $lef_dir/fakeram7_128x64.lef
-read_lef $lef_dir/fakeram7_256x32.lef
+foreach macro {fakeram7_128x64 fakeram7_256x32} {
+    if {[file exists $lef_dir/$macro.lef]} {
+        read_lef $lef_dir/$macro.lef
+    }
+}
 source $flow_dir/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design $top
@@ -81,6 +84,22 @@ set margin 2.16
 set site_width 0.054
 set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# A release whose macros take tall halos sizes the core from the rows that the cells need instead:
+# cells over a row density, plus each macro with its 2 um halo on every side.
+set row_density [setting row_density 0]
+if {$row_density > 0} {
+    set footprints 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set footprints [expr {$footprints + (double([$master getWidth]) / $dbu + 4.0) * (double([$master getHeight]) / $dbu + 4.0)}]
+        }
+    }
+    set core_area [expr {$cell_area / $row_density + $footprints}]
+    puts [format "floorplan: %.1f um2 of cells at a row density of %.2f%% need %.1f um2 of rows, and the macros with halos %.1f um2" \
+        $cell_area [expr {100.0 * $row_density}] [expr {$cell_area / $row_density}] $footprints]
+}
 set b [expr {2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
@@ -98,8 +117,13 @@ set rows [whole [expr {($die_height - 2.0 * $margin) / $row_height}]]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set sites [whole [expr {($aspect * $die_height - 2.0 * $margin) / $site_width}]]
-puts [format "floorplan: outline of this netlist at %.0f%%, rounded %s: %d rows of %d sites" \
-    [expr {100.0 * $utilization}] $rounding $rows $sites]
+if {$row_density > 0} {
+    puts [format "floorplan: outline of this netlist at a row density of %.2f%%, rounded %s: %d rows of %d sites" \
+        [expr {100.0 * $row_density}] $rounding $rows $sites]
+} else {
+        puts [format "floorplan: outline of this netlist at %.0f%%, rounded %s: %d rows of %d sites" \
+            [expr {100.0 * $utilization}] $rounding $rows $sites]
+}
 set rows [setting rows $rows]
 set sites [setting sites $sites]
 set core_height [expr {$rows * $row_height}]
@@ -160,6 +184,11 @@ proc place_at {inst x y orientation} {
         [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}]
 }
 
+# A release with macros of its own places them from its settings' script, which also gives the regions.
+set macro_script [setting macro_script ""]
+if {$macro_script ne ""} {
+    source [file join $flow_dir $macro_script]
+} else {
 set channel_store [macros_of $block fakeram7_128x64 *u_chan_store*]
 set covariance_store [macros_of $block fakeram7_128x64 *u_cov_store*]
 set capacity_store [macros_of $block fakeram7_256x32 *u_cap_store*]
@@ -231,6 +260,7 @@ foreach inst [concat $channel_store $covariance_store $capacity_store] {
     set box [$inst getBBox]
     puts [format "floorplan: %-48s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
 }
 
 # Rows and taps
@@ -331,22 +361,24 @@ if {$pins_lef ne ""} {
 # Regions
 # Bands in data-flow order from west to east, for the density report at placement. Each line is a
 # name and a box in um, and a density counts against the rows inside the box.
-set columns [lmap x $column_x {list [expr {$x - $halo}] [expr {$x + $ram_width + $halo}]}]
-set store_y0 [expr {$store_y - $halo}]
-set store_y1 [expr {$store_y + $store_height + $halo}]
-set lane_east [expr {$capacity_x - $halo - $least_row - 4.0}]
-set lane_east [expr {$lane_east + [setting lane_east_shift 0.0]}]
-set regions [list \
-    ingest_strip $core_x0 $core_y0 [lindex $columns 0 0] $core_y1 \
-    store_channel_0 [lindex $columns 0 1] $store_y0 [lindex $columns 1 0] $store_y1 \
-    store_channel_1 [lindex $columns 2 1] $store_y0 [lindex $columns 3 0] $store_y1 \
-    store_north [lindex $columns 0 0] $store_y1 [lindex $columns 3 1] $core_y1 \
-    store_south [lindex $columns 0 0] $core_y0 [lindex $columns 3 1] $store_y0 \
-    store_east_face [lindex $columns 3 1] $core_y0 [expr {$covariance_x - $halo}] $core_y1 \
-    covariance_column [expr {$covariance_x - $halo}] $core_y0 [expr {$covariance_x + $ram_width + $halo}] $core_y1 \
-    lane_array [expr {$covariance_x + $ram_width + $halo}] $core_y0 $lane_east $core_y1 \
-    sequencer $lane_east $core_y0 [expr {$capacity_x + $capacity_width + $halo}] $core_y1 \
-    scheduler_strip [expr {$capacity_x + $capacity_width + $halo}] $core_y0 $core_x1 $core_y1]
+if {$macro_script eq ""} {
+    set columns [lmap x $column_x {list [expr {$x - $halo}] [expr {$x + $ram_width + $halo}]}]
+    set store_y0 [expr {$store_y - $halo}]
+    set store_y1 [expr {$store_y + $store_height + $halo}]
+    set lane_east [expr {$capacity_x - $halo - $least_row - 4.0}]
+    set lane_east [expr {$lane_east + [setting lane_east_shift 0.0]}]
+    set regions [list \
+        ingest_strip $core_x0 $core_y0 [lindex $columns 0 0] $core_y1 \
+        store_channel_0 [lindex $columns 0 1] $store_y0 [lindex $columns 1 0] $store_y1 \
+        store_channel_1 [lindex $columns 2 1] $store_y0 [lindex $columns 3 0] $store_y1 \
+        store_north [lindex $columns 0 0] $store_y1 [lindex $columns 3 1] $core_y1 \
+        store_south [lindex $columns 0 0] $core_y0 [lindex $columns 3 1] $store_y0 \
+        store_east_face [lindex $columns 3 1] $core_y0 [expr {$covariance_x - $halo}] $core_y1 \
+        covariance_column [expr {$covariance_x - $halo}] $core_y0 [expr {$covariance_x + $ram_width + $halo}] $core_y1 \
+        lane_array [expr {$covariance_x + $ram_width + $halo}] $core_y0 $lane_east $core_y1 \
+        sequencer $lane_east $core_y0 [expr {$capacity_x + $capacity_width + $halo}] $core_y1 \
+        scheduler_strip [expr {$capacity_x + $capacity_width + $halo}] $core_y0 $core_x1 $core_y1]
+}
 set stream [open $stage_dir/regions.txt w]
 puts $stream "# region x0 y0 x1 y1 (um), written by the floorplan"
 foreach {name x0 y0 x1 y1} $regions {

@@ -11,8 +11,12 @@ foreach vt {LVT SLVT RVT} {
         read_liberty $library_dir/asap7sc7p5t_[string map [list VT $vt] $group]
     }
 }
-read_liberty $library_dir/fakeram7_128x64.lib
-read_liberty $library_dir/fakeram7_256x32.lib
+# SRAM views that the platform copy holds: a release may withdraw a shape
+foreach macro {fakeram7_128x64 fakeram7_256x32} {
+    if {[file exists $library_dir/$macro.lib]} {
+        read_liberty $library_dir/$macro.lib
+    }
+}
 
 # Cell bars, as in synthesis
 # Repair may add LVT and SLVT cells only. Flops without a scan twin, and the narrow xp and x1p cells,

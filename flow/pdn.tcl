@@ -36,7 +36,7 @@ set store_y0 1e9
 set store_x1 -1e9
 set store_y1 -1e9
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_128x64" || ![string match *u_chan_store* [$inst getName]]} {
+    if {![[$inst getMaster] isBlock] || ![string match *u_chan_store* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -117,8 +117,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # of such pads under each strap closes the M6 tracks that cross the SRAMs east to west. For a lower
 # drop each net has 13 straps 1.08 um apart rather than 7, which nearly doubles the stacks and adds
 # no pad to the M6 rows.
+# A release of narrower macros may set the straps closer, as many as fit between the edges' 1.2 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} -halo 0
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.2 -number_of_straps 13
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing [setting sram_strap_spacing 0.42] \
+    -pitch [setting sram_strap_pitch 1.08] -offset 1.2 -number_of_straps 13
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 1
 

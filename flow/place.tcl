@@ -84,6 +84,34 @@ proc report_stage {stage} {
     write_def $stage_dir/${top}_$stage.def
 }
 
+# Scheduler pin registers
+# A release may hold the flops behind the east pins to a strip along the east core edge, so that each
+# stands next to its pin and the placer can't draw it towards its logic. A flop on a port net, or
+# behind the one buffer or inverter of an output, joins the strip's group.
+set pin_strip [setting pin_register_strip_east 0]
+set pin_registers {}
+if {$pin_strip > 0} {
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block pin_registers_east]
+    odb::dbBox_create $region [expr {[$core xMax] - round($pin_strip * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+    set group [odb::dbGroup_create $region pin_registers_east]
+    foreach bterm [$block getBTerms] {
+        if {![string match sch_* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
+                set iterm [$inst findITerm A]
+                set inst [[[$iterm getNet] getFirstOutput] getInst]
+            }
+            if {[[$inst getMaster] isSequential] && $inst ni $pin_registers} {
+                lappend pin_registers $inst
+                $group addInst $inst
+            }
+        }
+    }
+    puts [format "place: %d scheduler pin registers held to the east %.1f um of the core" [llength $pin_registers] $pin_strip]
+}
+
 # Global placement
 # The target density sits below the density that any region may reach (80% in 1.0, 85% in 2.0, whose
 # settings give their own target from the row area), since the placer lets bins run
@@ -147,6 +175,18 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage detail_place
 report_densities detail_place
+
+# Scheduler pin registers outside their strip after legalisation
+if {[llength $pin_registers] > 0} {
+    set strip_x0 [expr {[[$block getCoreArea] xMax] - round($pin_strip * $dbu)}]
+    set outside 0
+    foreach inst $pin_registers {
+        if {[[$inst getBBox] xMin] < $strip_x0} {
+            incr outside
+        }
+    }
+    puts "place: $outside of [llength $pin_registers] scheduler pin registers lie outside their strip"
+}
 
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def

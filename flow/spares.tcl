@@ -40,6 +40,9 @@ set spare_plan {
     scheduler_strip   4  core_clk
 }
 set spare_ring_islands {{ring_0 58.0 139.0} {ring_1 70.0 139.0}}
+# A release with regions of its own gives its own plan
+set spare_plan [setting spare_plan $spare_plan]
+set spare_ring_islands [setting spare_ring_islands $spare_ring_islands]
 
 set block [ord::get_db_block]
 set db [ord::get_db]

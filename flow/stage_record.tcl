@@ -205,6 +205,31 @@ if {$mode eq "func" && "setup" in $checks} {
         record_paths "path $name setup" max {*}$selection -group_path_count 1
     }
 
+    # The channel-store read and the covariance broadcast stage by stage, where the run asks for them
+    # (STORE_STAGES). A stage starts or ends at registers or at the macros themselves.
+    if {[info exists ::env(STORE_STAGES)] && $::env(STORE_STAGES)} {
+        set stages {
+            chan_store.issue   {u_chan_store.issue_*}                            {u_chan_store.bank_*}
+            chan_store.address {u_chan_store.bank_* u_chan_store.write_data*}    {u_chan_store.g_macro*}
+            chan_store.macro   {u_chan_store.g_macro*}                           {u_chan_store.rd_data*}
+            cov_store.issue    {u_cov_store.issue_*}                             {u_cov_store.g_macro*}
+            cov_store.macro    {u_cov_store.g_macro*}                            {u_cov_store.bc_data*}
+            cov_store.spine    {u_cov_store.bc_data*}                            {u_seq.lane_bc_data*}
+            cov_store.lane     {u_seq.lane_bc_data*}                             {g_lane*.u_lane.bc_data_q*}
+        }
+        foreach {name from to} $stages {
+            set selection {}
+            foreach option {-from -to} patterns [list $from $to] {
+                set cells [get_cells -quiet $patterns]
+                if {[llength $cells] == 0} {
+                    error "stage_record: no cell matches $patterns for $name"
+                }
+                lappend selection $option $cells
+            }
+            record_paths "path $name setup" max {*}$selection -group_path_count 1
+        }
+    }
+
     # Ten worst endpoints of each path group, of which the summary keeps the ten worst
     record_paths "worst setup" max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack
 }

@@ -108,7 +108,7 @@ def macro_boxes(design, sizes):
     return found
 
 
-def check_outline(results, design, first, sizes, target):
+def check_outline(results, design, first, sizes, target, row_target=None):
     x0, y0, x1, y1 = design["die"]
     aspect = (x1 - x0) / (y1 - y0)
     results.record("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
@@ -122,6 +122,13 @@ def check_outline(results, design, first, sizes, target):
     cells, macros, unknown = cell_area(first, sizes)
     if unknown:
         raise FileError(f"masters without a LEF size: {', '.join(sorted(unknown)[:5])}")
+    if row_target is not None:
+        row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows)
+        density = 100.0 * cells / row_area
+        results.record("utilization", abs(density - row_target) <= UTILIZATION_TOLERANCE,
+                       f"{cells:.1f} um2 cells / {row_area:.1f} um2 rows = {density:.2f}% at first placement "
+                       f"(want a row density of {row_target:g} +-{UTILIZATION_TOLERANCE:g})")
+        return
     utilization = 100.0 * (cells + macros) / core_area
     results.record("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                    f"({cells:.1f} um2 cells + {macros:.1f} um2 macros) / {core_area:.1f} um2 core = {utilization:.2f}% "
@@ -367,6 +374,9 @@ def main():
                         help="also hold the channel ingest pins on the west edge to bus order")
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
                         help="starting utilization of the outline in percent (1.0: 63, 2.0: 70)")
+    parser.add_argument("--row-density", type=float,
+                        help="row density of the outline in percent, cells over the rows that macros and halos "
+                             "leave, in place of the starting utilization (3.0: 74)")
     parser.add_argument("--max-region-density", type=float, default=REGION_DENSITY_PCT,
                         help="densest region allowed after detailed placement in percent (1.0: 80, 2.0: 85)")
     arguments = parser.parse_args()
@@ -381,7 +391,7 @@ def main():
         print(f"read {arguments.placed}: {len(design['components'])} components, {len(design['pins'])} pins, "
               f"{len(design['rows'])} rows; {arguments.first_placement}: {len(first['components'])} components; "
               f"{len(sizes)} LEF sizes from {arguments.lef_dir}")
-        check_outline(results, design, first, sizes, arguments.utilization)
+        check_outline(results, design, first, sizes, arguments.utilization, arguments.row_density)
         check_macros(results, design, sizes, grid)
         check_pins(results, design)
         if arguments.west_bus_order:

@@ -323,6 +323,20 @@ def main():
     legend.append(["laneN.recip", "registers of lane N's reciprocal unit"])
     out += simple_table(["path", "endpoints"], legend)
 
+    stages = [name for name in func["named"] if name not in NAMED and name not in lanes]
+    if stages:
+        out += ["Store stages", "------------", ""]
+        out += paragraph("The channel-store read and the covariance broadcast stage by stage, func at SS: the worst "
+                         "setup path from each stage's registers or macros to the next stage's.")
+        rows = []
+        for name in stages:
+            path = worst(func["named"][name])
+            if path is None:
+                raise ReportError(f"store stage {name} has no path")
+            rows.append([name, slack(path["slack"]), path["depth"], f"{path['cells']:.1f}", f"{path['wires']:.1f}",
+                         f"``{short(path['start'])}``", f"``{short(path['end'])}``"])
+        out += simple_table(["stage", "setup", "depth", "cells", "wires", "start", "end"], rows)
+
     out += ["Worst setup endpoints", "---------------------", ""]
     out += paragraph(
         f"The {WORST_COUNT} worst setup endpoints, func at SS. Cells count clock to output and the input driver "
