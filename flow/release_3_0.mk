@@ -45,7 +45,7 @@ D30_SETUP_GUARD := 30
 .PHONY: flow-3.0 setup-3.0 src-3.0 synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0 routed-3.0 \
     recover-3.0 final-3.0 gds-3.0 views-3.0 views-3.0-commit checks-3.0 final-checks-3.0 equiv-3.0 picture-3.0 \
     gate-3.0 early-3.0 signoff-3.0 ci-3.0 ci-3.0-checks doc-3.0 power-sources-3.0 ir-trial-3.0 rebank-selftest \
-    macro-map-3.0
+    macro-map-3.0 handoff-3.0
 
 flow-3.0: final-3.0
 
@@ -188,7 +188,14 @@ $(D30_VIEWS_DIR)/done: $(D30_VIEWS_DIR)/inputs.sha $(D30_FINAL_DB)
 	    PLATFORM_DIR=$(D30_PLATFORM) STAGE_DIR=$(D30_VIEWS_DIR) FINAL_DIR=$(D30)/final CORNERS=$$corner VIEWS="$$*" \
 	    VIEWS_SDC=$$sdc THREADS=$(THREADS) $(PINNED) $(PNR) flow/views.tcl 2>&1 | tee $(D30_VIEWS_DIR)/views_$${corner}_$$1.log; \
 	done
+	cp $(D30_FINAL_NETLIST) $(D30)/final/$(TOP)_slow.spef $(D30)/final/$(TOP)_fast.spef $(D30_VIEWS_DIR)/
 	touch $@
+
+# The whole hand-off in one folder: the views, the netlist and SPEF, and the GDS
+handoff-3.0: $(D30_VIEWS_DIR)/done $(D30_FINAL_GDS)
+	cp $(D30_FINAL_GDS) $(D30_VIEWS_DIR)/
+	cd $(D30_VIEWS_DIR) && sha256sum $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef \
+	    $(TOP)_fast.spef $(TOP).sdc > sha256.txt
 
 D30_VIEWS_COMMITTED := views/release_3.0
 
@@ -301,11 +308,12 @@ macro-map-3.0: $(D30_FINAL_DB)
 doc-3.0: $(D30_FINAL_DB) macro-map-3.0
 	$(PYTHON) scripts/pin_table.py $(D30_FINAL_DEF) $(LAYOUT) doc/pins_3_0.rst
 
-# Static drop on a trial layout, before its outline is fixed: sign-off's power and drop analysis on the placed
-# DEF (the configuration's layout stage), whose grid and macros are final for that outline
-ir-trial-3.0: $(D30_PLACE_DB)
+# Static drop on a trial layout, before its outline is fixed: sign-off's power and drop analysis on the routed
+# DEF of the trial's placement and grid (the configuration's layout stage). Its power check extracts the routed
+# wires, so a placed DEF can't serve.
+ir-trial-3.0: $(D30_ROUTE_DB)
 	@mkdir -p $(SIGNOFF_OUT)/release_3.0
-	signoff run $(D30_SIGNOFF_CONFIG) --only power,ir -D layout=place --out $(SIGNOFF_OUT)/release_3.0/ir_trial \
+	signoff run $(D30_SIGNOFF_CONFIG) --only power,ir -D layout=route --out $(SIGNOFF_OUT)/release_3.0/ir_trial \
 	    | tee $(SIGNOFF_OUT)/release_3.0/ir_trial.log
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/release_3.0/ir_trial.log
 

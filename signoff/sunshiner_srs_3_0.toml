@@ -6,7 +6,8 @@ design = "rebank/design.json"
 # About 85,000 cells and 23 macros: every tool gets twice its usual time.
 patience = 2
 
-# The layout stage is the final one; "-D layout=place" reads the placement, for the drop on a trial layout.
+# The layout stage is the final one; "-D layout=route" reads the routed layout before recovery, for the drop on a
+# trial layout.
 [vars]
 layout = "final"
 
