@@ -160,7 +160,9 @@ What is open in 2.1
 - SLVT is 35.7% on the routed database before the recovery; only the placement (32.5%) and the final layout (9.2%)
   are checked (S21-6).
 - Power and leakage rose over 2.0's, with no goal (S21-10). The SRAMs' power and timing remain estimates.
-- Sign-off's drc ran its default draw only, 69 of the die's 345 windows, in each whole run.
+- Sign-off's drc checks a draw of the die's windows. The whole runs ran the default draw (69 of 345), and nine more
+  draws on the layout of g21-8 (drc-4) brought the ten to 248 of the 345 windows, all passing. The 97 windows never
+  drawn, listed in ``runs/drc-4.rst``, lie mostly over the channel store's and the covariance store's macro columns.
 - The rtl check leaves 1,455 of 43,309 compare points to random simulation.
 
 Release 2.0

@@ -10,8 +10,8 @@ path at SS in the same stage's path report is +19.6 ps (as the timing record tim
 give that. The rows of pd-5 and earlier were read from the same table, and their builds are gone, so they could not
 be read again: their WNS may be the hold at SS as well.
 
-power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1.rst``), drc-2 and drc-3 (further drc
-draws on the 1.2 and 2.0 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``) and signoff-8 (the whole 2.0 sign-off run on
+power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1.rst``), drc-2, drc-3 and drc-4 (further drc
+draws on the 1.2, 2.0 and 2.1 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``, ``runs/drc-4.rst``) and signoff-8 (the whole 2.0 sign-off run on
 the layout of d20-2, ``runs/signoff-8.rst``), signoff-9 and signoff-10 (the whole 2.1 sign-off runs on g21-4 and
 g21-8) built no layout and have no row.
 

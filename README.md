@@ -75,7 +75,7 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 - The SRAMs are the kit's black boxes, timed typical only, with estimated power and typical leakage (E2-4).
 - The rtl check leaves 1,455 of 43,309 points in the lanes' projection to simulation in 2.1 (1,412 in 2.0).
 - Sign-off's drc draws part of the die's windows a run; the ten draws on 2.0 checked 246 of 345 (`runs/drc-3.rst`),
-  and 2.1 had only the default draw of its whole runs, 69 of the 345 windows (signoff-10).
+  and the ten on 2.1 248 of 345 (`runs/drc-4.rst`). The windows never drawn lie mostly over the macro columns.
 - The mutant survivors change only what the interface leaves free, or nothing at the ports (`runs/mutants-1.rst`,
   `runs/mutants-2.rst`).
 - A lane is about 28,000 cells against the plan's 8,000, so LANES = 2 (`runs/synth-1.rst`), and search_seq and
