@@ -485,6 +485,78 @@ weaknesses that the 2.1 job found by its runs.
      - Reported against 2.0 in the release notes and the integration notes.
      - signoff-10 power figures; g21-8 recovery report
 
+Release 3.0 review
+------------------
+
+Release 3.0 is the 1.1 function with both stores on the 256x32 shape alone, at 952 ps on an outline of its own. Its
+plan was reviewed once against the requirements, the plan, the project's specification, interface, floorplan and power
+grid documents, the two stores' RTL, the 2.0 sign-off configuration and the kit's macro views. Rows R30-1 to R30-3 are
+the faults that the review showed, each checked against the documents it cites, and each changed the plan. Rows
+R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 and later are weaknesses that the 3.0 job found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R30-1
+     - medium
+     - The plan started the outline at 2.0's 70% of cells and macros (about 34,000 um2) and gave two rows of eight
+       facing pairs as the channel store's example, 126.9 um wide against 2.0's 94.9 um. With an 18 um east face and
+       the covariance store in two columns, the strip left for the lanes, sequencer and scheduler port is 41.4 um
+       wide, 5,283 um2 of rows for the 7,193 um2 of cells that 2.0 placed there: 136% density (119% at 35,300 um2).
+       The 70% rule ignores the 1,570 um2 that the tall macros' halos add.
+     - The outline comes from 2.0's density of cells over the rows that macros and halos leave (71.75% for the
+       scan netlist, 73.9% at the first global placement), rounded down, with a band-by-band row check in the
+       floorplan document. The channel store stands three high in six columns of three facing pairs (94.16 um).
+     - Floorplan document, section Release 3.0 (derivation and rows by band); the trial g30-1 (densest region
+       80.5% after detailed placement, no global-route overflow); the floorplan check with the row density
+       (``make checks-3.0``); the die_area_um2 goal of the whole run
+   * - R30-2
+     - low
+     - The plan compared macro power as 69 against 69.5 mW. Sign-off adds each macro's Liberty power (about 2.95 mW)
+       to the 3 mW estimate, so 23 macros give 136.9 mW against 2.0's 128.5 mW, about 174 mW for the block at TT and
+       0.39 mW more leakage, and 3.0 would miss 2.0's power and leakage goals. Each 8.36 um macro also takes about 6
+       VDD and 5 VSS M5 straps against 13 on a 128x64, so each stack carries about 20% more current.
+     - No power or leakage goal in 3.0; the figures go against 2.0 into the release and integration notes. The M5
+       straps over the 256x32 stand 0.864 um apart (7 of each net). Static IR runs on the trial before the
+       outline is fixed.
+     - The trial's drop (ir-trial on g30-1); sign-off's power and ir checks of the 3.0 whole run
+   * - R30-3
+     - low
+     - The plan gave the covariance store three entries a cycle against 40 a slot, as if 8 reads were spare. A
+       resource's 10 entries of a group take four reads across three banks, so a slot of four resources takes all
+       16 cycles.
+     - Plan corrected; the store stays at three banks.
+     - The covariance store's unit testbench (a four-resource slot at the full rate, ``make unit-3.0``); the locked
+       bench's throughput goals (lane_search_cycles and lane_stream_cycles in the whole run)
+   * - R30-4
+     - low
+     - Channel store: four banks of four macros, one bank per resource and one macro per transmit port, word
+       {group, receive port}, and one 4:1 bank mux into the read register in place of 4:1 then 2:1. Reads of the
+       pass and writes of the ingest could now meet in one bank where 2.0 had two.
+     - The ingest takes a UE only after the pass has read the whole store, so they never meet; the store's
+       assertion read_write_same_bank now holds the four physical banks. The read stays at 3 cycles.
+     - The store's unit testbench, with its illegal runs (``make unit-3.0``); the locked bench with its assertions
+       on the 3.0 RTL (sign-off's bench and gatesim checks)
+   * - R30-5
+     - low
+     - Covariance store: three banks of two macros, the low and high 32 bits of an entry, 107 of 256 words used.
+       A wrong half or bank would swap entry bits in every broadcast.
+     - The write goes to both macros of its bank with one address; the broadcast register takes all six.
+     - The store's unit testbench reads the macro models by instance; sign-off's equivalence and gatesim checks
+   * - R30-6
+     - low
+     - Top: the ingest and the pass still name a half bank {resource, group[2]} and a word {group[1:0], receive
+       port}, which the top joins into the store's bank (resource) and word {group, receive port}. A wrong join
+       would store one group half over the other.
+     - The join is two wires in the top's instance of the store, given in the specification.
+     - The locked bench on the 3.0 RTL and netlists (bit-exact decisions, sign-off's bench and gatesim)
+
 Changes from the plan made in the specification
 -----------------------------------------------
 
