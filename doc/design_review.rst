@@ -492,7 +492,7 @@ Release 3.0 is the 1.1 function with both stores on the 256x32 shape alone, at 9
 plan was reviewed once against the requirements, the plan, the project's specification, interface, floorplan and power
 grid documents, the two stores' RTL, the 2.0 sign-off configuration and the kit's macro views. Rows R30-1 to R30-3 are
 the faults that the review showed, each checked against the documents it cites, and each changed the plan. Rows
-R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 and later are weaknesses that the 3.0 job found.
+R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-10 are weaknesses that the 3.0 job found.
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +556,39 @@ R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 and later a
        would store one group half over the other.
      - The join is two wires in the top's instance of the store, given in the specification.
      - The locked bench on the 3.0 RTL and netlists (bit-exact decisions, sign-off's bench and gatesim)
+   * - R30-7
+     - medium
+     - The locked limits give [power.macro_mw] an SRAM estimate for fakeram7_128x64 as well as for the 256x32, and
+       sign-off stops its power and ir checks on a named macro that the layout lacks ("fakeram7_128x64 must be a
+       macro of the layout, with a power above zero"), 22 minutes into the trial's drop run.
+     - Two rows of ``signoff/pending`` starting with 'tool:'. ``signoff/sunshiner_srs_3_0_power.toml`` carries the
+       locked figures without that entry and stands in (``make power-3.0``); 3.0 is not signed off while the rows
+       stand, and its release run fails on them.
+     - The trial's drop (g30-1); ``make power-3.0`` on the final layout; signoff-11 and release-8 (power and ir open)
+   * - R30-8
+     - low
+     - The VSS drop of the routed trial is 2.90% (20.3 mV), 0.1% under the limit, at a cell in the top rows of the
+       channel store's second channel. The north row of VSS bumps (y = 150 um) covers only the top 2.88 um of the
+       die, so the north edge of the store draws its VSS from the bumps at y = 100 um.
+     - None: within the limit. The M5 straps over each macro were made denser (0.864 um) before the trial, and the
+       recovery lowers the final leakage. A change that adds current at the store's north edge must run the drop
+       again.
+     - The trial's drop (g30-1) and ``make power-3.0`` on the final layout
+   * - R30-9
+     - low
+     - The stores' unread flags drive nothing but the stores' assertions, so only an assertion can show a wrong flag.
+       A mutant probe of the unit testbenches on copies of the RTL left two survivors: the write-over-read priority
+       of a bank's address register, which matters only for an illegal access, and rd_data changing while rd_valid
+       is low, which no unit reads.
+     - The illegal-access runs of ``make unit-3.0`` fail on the assertions; the interface leaves the read data free
+       while no read is valid.
+     - ``make unit-3.0``
+   * - R30-10
+     - low
+     - Sign-off's drc checks a draw of 72 of the 3.0 die's 360 windows a run; windows that no draw reaches are not
+       checked by the deck.
+     - Nine more draws on g30-1 (drc-5), listing the windows never drawn.
+     - drc-5; the router's 0 violations on the whole layout (signoff-11 routing)
 
 Changes from the plan made in the specification
 -----------------------------------------------

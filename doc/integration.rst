@@ -1028,3 +1028,185 @@ What stays
 
 For the SoC, 2.1 keeps everything that 2.0 keeps (section Release 2.0, What stays) but the core_clk period and the
 setup margin given above, and adds the same outline, pins, bump map and clock insertion as 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.1 function on the memory release that withdraws the 128x64 single-port shape as well as the
+256x64. Both stores are rebuilt from 23 macros of the one remaining shape, fakeram7_256x32, with every read latency
+of the specification unchanged, at 952 ps on a new outline. It is not a drop-in: the SoC gives it a new slot, and
+the outline, pins, bump sources and clock insertion are 3.0's own. The RTL is 1.1's with ``rebank/rtl.patch``, the
+bench and model are 1.1's, and the design file is ``rebank/design.json``. The layout is that of run g30-1 (sources of
+commit 585fdbf), built by ``make flow-3.0`` under ``build/release_3.0``, and its LEF, Liberty and SDC views are
+committed in ``views/release_3.0`` (commit d58fa7c). ``make signoff-3.0`` runs the sign-off of
+``signoff/sunshiner_srs_3_0.toml``, and ``make handoff-3.0`` gathers the GDS, LEF, Liberty SS and FF, netlist, SPEF of
+both corners and SDC, with their checksums, in ``build/release_3.0/views``.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - 2.0
+     - 3.0
+     - read latency
+   * - channel store
+     - 16 x fakeram7_128x64, 8 banks of two
+     - 16 x fakeram7_256x32: 4 banks (one per resource) of four (one per transmit port), word {group, receive port}
+     - 3 cycles from address issue to registered data, bank select included, unchanged
+   * - covariance store
+     - 3 x fakeram7_128x64
+     - 6 x fakeram7_256x32: 3 banks of two (low and high 32 bits), 107 of 256 words
+     - 2 cycles from address issue to the broadcast register, unchanged
+   * - capacity store
+     - 1 x fakeram7_256x32
+     - unchanged
+     - unchanged
+
+The memory test of the SoC must cover the 23 instances of ``doc/macro_map_3_0.rst``, which gives each one's store,
+bank, bits, words, place and orientation on the layout; ``make final-checks-3.0`` holds the map to the final netlist
+and DEF. No instance of fakeram_256x64 or fakeram7_128x64 is in the 3.0 netlist, DEF or GDS.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract ``views/release_3.0/sunshiner_srs.lef`` is 235.008 x 146.88 um (34,518 um2; 2.0 and 2.1: 228.528 x 142.83
+um). The pins follow 1.0's rules on the new edges, with the same sizes and layers. ``doc/pins_3_0.rst`` lists every
+pin, generated from the final DEF of g30-1 (``make doc-3.0 LAYOUT=g30-1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span along the edge (um)
+   * - west
+     - channel ingest (ch\_)
+     - 156
+     - M4
+     - y 6.492 to 140.412, in bus order every 0.864 um
+   * - east
+     - scheduler port (sch\_)
+     - 65
+     - M4
+     - y 70.668 to 133.644
+   * - north
+     - register ring (ring\_)
+     - 106
+     - M5
+     - x 87.564 to 117.516, ring_clk at 117.516
+   * - south
+     - clock, reset and test
+     - 52
+     - M5
+     - x 4.428 to 230.604, core_clk at 117.516
+
+The west pins keep 2.0's order, ch_data[0] at y = 6.492 um and pin n from the south at y = 6.492 + 0.864 n um, up to
+ch_noise[15] at 140.412 um. The 65 registers behind the scheduler pins now stand within 6 um of the east edge, next
+to their pins.
+
+Bumps and supply pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the M9 straps, 35 of VDD and 35 of VSS, 1.7 um wide, from y = 0 to 146.88 um. The bump model is
+that of section Power, with an instance placed unrotated and its lower left corner on a VSS bump position. On the 3.0
+die the VDD bumps at x 25, 75, 125, 175, 225 um and y 25, 75, 125 um (15 bumps) feed 42 source points, and the VSS
+bumps at x 0, 50, 100, 150, 200 um and y 0, 50, 100, 150 um (20 bumps) feed 52. The list is
+``signoff/power_sources_3_0.toml``, generated from the final DEF (``make power-sources-3.0``) and checked against it by
+``make final-checks-3.0``.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The tree is new, so each clock's mean arrival at its registers, from which every port budget counts, is 3.0's own.
+The SoC balances its tree to these figures:
+
+.. list-table:: Clock insertion at the registers (g30-1, final stage)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean, 3.0 (ps)
+     - mean, 2.0 (ps)
+     - port registers against the mean, 3.0 (ps)
+   * - core_clk
+     - SS
+     - 241.0
+     - 230.6
+     - -11.5 to +6.2
+   * - core_clk
+     - FF
+     - 143.6
+     - 136.7
+     - -7.3 to +4.0
+   * - ring_clk
+     - SS
+     - 72.3
+     - 82.8
+     - -1.1 to +1.0
+   * - ring_clk
+     - FF
+     - 42.7
+     - 48.0
+     - -1.3 to +1.2
+
+Every port register lies within 30 ps of its clock's mean, which the final stage checks. The SRAM clocks are hung on
+the tree 31 to 78 ps ahead of the register mean at SS, as in 2.0.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views ``views/release_3.0/sunshiner_srs_slow.lib`` (SS) and ``views/release_3.0/sunshiner_srs_fast.lib``
+(FF), each written in a session of its own, and the SDC view ``views/release_3.0/sunshiner_srs.sdc`` replace 2.0's.
+The constraints are 2.0's, ``constraints/func.sdc`` and ``constraints/shift_2_0.sdc``, unchanged, so every port budget,
+clock, mode, uncertainty and derate stays. The block keeps the margins that 2.0 gave the SoC, setup at least 25 ps at
+SS and hold at least 6 ps, as goals of its sign-off configuration: signoff-11 read +34.7 ps
+of setup at SS (func, in the covariance products) and +14.8 ps of hold at FF. The flow closed g30-1 at +30.0 ps, the
+threshold recovery's guard, and +15.4 ps at FF on the extracted layout. The recovery leaves many paths near its guard,
+so the SoC must time the block with the 3.0 views.
+
+Power
+~~~~~
+
+The 23 macros draw more than 2.0's 20. Sign-off counts each macro's Liberty power (1.345 pJ on each clock edge and
+0.129 mW of leakage) on top of the specification's estimate of 3 mW for a 256x32, about 5.95 mW for each, so the
+macros come to about 137 mW against 2.0's 128.5 mW. On the workload at TT the block draws
+174.5 mW against 2.0's 165.6 mW, 8.9 mW more, of which the macros take 137.0 mW, and it leaks 3.122 mW against 2.730
+mW (``make power-3.0`` on g30-1, which stands in for sign-off's power check). The three added macros cause the rise, and the standard
+cells can't win it back, so 3.0 has no power or leakage goal. The figures rest on the macros' estimated power, so
+they are estimates. The static drop stays within 3% on each rail (Power grid document, section Release 3.0), with the
+bumps of section Bumps and supply pins; how the 3% is split between the SoC above the bumps and the block is still
+open, as for 1.0.
+
+Test
+~~~~
+
+Scan is as in 2.0: 13,753 scan flops (168 fewer than 2.0's 13,921, since the channel store has fewer registers) in 24
+chains of 573 to 574 with one lockup latch, shifted at 100 MHz, the seven rank-limit flops included, scan_en timed in
+shift mode, and the first stages of the two reset synchronizers and the 141 spare flops out of the chains with their
+scan inputs and enables tied low. ``make final-checks-3.0`` traced the 24 chains in the final DEF and shifted every
+chain through the final netlist of g30-1. The memory test covers the 23 macros of the macro map; each macro's
+enable is held off in test_mode, as before.
+
+What stays
+~~~~~~~~~~
+
+For the SoC, 3.0 keeps:
+
+- the function and registers of 1.1, RANK_LIMIT included (Sunshiner-SRS interface), and LANES = 2 in CAPABILITY;
+  every decision is bit-exact to the model, and the throughput in cycles is 1.1's (15,966 cycles for a four-resource,
+  four-port search)
+- every port, its direction and its budget (section Port budgets), with the drivers and 5 fF loads it was timed
+  with, and the scheduler port's pin-into-a-flop and flop-to-the-pin structure
+- the clocks, their periods, uncertainty and on-chip variation, and the functional and scan shift modes (section
+  Clocks), with the constraints of 2.0 unchanged
+- the resets, their synchronizers, minimum lengths and what each does (section Resets and handshakes)
+- the read latencies of every store (section Rebank map), on the 23 macros of the macro map
+- the setup and hold margins of 2.0, 25 ps and 6 ps
+- 47 islands of spare cells for metal-only ECOs on the 3.0 layout, 45 in the logic and two by the ring pins
+- the 3% limit on the static drop, with its share between the SoC and the block still to be set
+- four identical instances in the SoC, each with its own ring_id

@@ -308,3 +308,66 @@ the SRAMs' estimated power, so both are estimates.
 
 Both are within 3% per rail, but the scaled estimate leaves 0.04% on VDD, and the worst points are now clock buffers
 rather than SRAMs. How the 3% is split between the SoC above the bumps and the block is still open, as for 1.0.
+
+Release 3.0
+-----------
+
+Release 3.0 has its own die (235.008 x 146.88 um), bump sources and macros, all of the 256x32 shape, and the grid is
+built by the same stage from ``flow/settings_3_0.tcl``. The M8 and M9 mesh keeps 2.0's straps of 1.7 um on the 2.7 um
+slots, every slot over the channel store and the covariance store, every other slot elsewhere, with the M9 straps
+running to the die's south and north edges. There are 35 M9 straps of each net, and they are the supply pins.
+
+Changes against 2.0
+~~~~~~~~~~~~~~~~~~~
+
+- **M7 landing straps** stand in every slot from the channel store's west column to the covariance store's east
+  column (``landing_straps_to_covariance``, as in 2.1). The rows of the store's channels, of the east face and of the
+  covariance store's channel all end at halos on both sides, and each needs stacks of both nets within a few um.
+- **M5 straps over each macro** stand 0.864 um apart rather than 1.08 (``sram_strap_pitch``,
+  ``sram_strap_spacing``), so that an 8.36 um wide 256x32 takes seven straps of each net between its 1.2 um edge
+  margins, against six VDD and five VSS at 1.08 um. The review estimated that each stack of a 256x32 would carry about
+  20% more current than on a 128x64 with 13 of each (design review, R30-2); seven of each, stacked to the M8 straps
+  above, bring it back to about 2.0's current for each stack. The straps keep one row of cuts under each M8 strap,
+  as in 2.0.
+- **Bump sources** follow the new die (``signoff/power_sources_3_0.toml``): 42 VDD points under 15 bumps and 52 VSS
+  points under 20 bumps.
+
+Drop
+~~~~
+
+Sign-off's own power and ir checks can't run on 3.0: the locked limits also give the withdrawn 128x64 an estimate,
+and sign-off stops on an estimate for a macro that the layout lacks. The same analysis runs with a configuration that
+carries the locked figures without that entry, ``signoff/sunshiner_srs_3_0_power.toml`` (``make power-3.0``), as the
+stand-in that ``signoff/pending`` names. It rests on the specification's estimate of 3 mW for each 256x32 macro, on
+top of the macros' own Liberty power, so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0, measured (signoff-8)
+     - 3.0 trial before recovery (g30-1 routed, power_route)
+     - 3.0 final (g30-1, ``make power-3.0``)
+   * - total power at TT, workload
+     - 165.6 mW
+     - 176.2 mW
+     - 174.5 mW (macros 137.0, internal 88.7, switching 13.7, clock 8.4)
+   * - leakage at TT
+     - 2.730 mW
+     - 3.414 mW
+     - 3.122 mW
+   * - VDD
+     - 2.63% (18.4 mV)
+     - 2.25% (15.8 mV at clkbuf_3_5__f__014493_, x 205.8 um, y 54.3 um)
+     - 2.22% (15.5 mV at clkbuf_4_15__f_core_clk, x 205.8 um, y 62.9 um)
+   * - VSS
+     - 2.52% (17.7 mV)
+     - 2.90% (20.3 mV at a cell, x 61.8 um, y 143.6 um)
+     - 2.88% (20.2 mV at sram_clock_buffer_3, x 62.9 um, y 143.6 um)
+
+Both rails stay within 3%. VSS keeps only 0.12%: its worst point, an SRAM clock buffer in the final layout, lies in
+the top rows of the channel store's second channel at the die's north edge, where the north row of VSS bumps (y = 150
+um) covers only the die's top 2.88 um, so the north level of the store draws its VSS from the bumps at y = 100 um
+through the M9 straps. A change that adds current at the store's north edge must run the drop
+again (design review, R30-8). How the 3% is split between the SoC above the bumps and the block is still open, as for
+1.0.

@@ -13,11 +13,13 @@ be read again: their WNS may be the hold at SS as well.
 power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1.rst``), drc-2, drc-3 and drc-4 (further drc
 draws on the 1.2, 2.0 and 2.1 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``, ``runs/drc-4.rst``) and signoff-8 (the whole 2.0 sign-off run on
 the layout of d20-2, ``runs/signoff-8.rst``), signoff-9 and signoff-10 (the whole 2.1 sign-off runs on g21-4 and
-g21-8) built no layout and have no row.
+g21-8), signoff-11 (the whole 3.0 sign-off run on g30-1) and drc-5 (drc draws on the 3.0 layout) built no layout
+and have no row.
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold
-recovery.
+recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as a share of the 3.0 core of
+32,887 um2.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +375,21 @@ recovery.
      - 0
      - 0
      - 23,585 (76%)
+   * - rebuild-3 (1.0 to 2.1 rebuilt from the 3.0 sources in a clean clone; ``runs/rebuild-3.rst``)
+     - 585fdbf
+     - GDS and views of 1.0, 1.1, 1.2, 2.0 and 2.1, byte-identical with pd-6, eco-1, recover-1, d20-2 and g21-8
+     - +15.0 (2.1)
+     - 0
+     - +16.7 (FF, 2.1)
+     - 0
+     - 0
+     - 23,585 (76%, 2.1)
+   * - g30-1 (release 3.0 trial and layout, 23 macros of the 256x32 shape; signoff-11; ``runs/g30-1.rst``)
+     - 585fdbf
+     - GDS, views, project's checks; whole sign-off run OPEN on power and ir only
+     - +30.0
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0
+     - 24,452 (74%)
