@@ -14,8 +14,9 @@ Synthesis
 
 The 3.0 netlist has 168 fewer registers than 2.0's: the channel store's write data is one 128-bit register
 instead of one for each of 2.0's two logic channels, and its four bank address registers of 8 bits replace eight of
-7 bits. The synthesis estimate of the layout met 952 ps (by 0 ps; 2.0's by 1 ps), with a scheduler output as the
-latest path.
+7 bits. The synthesis estimate of the layout reached 952 ps with nothing to spare ("missed by 0 ps", within the 3% by
+which layouts part from the estimate; 2.0's met it by 1 ps), with a scheduler output as the latest path, so the
+default effort stands (the lines are in the tool folder's log excerpts).
 
 .. list-table::
    :header-rows: 1
