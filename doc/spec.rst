@@ -757,7 +757,7 @@ Macro map of 3.0
 ~~~~~~~~~~~~~~~~
 
 Instance names are those of the flat netlist. The place and orientation of each macro on the 3.0 layout are in the
-macro map of the 3.0 integration notes, which is generated from the final DEF.
+document Macro map of release 3.0, which is generated from the final DEF and named in the integration notes.
 
 .. list-table::
    :header-rows: 1
