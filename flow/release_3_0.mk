@@ -343,12 +343,13 @@ rebank-selftest: $(BUILD)/setup/done
 	grep -q "^FAIL utilization: .* row density of 74" $(D30)/selftest/floorplan.log
 
 # Sign-off of 3.0: the 3.0 synthesis, the layout, its checks and views, then the whole sign-off run of its own
-# configuration and the stand-in for its power and drop. SIGNOFF_FLAGS=--release makes it the release run.
+# configuration and, whatever its verdict, the stand-in for its power and drop. The shell stops at a failing command,
+# so the run's status is caught rather than left to end the recipe. SIGNOFF_FLAGS=--release makes it the release run.
 signoff-3.0: checks-3.0 final-checks-3.0 views-3.0 picture-3.0
 	@mkdir -p $(SIGNOFF_OUT)/release_3.0
-	signoff run $(D30_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_3.0/full \
-	    > $(SIGNOFF_OUT)/release_3.0/full.log 2>&1; \
-	    status=$$?; cat $(SIGNOFF_OUT)/release_3.0/full.log; \
+	status=0; signoff run $(D30_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_3.0/full \
+	    > $(SIGNOFF_OUT)/release_3.0/full.log 2>&1 || status=$$?; \
+	cat $(SIGNOFF_OUT)/release_3.0/full.log; \
 	$(MAKE) --no-print-directory power-3.0 || status=1; exit $$status
 
 # Release 3.0's sources through sign-off's lock, design and bench checks
