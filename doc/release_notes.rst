@@ -1,6 +1,276 @@
 Sunshiner-SRS release notes
 ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.1 function on the memory release of the SoC's next revision, which withdraws the 128x64
+single-port shape as well as the 256x64. Both stores are rebuilt from the one shape that remains, fakeram7_256x32, 23
+of them: the channel store as four banks of four macros and the covariance store as three banks of two, with the
+capacity store as it was and every read latency of the specification unchanged. It runs core_clk at 952 ps on a new
+outline, with pins, bump sources and clock insertion of its own, so the SoC gives it a new slot. The RTL is 1.1's
+with ``rebank/rtl.patch``, the bench and model are 1.1's, and the design file is ``rebank/design.json``. The settings
+stand in ``flow/settings_3_0.tcl`` and ``flow/macros_3_0.tcl``, and ``make flow-3.0`` builds the layout under
+``build/release_3.0``.
+
+The layout is that of run g30-1, the trial, which passed every gate and became the release layout; it was built from
+the sources of commit 585fdbf, and its hand-off views were committed in d58fa7c. The whole sign-off run of
+``signoff/sunshiner_srs_3_0.toml`` with ``--record`` is run signoff-11 (``runs/signoff-11.rst``), which commit c414990
+records. It gave SIGNOFF OPEN: 27 checks passed and the six goals met, while sign-off's power and ir checks stayed
+open on two 'tool:' rows of ``signoff/pending``. The locked limits give the withdrawn 128x64 shape an SRAM estimate,
+and sign-off stops on a named macro that the layout lacks. Their stand-in, ``make power-3.0``, passed on the final
+layout with the drop within 3% on both rails. **Release 3.0 is therefore not signed off.** The release run from a
+clean clone, release-8 (built at 2bab1a5, signed off at c414990), gave SIGNOFF FAIL with the release bars, which fail
+on any open item: 28 checks passed, the record 19 of 19 against signoff-11, and power and ir failed on the two rows.
+Its layout is byte-identical with g30-1, and the stand-in run there gave the same power and drop. Run rebuild-3
+rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. CI with the 3.0 steps passed in 30 minutes
+(ci-4). The specification, the floorplan, the power grid and the integration notes each have a section Release 3.0,
+and the design review table has rows R30-1 to R30-10. Release 3.0 is identified by the commit that records release-8
+and ci-4 (named in the README); the repository holds no tag for it.
+
+.. figure:: layout_3_0.png
+   :alt: Release 3.0 routed
+
+   The routed 3.0 block (235.0 x 146.9 um), made by ``make picture-3.0`` from the layout of run g30-1 (commit
+   585fdbf): the channel store's 16 macros in three facing pairs on the west, the covariance store's six as a facing
+   pair past the east face, the capacity store by the east strip.
+
+Changes from 2.0
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - 2.0
+     - 3.0
+     - run
+   * - memories
+     - 16 + 3 fakeram7_128x64, 1 fakeram7_256x32 (7,213.0 um2)
+     - 23 fakeram7_256x32 (8,075.8 um2); the platform copy has no view of the 256x64 or the 128x64
+     - g30-1
+   * - channel store
+     - 8 banks {resource, group[2]} of two 64-bit halves, 4:1 then 2:1 read mux
+     - 4 banks (one per resource) of four macros (one per transmit port), word {group, receive port}, one 4:1 read
+       mux; 3 cycles from issue to the read register, as before
+     - specification, section Release 3.0
+   * - covariance store
+     - 3 macros, entry e in macro e mod 3
+     - 3 banks of two macros (low and high 32 bits), entry e in bank e mod 3; broadcast 2 cycles, as before
+     - specification
+   * - RTL
+     - 1.1's
+     - 1.1's with ``rebank/rtl.patch``: chan_store, cov_store and the top's join of half bank and word; the 128x64
+       wrapper is gone
+     - sign-off design, bench, equiv
+   * - synthesis
+     - 99,501 cells, 13,923 registers, 20,473 um2 with macros
+     - 98,995 cells, 13,755 registers, 21,358 um2 with macros
+     - g30-1
+   * - outline
+     - 228.528 x 142.83 um (32,641 um2), 70% of cells and macros
+     - 235.008 x 146.88 um (34,518 um2), the rows that the cells need at 2.0's row density plus every macro with its
+       halo
+     - g30-1
+   * - macros
+     - channel store in four columns of four, covariance store in one column
+     - channel store three high in three facing pairs, grouped by transmit port; covariance store as a facing pair
+     - g30-1
+   * - pins
+     - 2.0's places
+     - new places on the new edges by the same rules; the 65 scheduler pin registers held within 6 um of the east edge
+     - g30-1
+   * - power grid
+     - M7 landing straps over the channel store; 13 M5 straps of each net over a 128x64
+     - M7 landing straps from the channel store to the covariance store; M5 straps 0.864 um apart, 7 of each net over a
+       256x32; new bump sources
+     - g30-1
+   * - clock insertion at SS / FF, core_clk
+     - 230.6 / 136.7 ps
+     - 241.0 / 143.6 ps
+     - g30-1
+   * - setup, hold margin for the SoC
+     - at least 25 ps and 6 ps
+     - at least 25 ps and 6 ps
+     - signoff-11
+   * - power at TT, leakage
+     - 165.6 mW, 2.730 mW
+     - 174.5 mW, 3.122 mW (the three added macros; no goal)
+     - ``make power-3.0`` on g30-1
+
+Targets
+~~~~~~~
+
+The same locked limits as 1.0 to 2.1, and 3.0's own goals and checks. Figures are from run signoff-11 (the whole
+sign-off run of release 3.0 with ``--record``, on the layout of g30-1), unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - setup slack, func and shift, SS/TT/FF
+     - at least 25 ps
+     - +34.7 ps (func, SS, u_cov.sample_last[1] to u_cov.prod_ii[3][29])
+     - signoff-11 slack, goals
+   * - hold slack, func and shift, SS/TT/FF
+     - at least 6 ps
+     - +14.8 ps (FF, u_cov.acc_re[6][30] to the scan input of u_align.angle[2])
+     - signoff-11 slack, goals
+   * - die area
+     - at most 35,300 um2 (36,320 in the locked limits)
+     - 34,518 um2 (235.008 x 146.88 um)
+     - signoff-11 goals
+   * - channel-store read, alignment recursion
+     - at most 3 and 6 cycles
+     - held by the bench's assertions in every run, and by the stores' own assertions
+     - signoff-11 bench, gatesim
+   * - throughput
+     - at most 33,400 lane-cycles
+     - 31,932 (search) and 31,928 (stream)
+     - signoff-11 goals
+   * - decisions
+     - bit-exact to the model
+     - every bench run passes on the RTL, and on the synthesized and final netlists from four starts each
+     - signoff-11 bench, gatesim
+   * - withdrawn shapes
+     - no fakeram_256x64 or fakeram7_128x64
+     - absent from the synthesized and final netlists, the placed and final DEF and the GDS
+     - g30-1, ``make checks-3.0 final-checks-3.0``
+   * - static IR drop (the stand-in, estimate)
+     - at most 3% per rail
+     - VDD 2.22% (15.5 mV), VSS 2.88% (20.2 mV at an SRAM clock buffer at the north edge)
+     - ``make power-3.0`` on g30-1
+   * - SLVT share
+     - at most 35%
+     - 28.0% at placement, 27.1% on the routed database before the recovery, 6.4% on the final layout
+     - g30-1, ``make checks-3.0 final-checks-3.0``
+   * - port registers against their clock's mean arrival
+     - within 30 ps
+     - core_clk -11.5 to +6.2 ps at SS, ring_clk within 1.3 ps
+     - g30-1 final stage; signoff-11 clocks
+   * - scan
+     - every functional flop in 24 chains within one flop
+     - 13,753 flops in 24 chains of 573 to 574, one lockup latch; shifted on the final netlist
+     - g30-1, ``make final-checks-3.0``
+   * - equivalence of the final netlist with the 3.0 RTL
+     - proved
+     - equivalent (88 s)
+     - g30-1, ``make equiv-3.0``
+   * - stores' unit testbenches
+     - pass, illegal accesses fail on their assertions
+     - both stores pass in both simulators with three seeds; five illegal runs fail on their assertions
+     - ``make unit-3.0``
+   * - mutants, coverage
+     - 85% and 70%; 90%
+     - 29 of 30 and 18 of 20, the four in the new store logic caught; 99.95% of lines and 99.87% of branches
+     - signoff-11 mutants, coverage
+   * - routing, drc, lvs
+     - clean
+     - 0 router violations; drc ten draws passed, 267 of the 360 windows checked; lvs pass
+     - signoff-11, drc-5
+   * - release run from a clean clone
+     - SIGNOFF PASS with the release bars
+     - SIGNOFF FAIL: 28 checks passed, record 19 of 19, power and ir failed on the 'tool:' rows; layout byte-identical with g30-1, the stand-in passed
+     - release-8
+   * - 1.0 to 2.1 from the 3.0 sources
+     - byte for byte
+     - 55 build files and 20 committed views equal, GDS equal in layout
+     - rebuild-3
+
+Power against 2.0
+~~~~~~~~~~~~~~~~~
+
+3.0 has no power or leakage goal (design review, R30-2). Sign-off counts each macro's Liberty power (1.345 pJ on
+each clock edge and 0.129 mW of leakage) on top of the specification's estimate of 3 mW for a 256x32, and 23 macros
+against 20 raise the block's power by about 9 mW. The standard cells can't win that back. The figures come from
+``make power-3.0`` on the final layout of g30-1, which stands in for sign-off's power check, at TT on the workload's
+activity, and rest on the macros' estimated power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (signoff-8)
+     - 3.0 (g30-1, ``make power-3.0``)
+   * - total power at TT
+     - 165.6 mW
+     - 174.5 mW
+   * - the macros
+     - 128.6 mW (20)
+     - 137.0 mW (23)
+   * - leakage at TT, macros included
+     - 2.730 mW
+     - 3.122 mW
+   * - static drop VDD, VSS
+     - 2.63%, 2.52%
+     - 2.22%, 2.88%
+
+Views
+~~~~~
+
+The hand-off of 3.0, gathered by ``make handoff-3.0`` in ``build/release_3.0/views`` with ``sha256.txt``. The LEF,
+Liberty and SDC views are committed in ``views/release_3.0/``, where sign-off's rebuilt check holds them; the GDS,
+netlist and SPEF stay build products. The checksums are those of g30-1's build; release-8 rebuilt every one but the
+GDS byte for byte, and its GDS differs only in the date records that the GDS writer stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - SHA-256
+   * - sunshiner_srs.gds
+     - ``6f77fd745e1b913fedf44513cd6fd1cd69c3503bd35064ada0a5f36fadc134b2``
+   * - sunshiner_srs.lef
+     - ``bc29a961c710bee7e5dc3d26d106a29dc6a6dc97a32e4d3d98241724bcfc2f13``
+   * - sunshiner_srs_slow.lib
+     - ``0ed7a282c15a5fc41eb6888f7f5fe2d5610d1f756d33bbce8be48065051e1ffe``
+   * - sunshiner_srs_fast.lib
+     - ``dfd1a09b7919a5b15322bf3f4635152fd079b75eb46f017c1c29bee1b0a090ff``
+   * - sunshiner_srs.v
+     - ``ee8b243d3477e051d9f645e477c13895d468da9ca31a4e0cad3599a7a46bd031``
+   * - sunshiner_srs_slow.spef, sunshiner_srs_fast.spef
+     - ``3967bb6a2ea52f16651ff3598891fee0edb1c70a6da6937d970cda6e77eac27b`` (one set of RC rules serves both corners)
+   * - sunshiner_srs.sdc
+     - ``97c7f0a968f8446e0bd58927311e95ed46b068770227c98121a623ba1f981cc8``
+
+The macro map is ``doc/macro_map_3_0.rst``, the pin table ``doc/pins_3_0.rst`` and the bump sources
+``signoff/power_sources_3_0.toml``. What the SoC must do to take 3.0 is in the integration notes, section Release
+3.0: a new slot of 235.008 x 146.88 um, the new pins and M9 supply pins, the bump sources above, its tree balanced to
+3.0's clock insertion, the 23 macros in its memory test, and about 9 mW more at TT than 2.0.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff-3.0`` builds the 3.0 sources and platform copy, the synthesis, the layout, its checks, views and
+picture, then the whole sign-off run of ``signoff/sunshiner_srs_3_0.toml`` and the stand-in for its power and drop
+(``make power-3.0``). ``SIGNOFF_FLAGS=--release`` makes it a release run. The steps are ``make setup-3.0 src-3.0
+synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0 routed-3.0 recover-3.0 final-3.0 gds-3.0 views-3.0
+checks-3.0 final-checks-3.0 picture-3.0``; ``make record-3.0`` writes the timing records before detailed routing,
+``make ir-trial-3.0`` the drop of a routed trial, ``make equiv-3.0`` proves the final netlist equal to the 3.0 RTL,
+``make unit-3.0`` runs the stores' unit testbenches, ``make views-3.0-commit`` writes the committed views, and ``make
+doc-3.0 LAYOUT=<run>`` the pin table and the macro map.
+
+What is open in 3.0
+~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's power and ir checks stop on the locked limits' SRAM estimate for the withdrawn 128x64 shape, and stand
+  as two 'tool:' rows of ``signoff/pending`` (design review, R30-7). ``make power-3.0`` stands in with the same
+  figures less that entry. 3.0 is not signed off while the rows stand, and its release run fails on them.
+- The VSS drop is 2.88%, 0.12% under the limit, at the north edge of the channel store's second channel, where the
+  north row of VSS bumps covers only the die's top 2.88 um (R30-8).
+- Power rises by 8.9 mW at TT against 2.0 and leakage by 0.39 mW, with no goal (R30-2). The power, the drop and the
+  macros' timing rest on the SRAM estimates and typical-only views.
+- Sign-off's drc checks a draw of the die's windows. The whole run drew 72 of the 360, and nine more draws on
+  g30-1 (drc-5) brought the ten to 267, all passing. The 93 windows never drawn, listed in ``runs/drc-5.rst``, lie
+  mostly over the macro columns.
+- The rtl check leaves 1,556 of 42,345 compare points, in the lanes' projection, to random simulation.
+- The stores' unread flags drive only the stores' assertions, and the unit testbenches' own mutant probe left two
+  survivors that change only an illegal access or the read data while no read is valid (R30-9).
+- The three mutant survivors are those of 1.1 to 2.1, and change nothing that the interface defines (mutants-1).
+
 Release 2.1
 -----------
 

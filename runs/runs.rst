@@ -393,3 +393,13 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 24,452 (74%)
+   * - release-8 (3.0, clean clone; ``runs/release-8.rst``)
+     - 2bab1a5 built, c414990 signed off
+     - GDS, views, project's checks, release run SIGNOFF FAIL on the power and ir tool rows only; byte-identical with
+       g30-1
+     - +30.0
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0
+     - 24,452 (74%)
