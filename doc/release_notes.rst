@@ -25,8 +25,8 @@ on any open item: 28 checks passed, the record 19 of 19 against signoff-11, and 
 Its layout is byte-identical with g30-1, and the stand-in run there gave the same power and drop. Run rebuild-3
 rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. CI with the 3.0 steps passed in 30 minutes
 (ci-4). The specification, the floorplan, the power grid and the integration notes each have a section Release 3.0,
-and the design review table has rows R30-1 to R30-10. Release 3.0 is identified by the commit that records release-8
-and ci-4 (named in the README); the repository holds no tag for it.
+and the design review table has rows R30-1 to R30-10. Release 3.0 is identified by commit b057cbf, which records
+release-8 and ci-4; the repository holds no tag for it.
 
 .. figure:: layout_3_0.png
    :alt: Release 3.0 routed

@@ -64,7 +64,8 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   at 09ec83f); identified by commit d14c3d4. It stays the 1.15 GHz grade of 2.0; its ten drc draws are drc-4.
 - 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: not signed off, power and
   ir open on 'tool:' rows with `make power-3.0` standing in; runs signoff-11 (layout g30-1, sources of 585fdbf,
-  SIGNOFF OPEN) and release-8 (clean clone of 2bab1a5 signed off at c414990); identified by the commit that records release-8 and ci-4.
+  SIGNOFF OPEN) and release-8 (clean clone of 2bab1a5 signed off at c414990); identified by commit b057cbf, which records release-8 and ci-4 (the latest commit that changes more than documents
+  is 2f8a38a, the release target's recipe).
 
 ## Open items
 
