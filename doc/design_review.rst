@@ -244,8 +244,8 @@ weakness that the job found, by a run or by reasoning, with what was done about 
      - The leakage target rests on the SRAM-free part of sign-off's instance tables. The SRAMs' views are typical
        only, so their 2.58 mW is the same at SS and TT, and the block's leakage at SS as the SoC sees it is
        understated by what the SRAMs leak more there.
-     - The target and the figures are on the standard cells alone, as the issue set them. *Open* with the SRAM
-       black-box item of 1.0.
+     - The target and the figures are on the standard cells alone, as the release 1.2 targets set them. *Open* with
+       the SRAM black-box item of 1.0.
      - scripts/check_leakage.py (make recover-leakage)
    * - E2-5
      - low

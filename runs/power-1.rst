@@ -173,7 +173,7 @@ sign-off timing does not see:
 - variation beyond the SDC's flat 5% derate: an RVT cell at 0.63 V has less overdrive than an SLVT one and a wider
   spread of delay, and a path of swapped cells carries more of it.
 
-Release 1.1 left the SoC 26.0 ps for these (signoff-6), and the issue's goal holds 1.2 to 25 ps. The swap must not
+Release 1.1 left the SoC 26.0 ps for these (signoff-6), and release 1.2's goal holds it to 25 ps. The swap must not
 spend it: the guard is 25 ps at sign-off. The stage times with the flow's extraction, which read 6.4 ps below
 sign-off on 1.1's worst path; that difference is not shown to run the same way on every swapped path, so it is not
 taken as credit but added: the guard is **30 ps in the stage's timing** (``SETUP_GUARD`` in
