@@ -117,7 +117,11 @@ iterations took that to none. All 65 scheduler pin registers stood in their 6 um
      - +2,000.5 / +40.5
 
 The scheduler inputs, the worst paths of 2.1, keep 96 ps at global route: their pin registers now stand at the pins,
-and the six cells of the worst one are the port buffer and the hold buffers between it and the register.
+and the six cells of the worst one are the port buffer and the hold buffers between it and the register. On the
+final layout three inputs were traced cell by cell (sch_req_four_port[1], sch_req_valid and sch_req_tag[7]): each
+register lies within 6 um of the east core edge and 1 to 16 um along the edge from its port buffer, and its four or
+five hold buffers stand within 2 um of the register, so the hold delay sits on the register's side of the wire. The
+other 62 pin registers were checked only for the strip, by the placement stage.
 
 The channel-store read and the covariance broadcast stage by stage, func at SS, at global route. Every stage keeps
 more than 440 ps, so neither the 4:1 read mux nor the six macros that feed the broadcast register bind.
