@@ -104,6 +104,7 @@ check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest 
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
+	! $(PYTHON) scripts/check_disk.py build --need-gb 1e12
 	! $(PYTHON) scripts/flow_gate.py tests/cases/gate_bad.rpt --pending /dev/null
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.v
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.def
@@ -198,11 +199,15 @@ SIGNOFF_CONFIG := signoff/sunshiner_srs.toml
 SIGNOFF_OUT := build/signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout ci-flow ci-early ci-eco-checks ci-eco ci-recover gate
+.PHONY: ci ci-disk ci-function ci-layout ci-flow ci-early ci-eco-checks ci-eco ci-recover gate
 
 # The function checks and the layout steps share no file, so they run side by side, and the early sign-off
-# checks of the placement beside the rest of the layout steps (three jobs at a time).
-ci: check-selftest
+# checks of the placement beside the rest of the layout steps (three jobs at a time). The six layouts keep their
+# databases (about 16 GB in ci-4), so CI first checks the build's free space: a CI run once stopped 22 minutes in
+# on a full disk.
+CI_DISK_GB ?= 20
+
+ci: ci-disk check-selftest
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout
 	@echo "ci: every step passed"
 
@@ -212,6 +217,9 @@ ci-function:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci-function | tee $(SIGNOFF_OUT)/ci-function.log
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-function.log
+
+ci-disk:
+	$(PYTHON) scripts/check_disk.py build --need-gb $(CI_DISK_GB)
 
 gate: $(PLACE_DB)
 	$(PYTHON) scripts/flow_gate.py $(BUILD)/place/gate.rpt --pending signoff/pending
