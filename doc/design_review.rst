@@ -492,7 +492,7 @@ Release 3.0 is the 1.1 function with both stores on the 256x32 shape alone, at 9
 plan was reviewed once against the requirements, the plan, the project's specification, interface, floorplan and power
 grid documents, the two stores' RTL, the 2.0 sign-off configuration and the kit's macro views. Rows R30-1 to R30-3 are
 the faults that the review showed, each checked against the documents it cites, and each changed the plan. Rows
-R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-10 are weaknesses that the 3.0 job found.
+R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-11 are weaknesses that the 3.0 job found.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +564,8 @@ R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-10 a
      - Two rows of ``signoff/pending`` starting with 'tool:'. ``signoff/sunshiner_srs_3_0_power.toml`` carries the
        locked figures without that entry and stands in (``make power-3.0``); 3.0 is not signed off while the rows
        stand, and its release run fails on them.
-     - The trial's drop (g30-1); ``make power-3.0`` on the final layout; signoff-11 and release-8 (power and ir open)
+     - The trial's drop (g30-1); ``make power-3.0`` on the final layout; signoff-11 and release-8 (power and ir open);
+       signoff-12 (both tried again with the same command, same stop)
    * - R30-8
      - low
      - The VSS drop of the routed trial is 2.90% (20.3 mV), 0.1% under the limit, at a cell in the top rows of the
@@ -589,6 +590,15 @@ R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-10 a
        checked by the deck.
      - Nine more draws on g30-1 (drc-5), listing the windows never drawn.
      - drc-5; the router's 0 violations on the whole layout (signoff-11 routing)
+   * - R30-11
+     - low
+     - CI keeps six layouts' databases, 16.3 GB at the peak. The project's CI run after ci-4 stopped 22 minutes in
+       with "No space left on device" in the 1.2 equivalence and the 3.0 global route, and nothing had checked the
+       free space before.
+     - CI first checks that the build's file system has 20 GB free (``scripts/check_disk.py``, ``make ci-disk``),
+       and fails at once with the figures if not; the check fails on a need of 10^12 GB in ``check-selftest``. The
+       databases are kept, so that a failed step can be read.
+     - ci-5
 
 Changes from the plan made in the specification
 -----------------------------------------------

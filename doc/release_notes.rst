@@ -24,8 +24,10 @@ clean clone, release-8 (built at 2bab1a5, signed off at c414990), gave SIGNOFF F
 on any open item: 28 checks passed, the record 19 of 19 against signoff-11, and power and ir failed on the two rows.
 Its layout is byte-identical with g30-1, and the stand-in run there gave the same power and drop. Run rebuild-3
 rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. CI with the 3.0 steps passed in 30 minutes
-(ci-4). The specification, the floorplan, the power grid and the integration notes each have a section Release 3.0,
-and the design review table has rows R30-1 to R30-10. Release 3.0 is identified by commit b057cbf, which records
+(ci-4). The project's CI run that followed failed on a full disk (``runs/ci-5.rst``); commit 234c709 makes CI check
+the build's free space first (20 GB; 16.3 GB at the peak), and CI then passed in 29 minutes (ci-5). signoff-12 tried
+the power and ir checks again with the same command and met the same stop. The specification, the floorplan, the power grid and the integration notes each have a section Release 3.0,
+and the design review table has rows R30-1 to R30-11. Release 3.0 is identified by commit b057cbf, which records
 release-8 and ci-4; the repository holds no tag for it.
 
 .. figure:: layout_3_0.png
@@ -258,7 +260,8 @@ What is open in 3.0
 
 - Sign-off's power and ir checks stop on the locked limits' SRAM estimate for the withdrawn 128x64 shape, and stand
   as two 'tool:' rows of ``signoff/pending`` (design review, R30-7). ``make power-3.0`` stands in with the same
-  figures less that entry. 3.0 is not signed off while the rows stand, and its release run fails on them.
+  figures less that entry. 3.0 is not signed off while the rows stand, and its release run fails on them. Both
+  checks were tried again in signoff-12, with the same stop.
 - The VSS drop is 2.88%, 0.12% under the limit, at the north edge of the channel store's second channel, where the
   north row of VSS bumps covers only the die's top 2.88 um (R30-8).
 - Power rises by 8.9 mW at TT against 2.0 and leakage by 0.39 mW, with no goal (R30-2). The power, the drop and the

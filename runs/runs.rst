@@ -13,8 +13,8 @@ be read again: their WNS may be the hold at SS as well.
 power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1.rst``), drc-2, drc-3 and drc-4 (further drc
 draws on the 1.2, 2.0 and 2.1 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``, ``runs/drc-4.rst``) and signoff-8 (the whole 2.0 sign-off run on
 the layout of d20-2, ``runs/signoff-8.rst``), signoff-9 and signoff-10 (the whole 2.1 sign-off runs on g21-4 and
-g21-8), signoff-11 (the whole 3.0 sign-off run on g30-1) and drc-5 (drc draws on the 3.0 layout) built no layout
-and have no row.
+g21-8), signoff-11 (the whole 3.0 sign-off run on g30-1), drc-5 (drc draws on the 3.0 layout) and signoff-12 (3.0's power and
+ir checks tried again on g30-1) built no layout and have no row.
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold

@@ -45,7 +45,7 @@ run, whose bars fail on any open item, gave SIGNOFF FAIL with 28 checks passed a
 | routing, DRC, LVS | clean | 0 router violations, drc (ten draws, 267 of 360 windows) and lvs pass | signoff-11, drc-5 |
 | 1.0, 1.1, 1.2, 2.0 and 2.1 rebuilt from this checkout | byte for byte | DEFs, netlists, SPEF and views equal, GDS equal in layout | rebuild-3 |
 | release run from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, record 19 of 19, power and ir failed on the 'tool:' rows; layout byte-identical with g30-1, stand-in passed | release-8 |
-| CI (`.ci/run`) with the 3.0 step | about 30 minutes | 30 minutes, every step passed | ci-4 |
+| CI (`.ci/run`) with the 3.0 step | about 30 minutes | 29 minutes, every step passed, 16.3 GB of disk at the peak | ci-5 |
 
 ## Releases
 
@@ -64,14 +64,17 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   at 09ec83f); identified by commit d14c3d4. It stays the 1.15 GHz grade of 2.0; its ten drc draws are drc-4.
 - 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: not signed off, power and
   ir open on 'tool:' rows with `make power-3.0` standing in; runs signoff-11 (layout g30-1, sources of 585fdbf,
-  SIGNOFF OPEN) and release-8 (clean clone of 2bab1a5 signed off at c414990); identified by commit b057cbf, which records release-8 and ci-4 (the latest commit that changes more than documents
-  is 2f8a38a, the release target's recipe).
+  SIGNOFF OPEN) and release-8 (clean clone of 2bab1a5 signed off at c414990); identified by commit b057cbf, which
+  records release-8 and ci-4 (the latest commit that changes the release's build is 2f8a38a, the release target's
+  recipe). signoff-12 tried power and ir again with the same command and met the same stop. CI's free-space check
+  came later (234c709, ci-5) and changes no release output.
 
 ## Open items
 
 - Release 3.0's power and ir checks stop on the locked limits' estimate for the withdrawn 128x64 shape ('tool:'
   rows in `signoff/pending`); `make power-3.0` stands in with the same figures less that entry, so 3.0 is not signed
-  off and its release run fails on the open items (design review, R30-7).
+  off and its release run fails on the open items (design review, R30-7). Both checks were tried again in
+  signoff-12, with the same stop.
 - 3.0's VSS drop keeps about 0.1% to the 3% limit at the north edge of the channel store's second channel, where the
   north row of VSS bumps covers only the die's top 2.88 um (R30-8; Power grid, section Release 3.0).
 - The figures of 3.0's power and drop rest on the SRAM estimates and the macros' typical-only views, so they are
@@ -108,7 +111,8 @@ The flow needs the `signoff` command, which is the project's sign-off, and OpenR
 The synthesis, layout, simulation and equivalence tools, and which of them runs each step, are in `tools/README.rst`.
 `build/` may be a link to a cache folder, since every result rebuilds from the committed files.
 
-- Test command (CI): `make ci`
+- Test command (CI): `make ci`; it needs 20 GB free where `build/` lies (16.3 GB at the peak in ci-5) and checks
+  that first (`make ci-disk`, `CI_DISK_GB`)
 - Sign-off of 3.0 from a clean checkout to GDS, with the project's checks, views, the whole sign-off run and the
   stand-in for its power and drop: `make signoff-3.0`; `make signoff-2.1`, `make signoff-2.0`, `make signoff`,
   `make signoff-1.1` and `make signoff-1.2` for the earlier releases (steps in the release notes); add
