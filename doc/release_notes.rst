@@ -26,9 +26,10 @@ Its layout is byte-identical with g30-1, and the stand-in run there gave the sam
 rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. CI with the 3.0 steps passed in 30 minutes
 (ci-4). The project's CI run that followed failed on a full disk (``runs/ci-5.rst``); commit 234c709 makes CI check
 the build's free space first (20 GB; 16.3 GB at the peak), and CI then passed in 29 minutes (ci-5). signoff-12 tried
-the power and ir checks again with the same command and met the same stop. The specification, the floorplan, the power grid and the integration notes each have a section Release 3.0,
-and the design review table has rows R30-1 to R30-11. Release 3.0 is identified by commit b057cbf, which records
-release-8 and ci-4; the repository holds no tag for it.
+the power and ir checks again with the same command and met the same stop. The specification, the floorplan, the
+power grid and the integration notes each have a section Release 3.0, and the design review table has rows R30-1 to
+R30-11. Release 3.0 is identified by commit b057cbf, which records release-8 and ci-4; the repository holds no tag
+for it.
 
 .. figure:: layout_3_0.png
    :alt: Release 3.0 routed
