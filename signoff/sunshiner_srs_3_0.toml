@@ -1,6 +1,6 @@
 # Release 3.0: the 1.1 function with both stores on the 256x32 shape alone, on an outline, pin map and bump map of
 # its own
-include = ["signoff/sunshiner_srs.limits.toml", "signoff/power_sources_3_0.toml"]
+include = ["signoff/sunshiner_srs_3_0.limits.toml", "signoff/power_sources_3_0.toml"]
 name = "sunshiner_srs_3_0"
 design = "rebank/design.json"
 # About 85,000 cells and 23 macros: every tool gets twice its usual time.
