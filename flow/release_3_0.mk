@@ -45,7 +45,7 @@ D30_SETUP_GUARD := 30
 .PHONY: flow-3.0 setup-3.0 src-3.0 synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0 routed-3.0 \
     recover-3.0 final-3.0 gds-3.0 views-3.0 views-3.0-commit checks-3.0 final-checks-3.0 equiv-3.0 picture-3.0 \
     gate-3.0 early-3.0 signoff-3.0 ci-3.0 ci-3.0-checks doc-3.0 power-sources-3.0 ir-trial-3.0 rebank-selftest \
-    macro-map-3.0 handoff-3.0 power-3.0
+    macro-map-3.0 handoff-3.0
 
 flow-3.0: final-3.0
 
@@ -308,21 +308,13 @@ macro-map-3.0: $(D30_FINAL_DB)
 doc-3.0: $(D30_FINAL_DB) macro-map-3.0
 	$(PYTHON) scripts/pin_table.py $(D30_FINAL_DEF) $(LAYOUT) doc/pins_3_0.rst
 
-# Power and static drop, standing in for sign-off's own power and ir checks of 3.0, which stop on the locked
-# limits' estimate for the withdrawn 128x64 shape (signoff/pending): the same configuration with the locked figures
-# less that entry. D30_POWER_LAYOUT picks the layout stage: route for a trial before its outline is fixed (the
-# power check extracts routed wires, so a placed DEF can't serve), final for the release.
-D30_POWER_CONFIG := signoff/sunshiner_srs_3_0_power.toml
-D30_POWER_LAYOUT ?= final
-
-power-3.0:
-	@mkdir -p $(SIGNOFF_OUT)/release_3.0
-	signoff run $(D30_POWER_CONFIG) --only power,ir -D layout=$(D30_POWER_LAYOUT) \
-	    --out $(SIGNOFF_OUT)/release_3.0/power_$(D30_POWER_LAYOUT) | tee $(SIGNOFF_OUT)/release_3.0/power_$(D30_POWER_LAYOUT).log
-	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/release_3.0/power_$(D30_POWER_LAYOUT).log
-
+# Sign-off's power and static drop on a routed trial, before its outline is fixed: the 3.0 configuration itself
+# with the routed layout before recovery (the power check extracts routed wires, so a placed DEF can't serve)
 ir-trial-3.0: $(D30_ROUTE_DB)
-	$(MAKE) --no-print-directory power-3.0 D30_POWER_LAYOUT=route
+	@mkdir -p $(SIGNOFF_OUT)/release_3.0
+	signoff run $(D30_SIGNOFF_CONFIG) --only power,ir -D layout=route \
+	    --out $(SIGNOFF_OUT)/release_3.0/ir_trial | tee $(SIGNOFF_OUT)/release_3.0/ir_trial.log
+	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' -e '^SIGNOFF OPEN' $(SIGNOFF_OUT)/release_3.0/ir_trial.log
 
 # The rebank's own checks must fail on their bad inputs
 rebank-selftest: $(BUILD)/setup/done
@@ -343,14 +335,13 @@ rebank-selftest: $(BUILD)/setup/done
 	grep -q "^FAIL utilization: .* row density of 74" $(D30)/selftest/floorplan.log
 
 # Sign-off of 3.0: the 3.0 synthesis, the layout, its checks and views, then the whole sign-off run of its own
-# configuration and, whatever its verdict, the stand-in for its power and drop. The shell stops at a failing command,
-# so the run's status is caught rather than left to end the recipe. SIGNOFF_FLAGS=--release makes it the release run.
+# configuration. The run's log is printed whatever its status, which the recipe then returns.
+# SIGNOFF_FLAGS=--release makes it the release run.
 signoff-3.0: checks-3.0 final-checks-3.0 views-3.0 picture-3.0
 	@mkdir -p $(SIGNOFF_OUT)/release_3.0
 	status=0; signoff run $(D30_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_3.0/full \
 	    > $(SIGNOFF_OUT)/release_3.0/full.log 2>&1 || status=$$?; \
-	cat $(SIGNOFF_OUT)/release_3.0/full.log; \
-	$(MAKE) --no-print-directory power-3.0 || status=1; exit $$status
+	cat $(SIGNOFF_OUT)/release_3.0/full.log; exit $$status
 
 # Release 3.0's sources through sign-off's lock, design and bench checks
 ci-3.0-checks: src-3.0

@@ -113,14 +113,14 @@ The synthesis, layout, simulation and equivalence tools, and which of them runs 
 
 - Test command (CI): `make ci`; it needs 20 GB free where `build/` lies (16.3 GB at the peak in ci-5) and checks
   that first (`make ci-disk`, `CI_DISK_GB`)
-- Sign-off of 3.0 from a clean checkout to GDS, with the project's checks, views, the whole sign-off run and the
-  stand-in for its power and drop: `make signoff-3.0`; `make signoff-2.1`, `make signoff-2.0`, `make signoff`,
+- Sign-off of 3.0 from a clean checkout to GDS, with the project's checks, views and the whole sign-off run:
+  `make signoff-3.0`; `make signoff-2.1`, `make signoff-2.0`, `make signoff`,
   `make signoff-1.1` and `make signoff-1.2` for the earlier releases (steps in the release notes); add
   `SIGNOFF_FLAGS=--release` for a release run
 - The 3.0 flow by stage: `make setup-3.0 src-3.0 synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0
   routed-3.0 recover-3.0 final-3.0`, with its settings in `flow/settings_3_0.tcl` and its macros and regions in
-  `flow/macros_3_0.tcl`; timing records before detailed routing: `make record-3.0`; drop of a routed trial:
-  `make ir-trial-3.0`; stand-in power and drop: `make power-3.0`; hand-off in one folder: `make handoff-3.0`;
+  `flow/macros_3_0.tcl`; timing records before detailed routing: `make record-3.0`; sign-off's power and drop
+  on a routed trial: `make ir-trial-3.0`; hand-off in one folder: `make handoff-3.0`;
   stores' unit testbenches: `make unit-3.0`; pin table and macro map: `make doc-3.0 LAYOUT=<run>`
 - The 2.1 flow by stage: `make synth-2.1 floorplan-2.1 pdn-2.1 place-2.1 cts-2.1 route-2.1 routed-2.1 recover-2.1
   final-2.1`, with its settings in `flow/settings_2_1.tcl`; timing records before detailed routing:
