@@ -102,6 +102,7 @@ sunshiner_srs_3_0,lane_search_cycles,31932
 sunshiner_srs_3_0,lane_stream_cycles,31928
 sunshiner_srs_3_0,max_delays_ns,0.952
 sunshiner_srs_3_0,period_ns,0.952
+sunshiner_srs_3_0,power_mw,174.475
 sunshiner_srs_3_0,setup_slack_ns,0.034695
 sunshiner_srs_3_0,synth_cells,98972
 sunshiner_srs_3_0,timed_endpoints,70789
