@@ -558,14 +558,17 @@ R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-11 a
      - The locked bench on the 3.0 RTL and netlists (bit-exact decisions, sign-off's bench and gatesim)
    * - R30-7
      - medium
-     - The locked limits give [power.macro_mw] an SRAM estimate for fakeram7_128x64 as well as for the 256x32, and
-       sign-off stops its power and ir checks on a named macro that the layout lacks ("fakeram7_128x64 must be a
-       macro of the layout, with a power above zero"), 22 minutes into the trial's drop run.
-     - Two rows of ``signoff/pending`` starting with 'tool:'. ``signoff/sunshiner_srs_3_0_power.toml`` carries the
-       locked figures without that entry and stands in (``make power-3.0``); 3.0 is not signed off while the rows
-       stand, and its release run fails on them.
-     - The trial's drop (g30-1); ``make power-3.0`` on the final layout; signoff-11 and release-8 (power and ir open);
-       signoff-12 (both tried again with the same command, same stop)
+     - Release 3.0's configuration first included the limits file of 1.0 to 2.1, whose [power.macro_mw] gives an
+       SRAM estimate for fakeram7_128x64 as well as for the 256x32. Sign-off requires every macro named there to be
+       in the layout, and 3.0 withdraws that shape, so its power and ir checks stopped ("fakeram7_128x64 must be a
+       macro of the layout, with a power above zero"). The cause was the limits file, and the command was right to
+       stop: the two pending rows that gave it as a fault of the command ('tool:') misstated the cause.
+     - Release 3.0 has a limits file of its own, ``signoff/sunshiner_srs_3_0.limits.toml``, which gives only
+       fakeram7_256x32 its 3 mW, and its configuration includes that file; 1.0 to 2.1 keep theirs. The two pending
+       rows and the stand-in are removed, and ``make ir-trial-3.0`` runs the 3.0 configuration itself.
+     - signoff-13 (whole run with ``--record``, power and ir pass at 3 mW a macro, and ``make ir-trial-3.0`` on the
+       routed trial), release-9 (release run from a clean clone), ci-6; the stops before the fix: the trial's drop
+       (g30-1), signoff-11, release-8 and signoff-12
    * - R30-8
      - low
      - The VSS drop of the routed trial is 2.90% (20.3 mV), 0.1% under the limit, at a cell in the top rows of the
@@ -574,7 +577,8 @@ R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-11 a
      - None: within the limit. The M5 straps over each macro were made denser (0.864 um) before the trial, and the
        recovery lowers the final leakage. A change that adds current at the store's north edge must run the drop
        again.
-     - The trial's drop (g30-1) and ``make power-3.0`` on the final layout
+     - The trial's drop (g30-1, and ``make ir-trial-3.0`` in signoff-13); sign-off's ir check on the final layout
+       (signoff-13, release-9: VSS 2.882%)
    * - R30-9
      - low
      - The stores' unread flags drive nothing but the stores' assertions, so only an assertion can show a wrong flag.

@@ -1174,10 +1174,10 @@ Power
 
 The 23 macros draw more than 2.0's 20. Sign-off counts each macro's Liberty power (1.345 pJ on each clock edge and
 0.129 mW of leakage) on top of the specification's estimate of 3 mW for a 256x32, about 5.95 mW for each, so the
-macros come to about 137 mW against 2.0's 128.5 mW. On the workload at TT the block draws
-174.5 mW against 2.0's 165.6 mW, 8.9 mW more, of which the macros take 137.0 mW, and it leaks 3.122 mW against 2.730
-mW (``make power-3.0`` on g30-1, which stands in for sign-off's power check). The three added macros cause the rise, and the standard
-cells can't win it back, so 3.0 has no power or leakage goal. The figures rest on the macros' estimated power, so
+macros come to about 137 mW against 2.0's 128.5 mW. On the workload at TT the block draws 174.5 mW against 2.0's
+165.6 mW, 8.9 mW more, of which the macros take 137.0 mW, and it leaks 3.122 mW against 2.730 mW (sign-off's power
+check in signoff-13, on the layout of g30-1). The three added macros cause the rise, and the standard cells can't win
+it back, so 3.0 has no power or leakage goal. The figures rest on the macros' estimated power, so
 they are estimates. The static drop stays within 3% on each rail (Power grid document, section Release 3.0), with the
 bumps of section Bumps and supply pins; how the 3% is split between the SoC above the bumps and the block is still
 open, as for 1.0.

@@ -335,19 +335,20 @@ Changes against 2.0
 Drop
 ~~~~
 
-Sign-off's own power and ir checks can't run on 3.0: the locked limits also give the withdrawn 128x64 an estimate,
-and sign-off stops on an estimate for a macro that the layout lacks. The same analysis runs with a configuration that
-carries the locked figures without that entry, ``signoff/sunshiner_srs_3_0_power.toml`` (``make power-3.0``), as the
-stand-in that ``signoff/pending`` names. It rests on the specification's estimate of 3 mW for each 256x32 macro, on
-top of the macros' own Liberty power, so its figures are estimates.
+Sign-off's power and ir checks of 3.0 run on the limits file of 3.0, which gives the specification's estimate of 3 mW
+for each 256x32 macro, on top of the macros' own Liberty power, so the figures are estimates. The final layout's
+figures are those of the whole sign-off run signoff-13; the trial's are those of ``make ir-trial-3.0``, which runs the
+same configuration on the routed layout before recovery. Before 3.0 had its own limits file, its configuration named
+the limits of 1.0 to 2.1, whose estimate for the withdrawn 128x64 stopped both checks; a stand-in configuration
+without that entry gave the same figures as signoff-13 to the last digit (design review, R30-7).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 2.0, measured (signoff-8)
-     - 3.0 trial before recovery (g30-1 routed, power_route)
-     - 3.0 final (g30-1, ``make power-3.0``)
+     - 3.0 trial before recovery (g30-1 routed, ``make ir-trial-3.0``)
+     - 3.0 final (g30-1, signoff-13)
    * - total power at TT, workload
      - 165.6 mW
      - 176.2 mW

@@ -14,22 +14,27 @@ stand in ``flow/settings_3_0.tcl`` and ``flow/macros_3_0.tcl``, and ``make flow-
 ``build/release_3.0``.
 
 The layout is that of run g30-1, the trial, which passed every gate and became the release layout; it was built from
-the sources of commit 585fdbf, and its hand-off views were committed in d58fa7c. The whole sign-off run of
-``signoff/sunshiner_srs_3_0.toml`` with ``--record`` is run signoff-11 (``runs/signoff-11.rst``), which commit c414990
-records. It gave SIGNOFF OPEN: 27 checks passed and the six goals met, while sign-off's power and ir checks stayed
-open on two 'tool:' rows of ``signoff/pending``. The locked limits give the withdrawn 128x64 shape an SRAM estimate,
-and sign-off stops on a named macro that the layout lacks. Their stand-in, ``make power-3.0``, passed on the final
-layout with the drop within 3% on both rails. **Release 3.0 is therefore not signed off.** The release run from a
-clean clone, release-8 (built at 2bab1a5, signed off at c414990), gave SIGNOFF FAIL with the release bars, which fail
-on any open item: 28 checks passed, the record 19 of 19 against signoff-11, and power and ir failed on the two rows.
-Its layout is byte-identical with g30-1, and the stand-in run there gave the same power and drop. Run rebuild-3
-rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. CI with the 3.0 steps passed in 30 minutes
-(ci-4). The project's CI run that followed failed on a full disk (``runs/ci-5.rst``); commit 234c709 makes CI check
-the build's free space first (20 GB; 16.3 GB at the peak), and CI then passed in 29 minutes (ci-5). signoff-12 tried
-the power and ir checks again with the same command and met the same stop. The specification, the floorplan, the
-power grid and the integration notes each have a section Release 3.0, and the design review table has rows R30-1 to
-R30-11. Release 3.0 is identified by commit b057cbf, which records release-8 and ci-4; the repository holds no tag
-for it.
+the sources of commit 585fdbf, and its hand-off views were committed in d58fa7c. **Release 3.0 is signed off.** Its
+sign-off configuration ``signoff/sunshiner_srs_3_0.toml`` includes the limits file of 3.0,
+``signoff/sunshiner_srs_3_0.limits.toml``, which gives the one SRAM shape of the layout, fakeram7_256x32, the
+specification's estimate of 3 mW. The whole sign-off run with ``--record`` on g30-1's layout is run signoff-13
+(``runs/signoff-13.rst``), which commit fe188de records: SIGNOFF PASS with 29 checks passed and the six goals met,
+power 174.5 mW at TT and the static drop 2.22% on VDD and 2.88% on VSS. The release run from a clean clone, release-9
+(cloned at fe188de), gave **SIGNOFF PASS** with the release bars: 30 checks passed, the record 20 of 20 against
+signoff-13, 1 h 3 min from an empty build. Its layout is byte-identical with g30-1. CI with the new limits file passed
+in 36 minutes (ci-6; ci-5 took 29 with the same steps).
+
+Before this, 3.0's configuration included the limits file of 1.0 to 2.1, whose SRAM estimate for the withdrawn 128x64
+shape stopped sign-off's power and ir checks, as sign-off requires every macro named there to be in the layout. They
+stood as two pending rows that gave the cause as a fault of the command, with a stand-in configuration (``make
+power-3.0``) that left that entry out; the whole run signoff-11 gave SIGNOFF OPEN, the release run release-8 SIGNOFF
+FAIL on those two checks only, and signoff-12 met the same stop (design review, R30-7). signoff-13 and release-9 give
+the stand-in's power and drop to the last digit, since the entry left out named no macro of the layout. Run rebuild-3
+rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. Commit 234c709 makes CI check the build's free
+space first (20 GB; 16.3 GB at the peak, ci-5), after a CI run failed on a full disk. The specification, the
+floorplan, the power grid and the integration notes each have a section Release 3.0, and the design review table has
+rows R30-1 to R30-11. Release 3.0 is identified by the commit that records release-9 and ci-6; the repository
+holds no tag for it.
 
 .. figure:: layout_3_0.png
    :alt: Release 3.0 routed
@@ -95,17 +100,18 @@ Changes from 2.0
    * - setup, hold margin for the SoC
      - at least 25 ps and 6 ps
      - at least 25 ps and 6 ps
-     - signoff-11
+     - signoff-13
    * - power at TT, leakage
      - 165.6 mW, 2.730 mW
      - 174.5 mW, 3.122 mW (the three added macros; no goal)
-     - ``make power-3.0`` on g30-1
+     - signoff-13 power
 
 Targets
 ~~~~~~~
 
-The same locked limits as 1.0 to 2.1, and 3.0's own goals and checks. Figures are from run signoff-11 (the whole
-sign-off run of release 3.0 with ``--record``, on the layout of g30-1), unless another run is named.
+The locked limits of 3.0, which are those of 1.0 to 2.1 less the 128x64 estimate, and 3.0's own goals and checks.
+Figures are from run signoff-13 (the whole sign-off run of release 3.0 with ``--record``, on the layout of g30-1),
+unless another run is named; signoff-11 read the same figures on the same layout, power and drop aside.
 
 .. list-table::
    :header-rows: 1
@@ -117,35 +123,39 @@ sign-off run of release 3.0 with ``--record``, on the layout of g30-1), unless a
    * - setup slack, func and shift, SS/TT/FF
      - at least 25 ps
      - +34.7 ps (func, SS, u_cov.sample_last[1] to u_cov.prod_ii[3][29])
-     - signoff-11 slack, goals
+     - signoff-13 slack, goals
    * - hold slack, func and shift, SS/TT/FF
      - at least 6 ps
      - +14.8 ps (FF, u_cov.acc_re[6][30] to the scan input of u_align.angle[2])
-     - signoff-11 slack, goals
+     - signoff-13 slack, goals
    * - die area
      - at most 35,300 um2 (36,320 in the locked limits)
      - 34,518 um2 (235.008 x 146.88 um)
-     - signoff-11 goals
+     - signoff-13 goals
    * - channel-store read, alignment recursion
      - at most 3 and 6 cycles
      - held by the bench's assertions in every run, and by the stores' own assertions
-     - signoff-11 bench, gatesim
+     - signoff-13 bench, gatesim
    * - throughput
      - at most 33,400 lane-cycles
      - 31,932 (search) and 31,928 (stream)
-     - signoff-11 goals
+     - signoff-13 goals
    * - decisions
      - bit-exact to the model
      - every bench run passes on the RTL, and on the synthesized and final netlists from four starts each
-     - signoff-11 bench, gatesim
+     - signoff-13 bench, gatesim
    * - withdrawn shapes
      - no fakeram_256x64 or fakeram7_128x64
      - absent from the synthesized and final netlists, the placed and final DEF and the GDS
      - g30-1, ``make checks-3.0 final-checks-3.0``
-   * - static IR drop (the stand-in, estimate)
+   * - static IR drop (estimate)
      - at most 3% per rail
      - VDD 2.22% (15.5 mV), VSS 2.88% (20.2 mV at an SRAM clock buffer at the north edge)
-     - ``make power-3.0`` on g30-1
+     - signoff-13 ir
+   * - power at TT (estimate)
+     - reported against 2.0, no goal
+     - 174.5 mW, leakage 3.122 mW
+     - signoff-13 power
    * - SLVT share
      - at most 35%
      - 28.0% at placement, 27.1% on the routed database before the recovery, 6.4% on the final layout
@@ -153,7 +163,7 @@ sign-off run of release 3.0 with ``--record``, on the layout of g30-1), unless a
    * - port registers against their clock's mean arrival
      - within 30 ps
      - core_clk -11.5 to +6.2 ps at SS, ring_clk within 1.3 ps
-     - g30-1 final stage; signoff-11 clocks
+     - g30-1 final stage; signoff-13 clocks
    * - scan
      - every functional flop in 24 chains within one flop
      - 13,753 flops in 24 chains of 573 to 574, one lockup latch; shifted on the final netlist
@@ -169,15 +179,15 @@ sign-off run of release 3.0 with ``--record``, on the layout of g30-1), unless a
    * - mutants, coverage
      - 85% and 70%; 90%
      - 29 of 30 and 18 of 20, the four in the new store logic caught; 99.95% of lines and 99.87% of branches
-     - signoff-11 mutants, coverage
+     - signoff-13 mutants, coverage
    * - routing, drc, lvs
      - clean
      - 0 router violations; drc ten draws passed, 267 of the 360 windows checked; lvs pass
-     - signoff-11, drc-5
+     - signoff-13, drc-5
    * - release run from a clean clone
      - SIGNOFF PASS with the release bars
-     - SIGNOFF FAIL: 28 checks passed, record 19 of 19, power and ir failed on the 'tool:' rows; layout byte-identical with g30-1, the stand-in passed
-     - release-8
+     - SIGNOFF PASS: 30 checks passed, the record 20 of 20 against signoff-13, 1 h 3 min from an empty build; layout byte-identical with g30-1
+     - release-9
    * - 1.0 to 2.1 from the 3.0 sources
      - byte for byte
      - 55 build files and 20 committed views equal, GDS equal in layout
@@ -189,15 +199,15 @@ Power against 2.0
 3.0 has no power or leakage goal (design review, R30-2). Sign-off counts each macro's Liberty power (1.345 pJ on
 each clock edge and 0.129 mW of leakage) on top of the specification's estimate of 3 mW for a 256x32, and 23 macros
 against 20 raise the block's power by about 9 mW. The standard cells can't win that back. The figures come from
-``make power-3.0`` on the final layout of g30-1, which stands in for sign-off's power check, at TT on the workload's
-activity, and rest on the macros' estimated power.
+sign-off's power check on the final layout of g30-1 (signoff-13), at TT on the workload's activity, and rest on the
+macros' estimated power.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 2.0 (signoff-8)
-     - 3.0 (g30-1, ``make power-3.0``)
+     - 3.0 (g30-1, signoff-13)
    * - total power at TT
      - 165.6 mW
      - 174.5 mW
@@ -216,7 +226,7 @@ Views
 
 The hand-off of 3.0, gathered by ``make handoff-3.0`` in ``build/release_3.0/views`` with ``sha256.txt``. The LEF,
 Liberty and SDC views are committed in ``views/release_3.0/``, where sign-off's rebuilt check holds them; the GDS,
-netlist and SPEF stay build products. The checksums are those of g30-1's build; release-8 rebuilt every one but the
+netlist and SPEF stay build products. The checksums are those of g30-1's build; release-9 rebuilt every one but the
 GDS byte for byte, and its GDS differs only in the date records that the GDS writer stamps.
 
 .. list-table::
@@ -248,23 +258,19 @@ Rebuilding
 ~~~~~~~~~~
 
 ``make signoff-3.0`` builds the 3.0 sources and platform copy, the synthesis, the layout, its checks, views and
-picture, then the whole sign-off run of ``signoff/sunshiner_srs_3_0.toml`` and the stand-in for its power and drop
-(``make power-3.0``). ``SIGNOFF_FLAGS=--release`` makes it a release run. The steps are ``make setup-3.0 src-3.0
-synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0 routed-3.0 recover-3.0 final-3.0 gds-3.0 views-3.0
-checks-3.0 final-checks-3.0 picture-3.0``; ``make record-3.0`` writes the timing records before detailed routing,
-``make ir-trial-3.0`` the drop of a routed trial, ``make equiv-3.0`` proves the final netlist equal to the 3.0 RTL,
-``make unit-3.0`` runs the stores' unit testbenches, ``make views-3.0-commit`` writes the committed views, and ``make
-doc-3.0 LAYOUT=<run>`` the pin table and the macro map.
+picture, then the whole sign-off run of ``signoff/sunshiner_srs_3_0.toml``. ``SIGNOFF_FLAGS=--release`` makes it a
+release run. The steps are ``make setup-3.0 src-3.0 synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0
+routed-3.0 recover-3.0 final-3.0 gds-3.0 views-3.0 checks-3.0 final-checks-3.0 picture-3.0``; ``make record-3.0``
+writes the timing records before detailed routing, ``make ir-trial-3.0`` runs sign-off's power and ir on a routed
+trial, ``make equiv-3.0`` proves the final netlist equal to the 3.0 RTL, ``make unit-3.0`` runs the stores' unit
+testbenches, ``make views-3.0-commit`` writes the committed views, and ``make doc-3.0 LAYOUT=<run>`` the pin table and
+the macro map.
 
 What is open in 3.0
 ~~~~~~~~~~~~~~~~~~~
 
-- Sign-off's power and ir checks stop on the locked limits' SRAM estimate for the withdrawn 128x64 shape, and stand
-  as two 'tool:' rows of ``signoff/pending`` (design review, R30-7). ``make power-3.0`` stands in with the same
-  figures less that entry. 3.0 is not signed off while the rows stand, and its release run fails on them. Both
-  checks were tried again in signoff-12, with the same stop.
-- The VSS drop is 2.88%, 0.12% under the limit, at the north edge of the channel store's second channel, where the
-  north row of VSS bumps covers only the die's top 2.88 um (R30-8).
+- Sign-off's VSS drop is 2.88%, 0.12% under the limit, at the north edge of the channel store's second channel, where
+  the north row of VSS bumps covers only the die's top 2.88 um (R30-8).
 - Power rises by 8.9 mW at TT against 2.0 and leakage by 0.39 mW, with no goal (R30-2). The power, the drop and the
   macros' timing rest on the SRAM estimates and typical-only views.
 - Sign-off's drc checks a draw of the die's windows. The whole run drew 72 of the 360, and nine more draws on

@@ -14,7 +14,8 @@ power-1 (the measurement of 1.1's power and leakage at TT and SS, ``runs/power-1
 draws on the 1.2, 2.0 and 2.1 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``, ``runs/drc-4.rst``) and signoff-8 (the whole 2.0 sign-off run on
 the layout of d20-2, ``runs/signoff-8.rst``), signoff-9 and signoff-10 (the whole 2.1 sign-off runs on g21-4 and
 g21-8), signoff-11 (the whole 3.0 sign-off run on g30-1), drc-5 (drc draws on the 3.0 layout) and signoff-12 (3.0's power and
-ir checks tried again on g30-1) built no layout and have no row.
+ir checks tried again on g30-1) built no layout and have no row. signoff-13, the whole 3.0 sign-off run on 3.0's own
+limits file, built no layout either, but has a row, with sign-off's figures, as the run that signs 3.0 off.
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold
@@ -403,3 +404,31 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 24,452 (74%)
+   * - signoff-13 (3.0 whole sign-off run on the limits file of 3.0, on g30-1's layout; ``runs/signoff-13.rst``)
+     - aecec4c run, fe188de recorded
+     - whole sign-off run SIGNOFF PASS (29 checks), power 174.5 mW, drop VDD 2.22%, VSS 2.88%; no layout built
+     - +34.7 (sign-off, SS)
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 24,452 (74%)
+   * - release-9 (3.0, clean clone, limits file of 3.0; ``runs/release-9.rst``)
+     - fe188de
+     - GDS, views, project's checks, release run SIGNOFF PASS (30 checks, record 20 of 20); byte-identical with g30-1
+     - +30.0
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0
+     - 24,452 (74%)
+   * - ci-6 (CI from a clean clone with the limits file of 3.0; ``runs/ci-6.rst``)
+     - fe188de
+     - final netlists of 1.0, 1.2, 2.0, 2.1 and 3.0 proved equal to their RTL; 3.0 synthesized netlist, final DEF and
+       netlist byte-identical with g30-1
+     - +30.0 (3.0)
+     - 0
+     - +15.4 (FF, 3.0)
+     - 0
+     - 0
+     - 24,452 (74%, 3.0)

@@ -17,35 +17,36 @@ the east face, the capacity store by the east strip, with the lanes, sequencer a
 ## Targets against measured results
 
 Release 3.0, the current release, is the 1.1 function with both stores rebanked onto 23 fakeram7_256x32 macros, at
-952 ps on a new outline with its own pins, bumps and clock insertion. Figures are from signoff-11, its whole sign-off
-run with `--record` on the layout of g30-1, unless another run is named. The runs are recorded in `runs/`.
+952 ps on a new outline with its own pins, bumps and clock insertion. Figures are from signoff-13, its whole sign-off
+run with `--record` on the layout of g30-1 (recorded by commit fe188de), unless another run is named. The runs are
+recorded in `runs/`.
 
-**Release 3.0 is not signed off.** Sign-off's power and ir checks stop on the locked limits, which also give the
-withdrawn 128x64 shape an SRAM estimate, a shape that 3.0's layout no longer holds; they stand as 'tool:' rows in
-`signoff/pending`, and `make power-3.0` (`signoff/sunshiner_srs_3_0_power.toml`, the same figures without that
-entry) stands in. Every other check passes: the whole run gave SIGNOFF OPEN with 27 checks passed, and the release
-run, whose bars fail on any open item, gave SIGNOFF FAIL with 28 checks passed and only power and ir failed (release-8).
+**Release 3.0 is signed off.** Its configuration includes the limits file of 3.0, which gives only the 256x32 shape
+its SRAM estimate. The whole run signoff-13 gave SIGNOFF PASS with 29 checks passed, and the release run from a clean
+clone, release-9, gave SIGNOFF PASS with the release bars (30 checks passed, record 20 of 20), its layout
+byte-identical with g30-1. The earlier runs on the limits file of 1.0 to 2.1, whose estimate for the withdrawn 128x64
+shape stopped the power and ir checks, were signoff-11, release-8 and signoff-12 (design review, R30-7).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, hold slack, both modes, SS/TT/FF | >= 25 ps, >= 6 ps | +34.7 ps (func, SS, covariance products), +14.8 ps (FF) | signoff-11 slack, goals |
-| die area | <= 35,300 um2 | 34,518 um2 (235.008 x 146.88 um) | signoff-11 goals |
+| setup, hold slack, both modes, SS/TT/FF | >= 25 ps, >= 6 ps | +34.7 ps (func, SS, covariance products), +14.8 ps (FF) | signoff-13 slack, goals |
+| die area | <= 35,300 um2 | 34,518 um2 (235.008 x 146.88 um) | signoff-13 goals |
 | memories, withdrawn shapes | 256x32 only; no 256x64 or 128x64 | 23 fakeram7_256x32; neither withdrawn shape in netlist, DEF or GDS | g30-1, `make final-checks-3.0` |
-| channel-store read, alignment recursion | <= 3, <= 6 cycles | held by assertions in every bench run; the read path keeps its 3 stages | signoff-11 bench; g30-1 record |
-| search cycles x lanes, stream interval x lanes | <= 33,400 | 15,966 x 2 = 31,932, 15,964 x 2 = 31,928 | signoff-11 goals |
-| decisions bit-exact to the model | every run | bench 16 of 16 items (12 runs), gatesim 24 of 24 on the synthesized and final netlists | signoff-11 bench, gatesim |
+| channel-store read, alignment recursion | <= 3, <= 6 cycles | held by assertions in every bench run; the read path keeps its 3 stages | signoff-13 bench; g30-1 record |
+| search cycles x lanes, stream interval x lanes | <= 33,400 | 15,966 x 2 = 31,932, 15,964 x 2 = 31,928 | signoff-13 goals |
+| decisions bit-exact to the model | every run | bench 16 of 16 items (12 runs), gatesim 24 of 24 on the synthesized and final netlists | signoff-13 bench, gatesim |
 | stores' unit testbenches | pass; illegal accesses fail | pass in both simulators; 5 illegal runs fail on their assertions | `make unit-3.0` |
-| line, branch coverage; mutants (all, control) | >= 90%; >= 85%, >= 70% | 99.95%, 99.87%; 29 of 30, 18 of 20 (4 in the new store logic, all caught) | signoff-11 coverage, mutants |
-| static IR drop (stand-in, estimate) | <= 3% | VDD 2.22%, VSS 2.88% (0.12% to spare, at the north edge) | `make power-3.0` on g30-1 |
-| power, leakage (TT) | reported against 2.0 | 174.5 mW, 3.122 mW (2.0: 165.6, 2.730); the three added macros | `make power-3.0` on g30-1 |
+| line, branch coverage; mutants (all, control) | >= 90%; >= 85%, >= 70% | 99.95%, 99.87%; 29 of 30, 18 of 20 (4 in the new store logic, all caught) | signoff-13 coverage, mutants |
+| static IR drop (estimate) | <= 3% | VDD 2.22%, VSS 2.88% (0.12% to spare, at the north edge) | signoff-13 ir, release-9 |
+| power, leakage (TT, estimate) | reported against 2.0 | 174.5 mW, 3.122 mW (2.0: 165.6, 2.730); the three added macros | signoff-13 power, release-9 |
 | SLVT share | <= 35% | 28.0% at placement, 27.1% routed before recovery, 6.4% final | g30-1 |
 | port registers from their clock's mean | within 30 ps | core_clk -11.5 to +6.2 ps (SS), ring_clk within 1.3 ps | g30-1 final stage |
 | scan | every functional flop, 24 chains within one flop | 13,753 flops in 24 chains of 573 to 574, shifted on the final netlist | g30-1, `make final-checks-3.0` |
-| final netlist equals the 3.0 RTL | proved | equivalent by the equivalence checker; rtl leaves 1,556 of 42,345 points to simulation | g30-1, `make equiv-3.0`; signoff-11 rtl |
-| routing, DRC, LVS | clean | 0 router violations, drc (ten draws, 267 of 360 windows) and lvs pass | signoff-11, drc-5 |
+| final netlist equals the 3.0 RTL | proved | equivalent by the equivalence checker; rtl leaves 1,556 of 42,345 points to simulation | g30-1, `make equiv-3.0`; signoff-13 rtl |
+| routing, DRC, LVS | clean | 0 router violations, drc (ten draws, 267 of 360 windows) and lvs pass | signoff-13, drc-5 |
 | 1.0, 1.1, 1.2, 2.0 and 2.1 rebuilt from this checkout | byte for byte | DEFs, netlists, SPEF and views equal, GDS equal in layout | rebuild-3 |
-| release run from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, record 19 of 19, power and ir failed on the 'tool:' rows; layout byte-identical with g30-1, stand-in passed | release-8 |
-| CI (`.ci/run`) with the 3.0 step | about 30 minutes | 29 minutes, every step passed, 16.3 GB of disk at the peak | ci-5 |
+| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, record 20 of 20, 1 h 3 min from an empty build; layout byte-identical with g30-1 | release-9 |
+| CI (`.ci/run`) with the 3.0 step | about 30 minutes | 36 minutes on this machine (ci-5: 29 minutes with the same steps), every step passed, 16.5 GB of disk at the peak | ci-6 |
 
 ## Releases
 
@@ -62,19 +63,13 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 - 2.1, the 1.15 GHz grade of 2.0 at 870 ps, a physical drop-in on 2.0's outline, pins, bumps and clock insertion:
   SIGNOFF PASS, runs signoff-10 (layout g21-8, sources of 2b86472) and release-7 (clean clone of ddff9d6 signed off
   at 09ec83f); identified by commit d14c3d4. It stays the 1.15 GHz grade of 2.0; its ten drc draws are drc-4.
-- 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: not signed off, power and
-  ir open on 'tool:' rows with `make power-3.0` standing in; runs signoff-11 (layout g30-1, sources of 585fdbf,
-  SIGNOFF OPEN) and release-8 (clean clone of 2bab1a5 signed off at c414990); identified by commit b057cbf, which
-  records release-8 and ci-4 (the latest commit that changes the release's build is 2f8a38a, the release target's
-  recipe). signoff-12 tried power and ir again with the same command and met the same stop. CI's free-space check
-  came later (234c709, ci-5) and changes no release output.
+- 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: SIGNOFF PASS, runs
+  signoff-13 (layout g30-1, sources of 585fdbf) and release-9 (clean clone of fe188de), on the limits file of 3.0;
+  identified by the commit that records release-9 and ci-6. The runs on the limits file of 1.0 to 2.1 (signoff-11,
+  release-8, signoff-12) stopped on its 128x64 estimate (design review, R30-7).
 
 ## Open items
 
-- Release 3.0's power and ir checks stop on the locked limits' estimate for the withdrawn 128x64 shape ('tool:'
-  rows in `signoff/pending`); `make power-3.0` stands in with the same figures less that entry, so 3.0 is not signed
-  off and its release run fails on the open items (design review, R30-7). Both checks were tried again in
-  signoff-12, with the same stop.
 - 3.0's VSS drop keeps about 0.1% to the 3% limit at the north edge of the channel store's second channel, where the
   north row of VSS bumps covers only the die's top 2.88 um (R30-8; Power grid, section Release 3.0).
 - The figures of 3.0's power and drop rest on the SRAM estimates and the macros' typical-only views, so they are
@@ -111,7 +106,7 @@ The flow needs the `signoff` command, which is the project's sign-off, and OpenR
 The synthesis, layout, simulation and equivalence tools, and which of them runs each step, are in `tools/README.rst`.
 `build/` may be a link to a cache folder, since every result rebuilds from the committed files.
 
-- Test command (CI): `make ci`; it needs 20 GB free where `build/` lies (16.3 GB at the peak in ci-5) and checks
+- Test command (CI): `make ci`; it needs 20 GB free where `build/` lies (16.5 GB at the peak in ci-6) and checks
   that first (`make ci-disk`, `CI_DISK_GB`)
 - Sign-off of 3.0 from a clean checkout to GDS, with the project's checks, views and the whole sign-off run:
   `make signoff-3.0`; `make signoff-2.1`, `make signoff-2.0`, `make signoff`,
