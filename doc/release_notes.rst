@@ -33,7 +33,7 @@ the stand-in's power and drop to the last digit, since the entry left out named 
 rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. Commit 234c709 makes CI check the build's free
 space first (20 GB; 16.3 GB at the peak, ci-5), after a CI run failed on a full disk. The specification, the
 floorplan, the power grid and the integration notes each have a section Release 3.0, and the design review table has
-rows R30-1 to R30-11. Release 3.0 is identified by the commit that records release-9 and ci-6; the repository
+rows R30-1 to R30-11. Release 3.0 is identified by commit 743827b, which records release-9 and ci-6; the repository
 holds no tag for it.
 
 .. figure:: layout_3_0.png
