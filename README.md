@@ -65,8 +65,8 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   at 09ec83f); identified by commit d14c3d4. It stays the 1.15 GHz grade of 2.0; its ten drc draws are drc-4.
 - 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: SIGNOFF PASS, runs
   signoff-13 (layout g30-1, sources of 585fdbf) and release-9 (clean clone of fe188de), on the limits file of 3.0;
-  identified by commit 743827b, which records release-9 and ci-6. The runs on the limits file of 1.0 to 2.1 (signoff-11,
-  release-8, signoff-12) stopped on its 128x64 estimate (design review, R30-7).
+  identified by commit 743827b, which records release-9 and ci-6. The runs on the limits file of 1.0 to 2.1
+  (signoff-11, release-8, signoff-12) stopped on its 128x64 estimate (design review, R30-7).
 
 ## Open items
 
