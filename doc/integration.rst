@@ -1039,7 +1039,7 @@ the outline, pins, bump sources and clock insertion are 3.0's own. The RTL is 1.
 bench and model are 1.1's, and the design file is ``rebank/design.json``. The layout is that of run g30-1 (sources of
 commit 585fdbf), built by ``make flow-3.0`` under ``build/release_3.0``, and its LEF, Liberty and SDC views are
 committed in ``views/release_3.0`` (commit d58fa7c). ``make signoff-3.0`` runs the sign-off of
-``signoff/sunshiner_srs_3_0.toml``, and ``make handoff-3.0`` gathers the GDS, LEF, Liberty SS and FF, netlist, SPEF of
+``signoff/sunshiner_srs_3_0.toml``, which signs 3.0 off (signoff-13, and release-9 with the release bars), and ``make handoff-3.0`` gathers the GDS, LEF, Liberty SS and FF, netlist, SPEF of
 both corners and SDC, with their checksums, in ``build/release_3.0/views``.
 
 Memories
@@ -1164,8 +1164,8 @@ The Liberty views ``views/release_3.0/sunshiner_srs_slow.lib`` (SS) and ``views/
 (FF), each written in a session of its own, and the SDC view ``views/release_3.0/sunshiner_srs.sdc`` replace 2.0's.
 The constraints are 2.0's, ``constraints/func.sdc`` and ``constraints/shift_2_0.sdc``, unchanged, so every port budget,
 clock, mode, uncertainty and derate stays. The block keeps the margins that 2.0 gave the SoC, setup at least 25 ps at
-SS and hold at least 6 ps, as goals of its sign-off configuration: signoff-11 read +34.7 ps
-of setup at SS (func, in the covariance products) and +14.8 ps of hold at FF. The flow closed g30-1 at +30.0 ps, the
+SS and hold at least 6 ps, as goals of its sign-off configuration: signoff-13 and the release run release-9 read
++34.7 ps of setup at SS (func, in the covariance products) and +14.8 ps of hold at FF. The flow closed g30-1 at +30.0 ps, the
 threshold recovery's guard, and +15.4 ps at FF on the extracted layout. The recovery leaves many paths near its guard,
 so the SoC must time the block with the 3.0 views.
 
