@@ -1033,14 +1033,14 @@ Release 3.0
 -----------
 
 Release 3.0 is the 1.1 function on the memory release that withdraws the 128x64 single-port shape as well as the
-256x64. Both stores are rebuilt from 23 macros of the one remaining shape, fakeram7_256x32, with every read latency
-of the specification unchanged, at 952 ps on a new outline. It is not a drop-in: the SoC gives it a new slot, and
-the outline, pins, bump sources and clock insertion are 3.0's own. The RTL is 1.1's with ``rebank/rtl.patch``, the
-bench and model are 1.1's, and the design file is ``rebank/design.json``. The layout is that of run g30-1 (sources of
-commit 585fdbf), built by ``make flow-3.0`` under ``build/release_3.0``, and its LEF, Liberty and SDC views are
-committed in ``views/release_3.0`` (commit d58fa7c). ``make signoff-3.0`` runs the sign-off of
-``signoff/sunshiner_srs_3_0.toml``, which signs 3.0 off (signoff-13, and release-9 with the release bars), and ``make handoff-3.0`` gathers the GDS, LEF, Liberty SS and FF, netlist, SPEF of
-both corners and SDC, with their checksums, in ``build/release_3.0/views``.
+256x64. Both stores are rebuilt from 23 macros of the one remaining shape, fakeram7_256x32, with every read latency of
+the specification unchanged, at 952 ps on a new outline. It is not a drop-in: the SoC gives it a new slot, and the
+outline, pins, bump sources and clock insertion are 3.0's own. The RTL is 1.1's with ``rebank/rtl.patch``, the bench
+and model are 1.1's, and the design file is ``rebank/design.json``. The layout is that of run g30-1 (sources of commit
+585fdbf), built by ``make flow-3.0`` under ``build/release_3.0``, and its LEF, Liberty and SDC views are committed in
+``views/release_3.0`` (commit d58fa7c). ``make signoff-3.0`` runs the sign-off of ``signoff/sunshiner_srs_3_0.toml``,
+which signs 3.0 off (signoff-13, and release-9 with the release bars), and ``make handoff-3.0`` gathers the GDS, LEF,
+Liberty SS and FF, netlist, SPEF of both corners and SDC, with their checksums, in ``build/release_3.0/views``.
 
 Memories
 ~~~~~~~~
