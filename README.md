@@ -97,6 +97,10 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 - Stuck-at coverage was not measured.
 - The bench cannot see at the ports that the core uses the default rank limit between a core reset and its first
   pull. The rtl check proves the reset value.
+- A make started by hand beside a running sign-off run can restage the sources that the run reads: in signoff-13,
+  `make ir-trial-3.0` copied and patched `build/release_3.0/src` again 39 s into the whole run, after the Makefile had
+  changed. The files written were the same byte for byte and release-9 repeated every check alone, but nothing stops
+  it; run such makes in a separate clone (as design review D20-9 says for two makes).
 - The open items of the earlier releases are listed in the release notes.
 
 ## Build and test
