@@ -280,6 +280,9 @@ What is open in 3.0
 - The stores' unread flags drive only the stores' assertions, and the unit testbenches' own mutant probe left two
   survivors that change only an illegal access or the read data while no read is valid (R30-9).
 - The three mutant survivors are those of 1.1 to 2.1, and change nothing that the interface defines (mutants-1).
+- A make started by hand beside a running sign-off run can restage the sources that the run reads, as
+  ``make ir-trial-3.0`` did 39 s into signoff-13 with the same files; release-9 repeated every check alone. Such makes
+  belong in a separate clone (design review, D20-9).
 
 Release 2.1
 -----------
