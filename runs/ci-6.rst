@@ -27,3 +27,30 @@ step was slower by about the same share on this machine, with nothing else heavy
 against 57 s, the mutants 395 s against 335 s, the 1.0 placement's equivalence 71 s against 61 s, the detailed
 router's first iteration 11 s against 10 s of wall time with 80 s against 66 s of CPU. So the run is about 30 minutes
 of work on the machine of ci-5 and 36 on this one; the project's own CI run times it again.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+signoff-11 and release-8 ran no CI; the CI runs beside them were ci-4 and ci-5, on the limits file of 1.0 to 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ci-5 (234c709, limits file of 1.0 to 2.1)
+     - ci-6 (fe188de, limits file of 3.0)
+   * - verdict
+     - every step passed
+     - every step passed
+   * - 3.0 lock, design and bench (``ci-3.0-checks``)
+     - SIGNOFF PARTIAL, 3 passed
+     - SIGNOFF PARTIAL, 3 passed
+   * - 3.0 final netlist equal to the RTL, chains
+     - equivalent; 24 chains of 573 to 574
+     - equivalent; 24 chains of 573 to 574
+   * - duration
+     - 29 min 17 s
+     - 36 min 11 s (every step slower by a similar share on this machine)
+   * - disk at the peak
+     - 16.3 GB
+     - 16.5 GB
