@@ -15,7 +15,7 @@ module align_fit (
   // Pass control from cov_pass
   //   pass_busy    a UE is in the pass (clock enable of the datapath)
   //   res_begin    pulse: resource res_id starts, phase and slope return to 0 and CONFIG is latched;
-  //                resource 0 also starts a new UE and clears the final phases and slopes
+  //                resource 0 also starts a new UE and clears the pass's final phases and slopes
   //   beat_tag_*   tag of the beat in the channel-store read register, in the cycle of rd_valid:
   //                beat_ref marks a reference beat that only feeds the correlator, beat_last the last
   //                resource beat of a group
@@ -41,7 +41,7 @@ module align_fit (
   output logic [2:0]   rot_group,
   output logic [127:0] rot_data,
 
-  // Final phase p_8 and slope v_8 of resource r in [16r+15:16r]
+  // Final phase p_8 and slope v_8 of resource r in [16r+15:16r], of the last completed pass
   output logic [63:0]  align_phase,
   output logic [63:0]  align_slope
 );
@@ -341,6 +341,8 @@ module align_fit (
   logic [1:0]         loop_res;
   logic               table_load;
   logic [3:0]         table_group;
+  logic [63:0]        pass_phase;
+  logic [63:0]        pass_slope;
 
   assign phase_error = angle - phase;
   assign slope_next = slope + 16'(phase_error >>> ki);
@@ -355,8 +357,8 @@ module align_fit (
       slope <= 16'h0000;
       loop_res <= 2'd0;
       table_group <= 4'd0;
-      align_phase <= '0;
-      align_slope <= '0;
+      pass_phase <= '0;
+      pass_slope <= '0;
     end else if (res_begin) begin
       kp <= cfg_kp;
       ki <= cfg_ki;
@@ -366,8 +368,8 @@ module align_fit (
       loop_res <= res_id;
       table_group <= 4'd0;
       if (res_id == 2'd0) begin
-        align_phase <= '0;
-        align_slope <= '0;
+        pass_phase <= '0;
+        pass_slope <= '0;
       end
     end else if (angle_valid) begin
       // The loop stays at zero phase and slope while alignment is off
@@ -381,10 +383,29 @@ module align_fit (
       if (angle_group == 3'd7) begin
         for (int r = 0; r < 4; r++) begin
           if (loop_res == 2'(r)) begin
-            align_phase[16 * r +: 16] <= align_en ? phase_next : 16'h0000;
-            align_slope[16 * r +: 16] <= align_en ? slope_next : 16'h0000;
+            pass_phase[16 * r +: 16] <= align_en ? phase_next : 16'h0000;
+            pass_slope[16 * r +: 16] <= align_en ? slope_next : 16'h0000;
           end
         end
+      end
+    end
+  end
+
+  // Final words of the last completed pass. The pass's words move here when pass_busy falls, so that a read
+  // during the next pass still returns the last completed one. The gated clock stops with pass_busy, so these
+  // registers run on the free clock.
+  logic pass_busy_delayed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_busy_delayed <= 1'b0;
+      align_phase <= '0;
+      align_slope <= '0;
+    end else begin
+      pass_busy_delayed <= pass_busy;
+      if (pass_busy_delayed && !pass_busy) begin
+        align_phase <= pass_phase;
+        align_slope <= pass_slope;
       end
     end
   end
