@@ -54,6 +54,7 @@ module ch_ingest (
   logic drop_current;
   logic drop_new;
   logic cut;
+  logic drop_ue;
 
   assign take = ch_valid && ch_ready;
   assign start = take && ch_first;
@@ -63,6 +64,7 @@ module ch_ingest (
   assign drop_current = cont && (ch_last ? !complete : full);
   assign drop_new = start && ch_last;
   assign cut = start && in_ue;
+  assign drop_ue = cut || drop_current;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,13 +134,15 @@ module ch_ingest (
       s0_complete <= 1'b0;
       s0_index <= 10'd0;
     end else begin
-      s0_write <= start || cont;
+      s0_write <= (start && !drop_new) || (cont && !drop_current);
       s0_complete <= complete;
       s0_index <= start ? 10'd0 : count;
     end
   end
 
-  // Store write register: bank {resource, group[2]}, word {group[1:0], receive port}
+  // Store write register: bank {resource, group[2]}, word {group[1:0], receive port}. The beats of a UE that
+  // the beat at the pins drops are never written, because the pass releases the first bank in the next cycle and
+  // a later write of that bank's last word would leave it marked unread.
   always_ff @(posedge gated_clk) begin
     st_wr_data <= s0_data;
   end
@@ -152,7 +156,7 @@ module ch_ingest (
       ue_num_res <= 2'd0;
       ue_tag <= 8'd0;
     end else begin
-      st_wr_en <= s0_write;
+      st_wr_en <= s0_write && !drop_ue;
       st_wr_bank <= s0_index[9:7];
       st_wr_addr <= s0_index[6:0];
       ue_valid <= s0_complete;
