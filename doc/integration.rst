@@ -241,12 +241,12 @@ logic leaves reset, and the first transfer can be taken at the next edge. The ri
 stays 0 for the time given in the table.
 
 Every transfer on the west and east edges is a valid/ready handshake in core_clk (Sunshiner-SRS interface, sections
-Channel ingest (west) and Scheduler port (east)). ch_ready falls in the cycle after ch_last and stays low until the
-block has read the whole UE. sch_rsp_valid is a single-cycle pulse with no backpressure, so the scheduler must take
-every response in the cycle it is offered. Inside the block, the core and the ring exchange CONFIG and the status
-snapshot through four-phase handshakes whose request and acknowledge levels cross in two-flop synchronizers. At the
-ring this shows only as the age of the status registers, at most about 20 ring_clk cycles, and as the few cycles
-before a CONFIG write reaches the core.
+Channel ingest (west) and Scheduler port (east)). ch_ready is low in the cycle after every beat with ch_last, and
+after a complete UE until the block has read the whole UE. sch_rsp_valid is a single-cycle pulse with no backpressure,
+so the scheduler must take every response in the cycle it is offered. Inside the block, the core and the ring exchange
+CONFIG and the status snapshot through four-phase handshakes whose request and acknowledge levels cross in two-flop
+synchronizers. At the ring this shows only as the age of the status registers, at most about 20 ring_clk cycles, and
+as the few cycles before a CONFIG write reaches the core.
 
 Register ring
 ~~~~~~~~~~~~~

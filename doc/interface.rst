@@ -181,13 +181,15 @@ resources has 256N beats. Resource 0 is the reference. A two-port resource carri
 
 * The UE is *complete* when ch_last is taken on beat 255, 511, 767 or 1023. Its resource count is then known.
 * A UE whose ch_last falls on any other beat, or whose 1,024th beat has no ch_last, is dropped whole, on that beat. The
-  framing error counter counts it. Beats that follow, up to the next ch_first, are taken and discarded.
+  framing error counter counts it. Beats that follow, up to the next ch_first, are taken and discarded without being
+  counted, a ch_last among them included.
 * A beat with ch_first while a UE is in progress drops that UE (framing error) and starts a new one with this beat.
 * ch_first and ch_last on one beat is a one-beat UE, which is dropped.
 * After a core reset, and after a complete UE, beats are taken and discarded until the next ch_first. Such beats
   are not counted as framing errors.
-* ch_ready falls in the cycle after ch_last is taken and stays low until the alignment and covariance pass has read
-  the whole UE. After a dropped UE it rises again in the next cycle. ch_ready is low while the core is in reset.
+* ch_ready is low in the cycle after every taken beat with ch_last. After a complete UE it stays low until the
+  alignment and covariance pass has read the whole UE, otherwise it is high again in the next cycle. A drop by
+  ch_first or by the 1,024th beat leaves it high. ch_ready is low while the core is in reset.
 
 The estimator may hold ch_valid high across UEs: the beat after ch_last is not taken until ch_ready rises again.
 
