@@ -198,8 +198,8 @@ Scheduler port (east)
 
 Every sch_req_* input goes straight into a flop, and every sch_rsp_* output and sch_req_ready come straight from a
 flop. A request taken at a rising edge enters a two-entry queue one cycle later. sch_req_ready is high only while the
-queue and the input register could hold two more requests, so the request that may arrive in the cycle after ready
-falls is always taken. Requests are served in the order taken.
+queue and the input register could hold two more requests, so a request taken at the last edge at which it is high
+always has room. Requests are served in the order taken.
 
 **Search.** A search takes the oldest complete UE that no search has taken. Tags count up modulo 256. Let
 d = (sch_req_tag - UE tag) mod 256.
