@@ -223,6 +223,8 @@ d = (sch_req_tag - UE tag) mod 256.
    * - d in 128 to 255 (the request is older than the UE)
      - Answered *error*. The UE is kept for a later request.
 
+The first row that applies gives the outcome.
+
 A search evaluates every allowed job (resource, rank, TPMI) on all 8 groups and answers with the job of the highest
 capacity. A job is allowed when its rank minus one is at most both sch_req_max_rank and the RANK_LIMIT that the core
 holds (new in release 1.1; section Register ring), its resource exists, a two-port resource's rank is at most 2, and
@@ -249,6 +251,8 @@ rank sch_req_rank + 1, with the same tie rule.
      - *no candidate*
    * - otherwise
      - *ok* with the best SRI, TPMI, rank and capacity at that rank
+
+The first row that applies gives the outcome.
 
 An override that follows a search in the queue waits for that search to complete, so it always sees the capacities of
 the searches taken before it. A search answered *error* writes no capacities and leaves the last completed search as it
