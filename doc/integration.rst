@@ -245,8 +245,8 @@ Channel ingest (west) and Scheduler port (east)). ch_ready is low in the cycle a
 after a complete UE until the block has read the whole UE. sch_rsp_valid is a single-cycle pulse with no backpressure,
 so the scheduler must take every response in the cycle it is offered. Inside the block, the core and the ring exchange
 CONFIG and the status snapshot through four-phase handshakes whose request and acknowledge levels cross in two-flop
-synchronizers. At the ring this shows only as the age of the status registers, at most about 20 ring_clk cycles, and
-as the few cycles before a CONFIG write reaches the core.
+synchronizers. At the ring this shows only as the age of the status registers, at most 20 ring_clk cycles, and as the
+few cycles before a CONFIG write reaches the core.
 
 Register ring
 ~~~~~~~~~~~~~

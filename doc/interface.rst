@@ -278,11 +278,11 @@ A packet is 48 bits.
      - data
 
 The node registers every packet and sends it on one ring_clk cycle later. A request whose node ID equals ring_id is
-answered in place: a read request leaves as a read response with the register's value, and a write request is carried
-out and leaves as a write acknowledge with the data written. Every other packet, including responses and
-acknowledges that carry this node's ID, is passed on unchanged. A read of an address not listed reads 0, and a write
-to it or to a read-only register changes nothing and is still acknowledged. While ring_rst_n is asserted, and in the
-cycle it is released, ring_out_valid is 0 and packets are dropped.
+answered in place: a read request leaves as a read response with the register's value, and a write request is
+carried out and leaves as a write acknowledge carrying the request's data field unchanged. Every other packet,
+including responses and acknowledges that carry this node's ID, is passed on unchanged. A read of an address not
+listed reads 0, and a write to it or to a read-only register changes nothing and is still acknowledged. While
+ring_rst_n is asserted, and in the cycle it is released, ring_out_valid is 0 and packets are dropped.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ cycle it is released, ring_out_valid is 0 and packets are dropped.
      - [15:0] final loop phase, [31:16] final loop slope of resource r in the last completed pass. Resource 0 reads 0.
 
 Registers 0x02 to 0x0B are a snapshot of core_clk state. The ring refreshes the snapshot continuously through a
-four-phase handshake, so a value is at most about 20 ring_clk cycles old. While the core is in reset, STATUS reads
+four-phase handshake, so a value is at most 20 ring_clk cycles old. While the core is in reset, STATUS reads
 CORE_IN_RESET = 1 and every other snapshot bit reads 0.
 
 The core holds its own copy of CONFIG. It pulls the copy through a four-phase handshake after its own reset and
