@@ -227,8 +227,9 @@ interface, section Resets).
    * - ring_rst_n
      - ring_clk
      - Returns CONFIG to its defaults (KP 2, KI 5, ALIGN_EN 1) and marks it changed, so the core pulls the defaults.
-       ring_out_valid is 0 while the reset is low and in the cycle it is released, so every packet that reaches the
-       node then is dropped. The core keeps working, and a search in progress completes.
+       Packets that reach the node around the reset are dropped, and the status registers read the core's reset
+       values for a few cycles after it (Sunshiner-SRS interface, section Resets). The core keeps working, and a
+       search in progress completes.
    * - test_mode = 1
      - both
      - Bypasses both synchronizers, so each reset port drives its domain's reset directly. The bypass is built from
@@ -238,15 +239,15 @@ The ready registers of the two core_clk ports, ch_ready and sch_req_ready, are r
 stage. They fall three or four core_clk edges after core_rst_n falls, one cycle before the logic behind them is
 reset, so that no port takes a transfer into logic in reset. After the reset ends they rise at the edge at which the
 logic leaves reset, and the first transfer can be taken at the next edge. The ring has no ready, and ring_out_valid
-stays 0 for the time given in the table.
+is 0 for the packets that a ring reset drops.
 
 Every transfer on the west and east edges is a valid/ready handshake in core_clk (Sunshiner-SRS interface, sections
 Channel ingest (west) and Scheduler port (east)). ch_ready is low in the cycle after every beat with ch_last, and
 after a complete UE until the block has read the whole UE. sch_rsp_valid is a single-cycle pulse with no backpressure,
 so the scheduler must take every response in the cycle it is offered. Inside the block, the core and the ring exchange
 CONFIG and the status snapshot through four-phase handshakes whose request and acknowledge levels cross in two-flop
-synchronizers. At the ring this shows only as the age of the status registers, at most 20 ring_clk cycles, and as the
-few cycles before a CONFIG write reaches the core.
+synchronizers. At the ring this shows as the age of the status registers, at most 20 ring_clk cycles outside a ring
+reset, and as the few cycles before a CONFIG write reaches the core.
 
 Register ring
 ~~~~~~~~~~~~~

@@ -281,8 +281,9 @@ The node registers every packet and sends it on one ring_clk cycle later. A requ
 answered in place: a read request leaves as a read response with the register's value, and a write request is
 carried out and leaves as a write acknowledge carrying the request's data field unchanged. Every other packet,
 including responses and acknowledges that carry this node's ID, is passed on unchanged. A read of an address not
-listed reads 0, and a write to it or to a read-only register changes nothing and is still acknowledged. While
-ring_rst_n is asserted, and in the cycle it is released, ring_out_valid is 0 and packets are dropped.
+listed reads 0, and a write to it or to a read-only register changes nothing and is still acknowledged. Packets that
+reach the node from the fourth ring_clk edge after ring_rst_n falls to the third edge after it rises, one edge later
+where a synchronizer flop resolves late, are dropped, and ring_out_valid is 0 for them.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +329,8 @@ ring_rst_n is asserted, and in the cycle it is released, ring_out_valid is 0 and
      - [15:0] final loop phase, [31:16] final loop slope of resource r in the last completed pass. Resource 0 reads 0.
 
 Registers 0x02 to 0x0B are a snapshot of core_clk state. The ring refreshes the snapshot continuously through a
-four-phase handshake, so a value is at most 20 ring_clk cycles old. While the core is in reset, STATUS reads
-CORE_IN_RESET = 1 and every other snapshot bit reads 0.
+four-phase handshake, so a value is at most 20 ring_clk cycles old, except just after a ring reset (section Resets).
+While the core is in reset, STATUS reads CORE_IN_RESET = 1 and every other snapshot bit reads 0.
 
 The core holds its own copy of CONFIG. It pulls the copy through a four-phase handshake after its own reset and
 whenever the ring marks CONFIG changed (a write to CONFIG, or a ring reset). Until the first pull completes, the core
@@ -398,8 +399,9 @@ to idle before the reset ends.
        The ingest discards beats until the next ch_first.
    * - ring_rst_n alone
      - CONFIG returns to its defaults (RANK_LIMIT to 3 from release 1.1) and is marked changed, so the core pulls the
-       defaults. Ring packets are dropped until the reset ends. The core keeps working, and a search in progress
-       completes.
+       defaults. Packets around the reset are dropped (section Register ring). The core keeps working, and a search
+       in progress completes. For up to 10 ring_clk cycles after ring_rst_n rises, registers 0x03 to 0x0B read 0
+       and STATUS reads 1 and then 0, whatever the core holds.
    * - both
      - Everything returns to its reset state.
 
