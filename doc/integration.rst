@@ -221,9 +221,9 @@ interface, section Resets).
    * - core_rst_n
      - core_clk
      - Clears the UE in progress, the channel store's contents, the request queue, the search, the lanes, the
-       capacity-valid flag and the core's counters. A response that was due is not sent. The ring keeps its
-       registers and reads CORE_IN_RESET = 1 in STATUS, and the core pulls CONFIG again after the reset. The ingest
-       then discards beats until the next ch_first.
+       capacity-valid flag and the core's counters. A response still due when the logic is reset is not sent. The ring
+       keeps its registers and reads CORE_IN_RESET = 1 in STATUS, and the core pulls CONFIG again after the reset. The
+       ingest then discards beats until the next ch_first.
    * - ring_rst_n
      - ring_clk
      - Returns CONFIG to its defaults (KP 2, KI 5, ALIGN_EN 1) and marks it changed, so the core pulls the defaults.

@@ -308,8 +308,8 @@ where a synchronizer flop resolves late, are dropped, and ring_out_valid is 0 fo
      - STATUS
      - RO
      - [0] CORE_IN_RESET. [1] COV_COMPLETE: the oldest complete UE that no search has taken has all its covariances
-       written. [2] SEARCH_BUSY: a search or override is in progress. [3] CAP_VALID: a search has completed since
-       core reset.
+       written. [2] SEARCH_BUSY: a search paired with its UE, or an override, is being evaluated. A search waiting
+       for its UE reads 0. [3] CAP_VALID: a search has completed since core reset.
    * - 0x03
      - UE_COUNT
      - RO
@@ -393,10 +393,12 @@ to idle before the reset ends.
      - effect
    * - core_rst_n alone
      - Clears the UE in progress, the channel store's contents, the request queue, the search, the lanes, the
-       capacity-valid flag and the core's counters. ch_ready and sch_req_ready fall. A response that was due is not
-       sent. The ring keeps its registers, reports CORE_IN_RESET, and the core pulls CONFIG again after the reset; until
-       that pull completes the core uses the defaults (KP 2, KI 5, ALIGN_EN 1 and, from release 1.1, RANK_LIMIT 3).
-       The ingest discards beats until the next ch_first.
+       capacity-valid flag and the core's counters. ch_ready and sch_req_ready fall. Until the logic is reset, one
+       cycle after ch_ready and sch_req_ready fall, the block runs on: a response can still be sent, and transfers
+       taken then are cleared with the rest. A response still due when the logic is reset is not sent. The ring keeps
+       its registers, reports CORE_IN_RESET, and the core pulls CONFIG again after the reset; until that pull
+       completes the core uses the defaults (KP 2, KI 5, ALIGN_EN 1 and, from release 1.1, RANK_LIMIT 3). The ingest
+       discards beats until the next ch_first.
    * - ring_rst_n alone
      - CONFIG returns to its defaults (RANK_LIMIT to 3 from release 1.1) and is marked changed, so the core pulls the
        defaults. Packets around the reset are dropped (section Register ring). The core keeps working, and a search
