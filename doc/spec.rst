@@ -674,9 +674,10 @@ write at the next edge, each its transmit port's 32 bits.
 
 **Read.** The pass issues a read with rd_en, the bank and the word. The issue register takes them, the bank's address
 register takes the word one cycle later, the bank's four macros are read at the next edge, and a registered one-hot
-select steers the 4:1 AND-OR mux into the read register. rd_valid and rd_data follow rd_en by 3 cycles. For resource
-0 the pass reads one beat every 3 cycles. For a later resource it reads the reference beat (bank 0) and then the
-resource beat (bank k) of the same group and receive port in consecutive cycles, which never meet in one bank.
+select steers the 4:1 AND-OR mux into the read register. rd_valid and rd_data follow the issue register by 3 cycles
+(rd_en by 4). For resource 0 the pass reads one beat every 3 cycles. For a later resource it reads the reference beat
+(bank 0) and then the resource beat (bank k) of the same group and receive port in consecutive cycles, which never
+meet in one bank.
 
 **Reads against writes.** A read that the issue register holds in cycle t and a write presented in cycle t meet at
 one macro edge and must not name the same bank. The ingest takes a new UE only after the pass has read the whole
