@@ -83,8 +83,9 @@ absent and disallowed jobs as invalid.
 **Streaming.** The next UE's ingest overlaps the search, because the channel store is free once the pass has read it.
 The next UE's pass overlaps it too, resource by resource, as the search releases the covariance store. Its search can
 start as soon as its UE is complete and the previous search has finished, and its rounds wait only if the pass has not
-yet written a resource they read. In a stream of four-resource UEs the interval between responses is therefore the
-search time.
+yet written a resource they read. The channel store holds one UE, though, so the ingest takes the next UE only after
+the pass has read the whole store. In a stream of four-resource UEs the interval between responses is therefore the
+search time up to 6 lanes, and the ingest and pass time, about 4,950 cycles, at 7 and 8 lanes.
 
 **Rank override.** The sequencer scans the valid capacity words of the requested rank (words of resource 0 to 3, TPMI
 ascending) and answers with the best. From release 1.1, an override whose rank is above the RANK_LIMIT that the core
@@ -571,8 +572,9 @@ macros.
 
 **Search time.** A four-resource, four-port UE with the full codebook and max rank 4 has 248 jobs, which take
 ceil(248 / LANES) rounds of 128 cycles plus the fill (pairing, the first broadcast, the lane latency of the last group
-and the answer). The limit is 33,400 lane-cycles, search cycles times LANES, for the search alone and for the interval
-between responses in a stream. The room left for the fill is the limit over LANES less the rounds.
+and the answer). The limit is 33,400 lane-cycles, search cycles times LANES, for the search alone, and from 2 to 6
+lanes for the interval between responses in a stream (section Streaming). The room left for the fill is the limit over
+LANES less the rounds.
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +617,8 @@ count, and whether the fill stays within the 163 cycles of the tightest case, 7 
 
 **Pass time.** One beat every three cycles gives 768 cycles per resource. Between groups the pass waits for the
 accumulators to drain and for the loop's next phase, about 24 cycles, so a resource takes about 960 cycles and four
-resources about 3,850. It overlaps the previous search and is paced by the covariance-store release, so it
-does not set the stream interval.
+resources about 3,850. It overlaps the previous search and is paced by the covariance-store release. With the ingest
+in front of it, it sets the stream interval at 7 and 8 lanes (section Streaming).
 
 **Ingest.** 1,024 beats at one beat a cycle.
 
