@@ -70,7 +70,8 @@ The noise therefore travels with its UE. When all 8 groups of a resource are wri
 this UE.
 
 **Pairing.** A search request takes the oldest complete UE with the rules in the interface page. Reserved codes,
-tag and resource-count mismatches are answered there.
+tag and resource-count mismatches are answered there. A pass runs to its end for every complete UE, one that pairing
+drops included, and sets the ALIGN registers.
 
 **Search.** The sequencer lists the allowed jobs in the order resource, rank, TPMI and deals them out LANES at a time.
 Each deal is a *round* of 128 cycles: 8 slots of 16 cycles, one per group. In slot g the covariance store broadcasts the
