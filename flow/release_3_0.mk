@@ -173,7 +173,12 @@ $(D30_FINAL_GDS): $(D30)/final/gds_inputs.sha $(D30_FINAL_DB)
 	    $(addprefix --lef ,$(D30_LAYOUT_LEFS)) $(addprefix --gds ,$(D30_CELL_GDS)) --black-box 'fakeram7_.*' \
 	    --top $(TOP) --output $@ 2>&1 | tee $(D30)/final/gds.log
 
-# Hand-off views, each corner in a session of its own
+# Hand-off views, each corner in a session of its own, in functional mode and then in scan shift mode, where
+# scan_in, scan_en and scan_out are timed. views.tcl names its files and library after the block and corner only,
+# so the shift sessions write into a folder of their own and make renames their views and libraries. That folder
+# also holds a copy of D30_SHIFT_SDC, which sources the copy of SHIFT_SDC without driver lines beside it.
+D30_SHIFT_VIEWS_DIR := $(D30_VIEWS_DIR)/shift
+
 views-3.0: $(D30_VIEWS_DIR)/done
 
 $(D30_VIEWS_DIR)/inputs.sha: $(D30_FINAL_DB) FORCE
@@ -188,6 +193,23 @@ $(D30_VIEWS_DIR)/done: $(D30_VIEWS_DIR)/inputs.sha $(D30_FINAL_DB)
 	    PLATFORM_DIR=$(D30_PLATFORM) STAGE_DIR=$(D30_VIEWS_DIR) FINAL_DIR=$(D30)/final CORNERS=$$corner VIEWS="$$*" \
 	    VIEWS_SDC=$$sdc THREADS=$(THREADS) $(PINNED) $(PNR) flow/views.tcl 2>&1 | tee $(D30_VIEWS_DIR)/views_$${corner}_$$1.log; \
 	done
+	rm -rf $(D30_SHIFT_VIEWS_DIR)
+	mkdir -p $(D30_SHIFT_VIEWS_DIR)
+	$(PYTHON) scripts/sdc_without_drivers.py $(SHIFT_SDC) $(D30_SHIFT_VIEWS_DIR)/$(notdir $(SHIFT_SDC))
+	cp $(D30_SHIFT_SDC) $(D30_SHIFT_VIEWS_DIR)/
+	set -e; for view in "slow liberty" "fast liberty" "slow sdc"; do \
+	    set -- $$view; corner=$$1; shift; \
+	    sdc=$$([ "$$*" = sdc ] && echo $(D30_SHIFT_SDC) || echo $(D30_SHIFT_VIEWS_DIR)/$(notdir $(D30_SHIFT_SDC))); \
+	    PLATFORM_DIR=$(D30_PLATFORM) STAGE_DIR=$(D30_SHIFT_VIEWS_DIR) FINAL_DIR=$(D30)/final CORNERS=$$corner VIEWS="$$*" \
+	    VIEWS_SDC=$$sdc THREADS=$(THREADS) $(PINNED) $(PNR) flow/views.tcl 2>&1 \
+	    | tee $(D30_VIEWS_DIR)/views_shift_$${corner}_$$1.log; \
+	done
+	set -e; for corner in slow fast; do \
+	    sed 's/^library ($(TOP)_'$$corner') {$$/library ($(TOP)_shift_'$$corner') {/' \
+	        $(D30_SHIFT_VIEWS_DIR)/$(TOP)_$$corner.lib > $(D30_VIEWS_DIR)/$(TOP)_shift_$$corner.lib; \
+	    grep -q '^library ($(TOP)_shift_'$$corner') {$$' $(D30_VIEWS_DIR)/$(TOP)_shift_$$corner.lib; \
+	done
+	cp $(D30_SHIFT_VIEWS_DIR)/$(TOP).sdc $(D30_VIEWS_DIR)/$(TOP)_shift.sdc
 	cp $(D30_FINAL_NETLIST) $(D30)/final/$(TOP)_slow.spef $(D30)/final/$(TOP)_fast.spef $(D30_VIEWS_DIR)/
 	touch $@
 
@@ -195,15 +217,16 @@ $(D30_VIEWS_DIR)/done: $(D30_VIEWS_DIR)/inputs.sha $(D30_FINAL_DB)
 handoff-3.0: $(D30_VIEWS_DIR)/done $(D30_FINAL_GDS)
 	cp $(D30_FINAL_GDS) $(D30_VIEWS_DIR)/
 	cd $(D30_VIEWS_DIR) && sha256sum $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef \
-	    $(TOP)_fast.spef $(TOP).sdc > sha256.txt
+	    $(TOP)_fast.spef $(TOP).sdc $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib $(TOP)_shift.sdc > sha256.txt
 
 D30_VIEWS_COMMITTED := views/release_3.0
+D30_VIEW_FILES = $(VIEW_FILES) $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib $(TOP)_shift.sdc
 
 views-3.0-commit: views-3.0
 	@mkdir -p $(D30_VIEWS_COMMITTED)
-	cp $(addprefix $(D30_VIEWS_DIR)/,$(VIEW_FILES)) $(D30_VIEWS_COMMITTED)/
+	cp $(addprefix $(D30_VIEWS_DIR)/,$(D30_VIEW_FILES)) $(D30_VIEWS_COMMITTED)/
 	$(PYTHON) scripts/views_manifest.py --target views-3.0 --title "Hand-off views of release 3.0" \
-	    $(addprefix $(D30_VIEWS_COMMITTED)/,$(VIEW_FILES)) > $(D30_VIEWS_COMMITTED)/README.rst.new
+	    $(addprefix $(D30_VIEWS_COMMITTED)/,$(D30_VIEW_FILES)) > $(D30_VIEWS_COMMITTED)/README.rst.new
 	mv $(D30_VIEWS_COMMITTED)/README.rst.new $(D30_VIEWS_COMMITTED)/README.rst
 
 # Checks of the placement: the flow gate, threshold share, the withdrawn shapes, and the floorplan with the

@@ -9,7 +9,13 @@ import sys
 # What the layout is built from: a change here outside a commit would make the named commit wrong
 LAYOUT_SOURCES = ["rtl", "constraints", "flow/*.tcl", "tools/synth.tcl", "design.json", "Makefile", "eco"]
 
+# The shift views' suffixes come first, since the first suffix that matches names the writer.
 WRITERS = {
+    "_shift_slow.lib": "Liberty timing model of the scan shift mode at SS (slow corner), written by write_timing_model"
+                       " from the shift constraints",
+    "_shift_fast.lib": "Liberty timing model of the scan shift mode at FF (fast corner), written by write_timing_model"
+                       " from the shift constraints",
+    "_shift.sdc": "the block's constraints in scan shift mode, written by write_sdc from the shift constraints",
     ".lef": "LEF abstract, written by write_abstract_lef at the slow corner",
     "_slow.lib": "Liberty timing model at SS (slow corner), written by write_timing_model in a session of its own",
     "_fast.lib": "Liberty timing model at FF (fast corner), written by write_timing_model in a session of its own",

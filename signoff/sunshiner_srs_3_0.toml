@@ -78,7 +78,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of a chain segment for half a cycle where the chain crosses between ring_clk and core_clk flops"
 
-# Committed hand-off views of 3.0, each equal to the one that make views-3.0 rebuilds from the 3.0 layout
+# Committed hand-off views of 3.0, functional and scan shift, each equal to the one that make views-3.0 rebuilds
+# from the 3.0 layout
 [[rebuilt]]
 committed = "views/release_3.0/sunshiner_srs.lef"
 built = "build/release_3.0/views/sunshiner_srs.lef"
@@ -94,6 +95,18 @@ built = "build/release_3.0/views/sunshiner_srs_fast.lib"
 [[rebuilt]]
 committed = "views/release_3.0/sunshiner_srs.sdc"
 built = "build/release_3.0/views/sunshiner_srs.sdc"
+
+[[rebuilt]]
+committed = "views/release_3.0/sunshiner_srs_shift_slow.lib"
+built = "build/release_3.0/views/sunshiner_srs_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/release_3.0/sunshiner_srs_shift_fast.lib"
+built = "build/release_3.0/views/sunshiner_srs_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/release_3.0/sunshiner_srs_shift.sdc"
+built = "build/release_3.0/views/sunshiner_srs_shift.sdc"
 
 # Targets of 3.0: the SoC's margins of 2.0 on a die of at most 35,300 um2. Power and leakage are reported
 # against 2.0 and have no goal: the three added macros draw about 8 mW more at TT, which the standard cells
