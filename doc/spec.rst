@@ -56,7 +56,8 @@ Operation of one UE
 
 **Ingest.** The ingest writes each beat into the channel store at bank {resource, group[2]} and word
 {group[1:0], receive port}, and keeps the noise variance of each resource and group (taken on receive port 0) in a
-register. Framing follows the interface page. When ch_last completes a UE, the ingest hands the UE (tag and resource
+register. A beat reaches the store two cycles after it is taken, and no beat of a UE is written once the UE is
+dropped, those still in the two write registers included. Framing follows the interface page. When ch_last completes a UE, the ingest hands the UE (tag and resource
 count) to the pass and the sequencer, and ch_ready stays low until the pass has read the whole store.
 
 **Alignment and covariance pass.** The pass starts on a UE once it is complete. It handles the resources in order.
@@ -152,8 +153,9 @@ For each non-reference resource the loop starts with phase p_0 = 0 and slope v_0
   p_(g+1) = (p_g + v_(g+1) + (e_g >>> KP)) mod 2^16
 
 KP and KI come from CONFIG and are latched at the start of the resource. With ALIGN_EN = 0 every p_g and v_g is 0.
-The final p_8 and v_8 of each resource go to the ALIGN registers. A resource that the last pass did not have reads 0
-there, and a core reset clears all four. CONFIG should change only while no complete UE waits for its pass, because
+The final p_8 and v_8 of each resource are held until the pass ends (pass_busy falls) and then go to the ALIGN
+registers together, so that they hold the last completed pass while the next one runs. A resource that the last pass
+did not have reads 0 there, and a core reset clears all four. CONFIG should change only while no complete UE waits for its pass, because
 a change during a pass applies from the next resource on.
 
 Group g of resource k is derotated by p_g. p_(g+1) must be in the derotator before the first beat of group g+1 reaches
