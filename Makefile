@@ -105,7 +105,7 @@ check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest 
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds
 	! $(PYTHON) scripts/check_slvt.py tests/cases/slvt_heavy.v
 	! $(PYTHON) scripts/check_disk.py build --need-gb 1e12
-	! $(PYTHON) scripts/flow_gate.py tests/cases/gate_bad.rpt --pending /dev/null
+	! $(PYTHON) scripts/flow_gate.py --stage placed tests/cases/gate_bad.rpt --pending /dev/null
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.v
 	! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn.def
 	! $(PYTHON) scripts/check_withdrawn.py $(BUILD)/selftest/withdrawn.gds
@@ -222,7 +222,7 @@ ci-disk:
 	$(PYTHON) scripts/check_disk.py build --need-gb $(CI_DISK_GB)
 
 gate: $(PLACE_DB)
-	$(PYTHON) scripts/flow_gate.py $(BUILD)/place/gate.rpt --pending signoff/pending
+	$(PYTHON) scripts/flow_gate.py --stage placed $(BUILD)/place/gate.rpt --pending signoff/pending
 
 # The flow at full size through detailed routing and the final netlist, which must equal the RTL, and the
 # scan chains' count and balance in the final DEF. The chain check reads the placement's chain report and the

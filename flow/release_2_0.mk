@@ -154,7 +154,7 @@ views-2.0-commit: views-2.0
 # Checks of the placement: the flow gate, threshold share, the withdrawn shape, and the floorplan with the
 # west pins' bus order and the densest region at 85%
 gate-2.0: $(D20_PLACE_DB)
-	$(PYTHON) scripts/flow_gate.py $(D20)/place/gate.rpt --pending signoff/pending
+	$(PYTHON) scripts/flow_gate.py --stage placed $(D20)/place/gate.rpt --pending signoff/pending
 
 checks-2.0: $(D20_PLACE_DB)
 	$(PYTHON) scripts/check_slvt.py $(D20_NETLIST) $(D20)/place/$(TOP).def

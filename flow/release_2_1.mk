@@ -186,7 +186,7 @@ views-2.1-commit: views-2.1
 # Checks of the placement: the flow gate, threshold share, the withdrawn shape, and the floorplan with the
 # west pins' bus order and the densest region at 85%
 gate-2.1: $(D21_PLACE_DB)
-	$(PYTHON) scripts/flow_gate.py $(D21)/place/gate.rpt --pending signoff/pending
+	$(PYTHON) scripts/flow_gate.py --stage placed $(D21)/place/gate.rpt --pending signoff/pending
 
 checks-2.1: $(D21_PLACE_DB)
 	$(PYTHON) scripts/check_slvt.py $(D21_NETLIST) $(D21)/place/$(TOP).def

@@ -234,7 +234,7 @@ views-3.0-commit: views-3.0
 D30_ROW_DENSITY := 74
 
 gate-3.0: $(D30_PLACE_DB)
-	$(PYTHON) scripts/flow_gate.py $(D30)/place/gate.rpt --pending signoff/pending
+	$(PYTHON) scripts/flow_gate.py --stage placed $(D30)/place/gate.rpt --pending signoff/pending
 
 checks-3.0: $(D30_PLACE_DB)
 	$(PYTHON) scripts/check_slvt.py $(D30_NETLIST) $(D30)/place/$(TOP).def
