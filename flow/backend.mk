@@ -53,6 +53,60 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha $(ROUTE_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/final ROUTE_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) \
 	$(PINNED) $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
 
+# Gate reports of the routed and the final layout
+# Each report is written from the saved database, its parasitics and the router's rule check report, in
+# three sessions side by side: the timing of each corner in both modes, and the wires. A rule gives
+# GATE_STAGE, GATE_DB, GATE_SPEF (with % for the corner), GATE_DRC and GATE_ENV.
+GATE_CORNERS := slow fast
+GATE_TCL := flow/layout_gate_timing.tcl flow/layout_gate_wires.tcl
+
+define layout_gate
+rm -f $@ $(addprefix $(dir $@),$(GATE_CORNERS:%=timing_%.rpt) wires.rpt)
+pids=""; \
+for corner in $(GATE_CORNERS); do \
+    $(GATE_ENV) STAGE_DIR=$(dir $@) LAYOUT_DB=$(GATE_DB) SPEF=$(subst %,$$corner,$(GATE_SPEF)) CORNERS=$$corner \
+        $(PINNED) $(PNR) flow/layout_gate_timing.tcl > $(dir $@)timing_$$corner.log 2>&1 & pids="$$pids $$!"; \
+done; \
+$(GATE_ENV) STAGE_DIR=$(dir $@) LAYOUT_DB=$(GATE_DB) DRC_REPORT=$(GATE_DRC) $(PINNED) $(PNR) \
+    flow/layout_gate_wires.tcl > $(dir $@)wires.log 2>&1 & pids="$$pids $$!"; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+tail -n 3 $(addprefix $(dir $@),$(GATE_CORNERS:%=timing_%.log) wires.log); exit $$status
+{ echo "stage $(GATE_STAGE)"; cat $(addprefix $(dir $@),$(GATE_CORNERS:%=timing_%.rpt) wires.rpt); } > $@
+endef
+
+.PHONY: gate-routed gate-final
+
+gate-routed: $(BUILD)/gate_routed/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage routed $< --pending signoff/pending
+
+gate-final: $(BUILD)/gate_final/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage final $< --pending signoff/pending
+
+$(BUILD)/gate_routed/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(BUILD)/route/$(TOP).spef $(BUILD)/route/drc.rpt \
+	    $(GATE_TCL) $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(BUILD)/gate_routed/gate.rpt: GATE_STAGE = routed
+$(BUILD)/gate_routed/gate.rpt: GATE_DB = $(ROUTE_DB)
+$(BUILD)/gate_routed/gate.rpt: GATE_SPEF = $(BUILD)/route/$(TOP).spef
+$(BUILD)/gate_routed/gate.rpt: GATE_DRC = $(BUILD)/route/drc.rpt
+$(BUILD)/gate_final/gate.rpt: GATE_STAGE = final
+$(BUILD)/gate_final/gate.rpt: GATE_DB = $(FINAL_DB)
+$(BUILD)/gate_final/gate.rpt: GATE_SPEF = $(BUILD)/final/$(TOP)_%.spef
+$(BUILD)/gate_final/gate.rpt: GATE_DRC = $(BUILD)/route/drc.rpt
+$(BUILD)/gate_routed/gate.rpt $(BUILD)/gate_final/gate.rpt: GATE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC) \
+    SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS)
+
+$(BUILD)/gate_routed/gate.rpt: $(BUILD)/gate_routed/inputs.sha $(ROUTE_DB)
+	$(layout_gate)
+
+$(BUILD)/gate_final/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef $(BUILD)/route/drc.rpt \
+	    $(GATE_TCL) $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(BUILD)/gate_final/gate.rpt: $(BUILD)/gate_final/inputs.sha $(FINAL_DB)
+	$(layout_gate)
+
 # GDS
 # The SRAMs have no layout in the kit, so they stay empty cells, which sign-off reads as black boxes.
 gds: $(FINAL_GDS)
