@@ -68,6 +68,26 @@ $(ECO_FINAL_DB): $(ECO_DIR)/final/inputs.sha $(ECO_ROUTE_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(ECO_DIR)/final ROUTE_DB=$(ECO_ROUTE_DB) SDC_FILE=$(FUNC_SDC) \
 	SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) $(PINNED) $(PNR) flow/final.tcl 2>&1 | tee $(ECO_DIR)/final/final.log
 
+# Gate report of the 1.1 layout, with the rule check of the ECO's own detailed route
+.PHONY: eco-gate
+
+eco-gate: $(ECO_DIR)/gate_final/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage final $< --pending signoff/pending
+
+$(ECO_DIR)/gate_final/inputs.sha: $(ECO_FINAL_DB) FORCE
+	$(call stamp,$(ECO_FINAL_DB) $(ECO_DIR)/final/$(TOP)_slow.spef $(ECO_DIR)/final/$(TOP)_fast.spef \
+	    $(ECO_DIR)/route/drc.rpt $(GATE_TCL) $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/gate_final/gate.rpt: GATE_STAGE = final
+$(ECO_DIR)/gate_final/gate.rpt: GATE_DB = $(ECO_FINAL_DB)
+$(ECO_DIR)/gate_final/gate.rpt: GATE_SPEF = $(ECO_DIR)/final/$(TOP)_%.spef
+$(ECO_DIR)/gate_final/gate.rpt: GATE_DRC = $(ECO_DIR)/route/drc.rpt
+$(ECO_DIR)/gate_final/gate.rpt: GATE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+    THREADS=$(THREADS)
+
+$(ECO_DIR)/gate_final/gate.rpt: $(ECO_DIR)/gate_final/inputs.sha $(ECO_FINAL_DB)
+	$(layout_gate)
+
 eco-gds: $(ECO_FINAL_GDS)
 
 $(ECO_DIR)/final/gds_inputs.sha: $(ECO_FINAL_DB) FORCE

@@ -163,6 +163,39 @@ checks-2.0: $(D20_PLACE_DB)
 	    --first-placement $(D20)/place/$(TOP)_global_place.def --settings $(wildcard flow/*.tcl) --west-bus-order --utilization 70 \
 	    --max-region-density 85 -- $(D20)/place/$(TOP).def
 
+# Gate reports of the routed layout, with the route stage's parasitics, and of the final layout after
+# recovery, which keeps the routed wires and so the route stage's rule check
+.PHONY: gate-routed-2.0 gate-final-2.0
+
+gate-routed-2.0: $(D20)/gate_routed/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage routed $< --pending signoff/pending
+
+gate-final-2.0: $(D20)/gate_final/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage final $< --pending signoff/pending
+
+$(D20)/gate_routed/inputs.sha: $(D20_ROUTE_DB) FORCE
+	$(call stamp,$(D20_ROUTE_DB) $(D20)/route/$(TOP).spef $(D20)/route/drc.rpt \
+	    $(GATE_TCL) $(D20_BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(D20)/gate_routed/gate.rpt: GATE_STAGE = routed
+$(D20)/gate_routed/gate.rpt: GATE_DB = $(D20_ROUTE_DB)
+$(D20)/gate_routed/gate.rpt: GATE_SPEF = $(D20)/route/$(TOP).spef
+$(D20)/gate_final/gate.rpt: GATE_STAGE = final
+$(D20)/gate_final/gate.rpt: GATE_DB = $(D20_FINAL_DB)
+$(D20)/gate_final/gate.rpt: GATE_SPEF = $(D20)/final/$(TOP)_%.spef
+$(D20)/gate_routed/gate.rpt $(D20)/gate_final/gate.rpt: GATE_DRC = $(D20)/route/drc.rpt
+$(D20)/gate_routed/gate.rpt $(D20)/gate_final/gate.rpt: GATE_ENV = $(D20_ENV)
+
+$(D20)/gate_routed/gate.rpt: $(D20)/gate_routed/inputs.sha $(D20_ROUTE_DB)
+	$(layout_gate)
+
+$(D20)/gate_final/inputs.sha: $(D20_FINAL_DB) FORCE
+	$(call stamp,$(D20_FINAL_DB) $(D20)/final/$(TOP)_slow.spef $(D20)/final/$(TOP)_fast.spef $(D20)/route/drc.rpt \
+	    $(GATE_TCL) $(D20_BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(D20)/gate_final/gate.rpt: $(D20)/gate_final/inputs.sha $(D20_FINAL_DB)
+	$(layout_gate)
+
 # The early sign-off checks on the placed DEF
 early-2.0: $(D20_PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)/release_2.0

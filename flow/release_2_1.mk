@@ -195,6 +195,39 @@ checks-2.1: $(D21_PLACE_DB)
 	    --first-placement $(D21)/place/$(TOP)_global_place.def --settings $(wildcard flow/*.tcl) --west-bus-order --utilization 70 \
 	    --max-region-density 85 -- $(D21)/place/$(TOP).def
 
+# Gate reports of the routed layout, with the route stage's parasitics, and of the final layout after
+# recovery, which keeps the routed wires and so the route stage's rule check
+.PHONY: gate-routed-2.1 gate-final-2.1
+
+gate-routed-2.1: $(D21)/gate_routed/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage routed $< --pending signoff/pending
+
+gate-final-2.1: $(D21)/gate_final/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage final $< --pending signoff/pending
+
+$(D21)/gate_routed/inputs.sha: $(D21_ROUTE_DB) FORCE
+	$(call stamp,$(D21_ROUTE_DB) $(D21)/route/$(TOP).spef $(D21)/route/drc.rpt \
+	    $(GATE_TCL) $(D21_BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(D21)/gate_routed/gate.rpt: GATE_STAGE = routed
+$(D21)/gate_routed/gate.rpt: GATE_DB = $(D21_ROUTE_DB)
+$(D21)/gate_routed/gate.rpt: GATE_SPEF = $(D21)/route/$(TOP).spef
+$(D21)/gate_final/gate.rpt: GATE_STAGE = final
+$(D21)/gate_final/gate.rpt: GATE_DB = $(D21_FINAL_DB)
+$(D21)/gate_final/gate.rpt: GATE_SPEF = $(D21)/final/$(TOP)_%.spef
+$(D21)/gate_routed/gate.rpt $(D21)/gate_final/gate.rpt: GATE_DRC = $(D21)/route/drc.rpt
+$(D21)/gate_routed/gate.rpt $(D21)/gate_final/gate.rpt: GATE_ENV = $(D21_ENV)
+
+$(D21)/gate_routed/gate.rpt: $(D21)/gate_routed/inputs.sha $(D21_ROUTE_DB)
+	$(layout_gate)
+
+$(D21)/gate_final/inputs.sha: $(D21_FINAL_DB) FORCE
+	$(call stamp,$(D21_FINAL_DB) $(D21)/final/$(TOP)_slow.spef $(D21)/final/$(TOP)_fast.spef $(D21)/route/drc.rpt \
+	    $(GATE_TCL) $(D21_BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(D21)/gate_final/gate.rpt: $(D21)/gate_final/inputs.sha $(D21_FINAL_DB)
+	$(layout_gate)
+
 # The early sign-off checks on the placed DEF
 early-2.1: $(D21_PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)/release_2.1

@@ -243,6 +243,39 @@ checks-3.0: $(D30_PLACE_DB)
 	    --first-placement $(D30)/place/$(TOP)_global_place.def --settings $(wildcard flow/*.tcl) --west-bus-order \
 	    --row-density $(D30_ROW_DENSITY) --max-region-density 85 -- $(D30)/place/$(TOP).def
 
+# Gate reports of the routed layout, with the route stage's parasitics, and of the final layout after
+# recovery, which keeps the routed wires and so the route stage's rule check
+.PHONY: gate-routed-3.0 gate-final-3.0
+
+gate-routed-3.0: $(D30)/gate_routed/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage routed $< --pending signoff/pending
+
+gate-final-3.0: $(D30)/gate_final/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage final $< --pending signoff/pending
+
+$(D30)/gate_routed/inputs.sha: $(D30_ROUTE_DB) FORCE
+	$(call stamp,$(D30_ROUTE_DB) $(D30)/route/$(TOP).spef $(D30)/route/drc.rpt \
+	    $(GATE_TCL) $(D30_BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(D30)/gate_routed/gate.rpt: GATE_STAGE = routed
+$(D30)/gate_routed/gate.rpt: GATE_DB = $(D30_ROUTE_DB)
+$(D30)/gate_routed/gate.rpt: GATE_SPEF = $(D30)/route/$(TOP).spef
+$(D30)/gate_final/gate.rpt: GATE_STAGE = final
+$(D30)/gate_final/gate.rpt: GATE_DB = $(D30_FINAL_DB)
+$(D30)/gate_final/gate.rpt: GATE_SPEF = $(D30)/final/$(TOP)_%.spef
+$(D30)/gate_routed/gate.rpt $(D30)/gate_final/gate.rpt: GATE_DRC = $(D30)/route/drc.rpt
+$(D30)/gate_routed/gate.rpt $(D30)/gate_final/gate.rpt: GATE_ENV = $(D30_ENV)
+
+$(D30)/gate_routed/gate.rpt: $(D30)/gate_routed/inputs.sha $(D30_ROUTE_DB)
+	$(layout_gate)
+
+$(D30)/gate_final/inputs.sha: $(D30_FINAL_DB) FORCE
+	$(call stamp,$(D30_FINAL_DB) $(D30)/final/$(TOP)_slow.spef $(D30)/final/$(TOP)_fast.spef $(D30)/route/drc.rpt \
+	    $(GATE_TCL) $(D30_BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(D30)/gate_final/gate.rpt: $(D30)/gate_final/inputs.sha $(D30_FINAL_DB)
+	$(layout_gate)
+
 # The early sign-off checks on the placed DEF
 early-3.0: $(D30_PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)/release_3.0

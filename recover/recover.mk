@@ -46,6 +46,26 @@ $(REC_FINAL_DB): $(REC_DIR)/final/inputs.sha $(REC_ROUTE_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(REC_DIR)/final ROUTE_DB=$(REC_ROUTE_DB) SDC_FILE=$(FUNC_SDC) \
 	SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) $(PINNED) $(PNR) flow/final.tcl 2>&1 | tee $(REC_DIR)/final/final.log
 
+# Gate report of the 1.2 layout. The swap keeps every wire of 1.1, so the rule check is the ECO's.
+.PHONY: recover-gate
+
+recover-gate: $(REC_DIR)/gate_final/gate.rpt
+	$(PYTHON) scripts/flow_gate.py --stage final $< --pending signoff/pending
+
+$(REC_DIR)/gate_final/inputs.sha: $(REC_FINAL_DB) FORCE
+	$(call stamp,$(REC_FINAL_DB) $(REC_DIR)/final/$(TOP)_slow.spef $(REC_DIR)/final/$(TOP)_fast.spef \
+	    $(ECO_DIR)/route/drc.rpt $(GATE_TCL) $(BACKEND_TCL),$(TOOL_VERSIONS))
+
+$(REC_DIR)/gate_final/gate.rpt: GATE_STAGE = final
+$(REC_DIR)/gate_final/gate.rpt: GATE_DB = $(REC_FINAL_DB)
+$(REC_DIR)/gate_final/gate.rpt: GATE_SPEF = $(REC_DIR)/final/$(TOP)_%.spef
+$(REC_DIR)/gate_final/gate.rpt: GATE_DRC = $(ECO_DIR)/route/drc.rpt
+$(REC_DIR)/gate_final/gate.rpt: GATE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+    THREADS=$(THREADS)
+
+$(REC_DIR)/gate_final/gate.rpt: $(REC_DIR)/gate_final/inputs.sha $(REC_FINAL_DB)
+	$(layout_gate)
+
 recover-gds: $(REC_FINAL_GDS)
 
 $(REC_DIR)/final/gds_inputs.sha: $(REC_FINAL_DB) FORCE
