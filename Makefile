@@ -224,11 +224,11 @@ ci-disk:
 gate: $(PLACE_DB)
 	$(PYTHON) scripts/flow_gate.py --stage placed $(BUILD)/place/gate.rpt --pending signoff/pending
 
-# The flow at full size through detailed routing and the final netlist, which must equal the RTL, and the
-# scan chains' count and balance in the final DEF. The chain check reads the placement's chain report and the
-# final DEF, which it does not name as prerequisites, so it runs after them: under make -j it had started
-# before the flow and failed on the missing report.
-ci-flow: gate checks equiv-place $(FINAL_DB) equiv-route
+# The flow at full size through detailed routing and the final netlist, which must equal the RTL, the gates of
+# the placed, routed and final layouts, and the scan chains' count and balance in the final DEF. The chain
+# check reads the placement's chain report and the final DEF, which it does not name as prerequisites, so it
+# runs after them: under make -j it had started before the flow and failed on the missing report.
+ci-flow: gate gate-routed gate-final checks equiv-place $(FINAL_DB) equiv-route
 	$(MAKE) --no-print-directory scan-check
 
 # Release 1.1: the patched sources through sign-off's lock, design and bench checks (release 1.2 has the same
@@ -243,10 +243,11 @@ ci-eco-checks: eco-src
 ci-eco: $(FINAL_DB)
 	$(MAKE) --no-print-directory eco
 
-# Release 1.2: the threshold swap on the 1.1 layout that ci-eco made, through the final stage, and the 1.2
-# netlist's equivalence with the patched RTL (after ci-eco-checks, which makes the patched copy it reads)
+# Release 1.2: the threshold swap on the 1.1 layout that ci-eco made, through the final stage, the 1.2
+# netlist's equivalence with the patched RTL (after ci-eco-checks, which makes the patched copy it reads), and
+# the gates of the final 1.1 and 1.2 layouts
 ci-recover: ci-eco ci-eco-checks
-	$(MAKE) --no-print-directory recover-final recover-equiv
+	$(MAKE) --no-print-directory recover-final recover-equiv eco-gate recover-gate
 
 ci-early: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)

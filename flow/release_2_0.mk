@@ -262,10 +262,10 @@ signoff-2.0: eco-synth checks-2.0 final-checks-2.0 views-2.0 picture-2.0
 	$(MAKE) --no-print-directory leakage-2.0
 
 # Continuous integration: the 2.0 flow at full size through routing, recovery and the final netlist, its gate,
-# floorplan checks and early sign-off checks on the placement, the final netlist's equivalence with the patched
-# RTL, then the chains in the final DEF. The equivalence is a prerequisite rather than a second make, so that no
-# two makes rewrite the same input stamp at once under make -j.
-ci-2.0: gate-2.0 checks-2.0 early-2.0 equiv-2.0
+# floorplan checks and early sign-off checks on the placement, the gates of the routed and final layouts, the
+# final netlist's equivalence with the patched RTL, then the chains in the final DEF. The equivalence is a
+# prerequisite rather than a second make, so that no two makes rewrite the same input stamp at once under make -j.
+ci-2.0: gate-2.0 checks-2.0 early-2.0 gate-routed-2.0 gate-final-2.0 equiv-2.0
 	$(MAKE) --no-print-directory scan-check SCAN_REPORT=$(D20)/place/scan_chains.txt SCAN_DEF=$(D20_FINAL_DEF)
 
 # Pin tables of the integration notes for 2.0, from the final DEF; LAYOUT names its run

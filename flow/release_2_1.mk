@@ -358,9 +358,9 @@ ci-2.1-checks: src-2.1
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-2.1.log
 
 # Continuous integration: the 2.1 flow at full size through routing, recovery and the final netlist, its gate,
-# floorplan checks and early sign-off checks on the placement, the final netlist's equivalence with the 2.1
-# RTL, the views and the drop-in checks, then the chains in the final DEF
-ci-2.1: gate-2.1 checks-2.1 early-2.1 equiv-2.1 dropin-2.1
+# floorplan checks and early sign-off checks on the placement, the gates of the routed and final layouts, the
+# final netlist's equivalence with the 2.1 RTL, the views and the drop-in checks, then the chains in the final DEF
+ci-2.1: gate-2.1 checks-2.1 early-2.1 gate-routed-2.1 gate-final-2.1 equiv-2.1 dropin-2.1
 	$(MAKE) --no-print-directory scan-check SCAN_REPORT=$(D21)/place/scan_chains.txt SCAN_DEF=$(D21_FINAL_DEF)
 
 # Pin tables of the integration notes for 2.1, from the final DEF; LAYOUT names its run

@@ -406,7 +406,7 @@ ci-3.0-checks: src-3.0
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-3.0.log
 
 # Continuous integration: the 3.0 flow at full size through routing, recovery and the final netlist, its gate,
-# floorplan checks and early sign-off checks on the placement, the final netlist's equivalence with the 3.0
-# RTL, then the chains in the final DEF
-ci-3.0: gate-3.0 checks-3.0 early-3.0 equiv-3.0
+# floorplan checks and early sign-off checks on the placement, the gates of the routed and final layouts, the
+# final netlist's equivalence with the 3.0 RTL, then the chains in the final DEF
+ci-3.0: gate-3.0 checks-3.0 early-3.0 gate-routed-3.0 gate-final-3.0 equiv-3.0
 	$(MAKE) --no-print-directory scan-check SCAN_REPORT=$(D30)/place/scan_chains.txt SCAN_DEF=$(D30_FINAL_DEF)
