@@ -99,7 +99,7 @@ checks: $(PLACE_DB)
 FLOORPLAN_PARTS := aspect utilization orientation halo inside grid edge_rows keep_out pin_sides pin_middle pin_order \
     routing_layers power_layers region_density
 
-check-selftest: $(BUILD)/setup/done backend-selftest scan-selftest eco-selftest recover-selftest speed-selftest \
+check-selftest: $(BUILD)/setup/done backend-selftest gate-selftest scan-selftest eco-selftest recover-selftest speed-selftest \
     rebank-selftest
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/withdrawn_gds.py $(BUILD)/selftest/withdrawn.gds

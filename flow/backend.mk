@@ -21,7 +21,7 @@ CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7s
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 BACKEND_TCL := flow/corners.tcl flow/layers.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER)
 
-.PHONY: cts route final gds views timing-record picture backend-selftest
+.PHONY: cts route final gds views timing-record picture backend-selftest gate-selftest
 
 # Clock tree
 cts: $(CTS_DB)
@@ -200,3 +200,49 @@ backend-selftest: $(BUILD)/setup/done
 	! $(PYTHON) scripts/drc_windows.py empty=tests/cases 2>&1 | tee $(BUILD)/selftest/drc_windows.log
 	grep -q "no window GDS" $(BUILD)/selftest/drc_windows.log
 	@echo "backend-selftest: every check failed on its bad input"
+
+# The flow gate must fail on each bad report, and the wire check on a small database with a net cut in two, a
+# net without wire, a marker and a rule violation
+GATE_SELFTEST := $(BUILD)/selftest/gate
+
+gate-selftest: $(BUILD)/setup/done
+	@mkdir -p $(GATE_SELFTEST)
+	$(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed.rpt --pending /dev/null > $(GATE_SELFTEST)/good.log
+	! $(PYTHON) scripts/flow_gate.py --stage final tests/cases/gate_routed.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/stage.log
+	grep -q "^FAIL the report is of the routed layout" $(GATE_SELFTEST)/stage.log
+	! $(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed_hold_ff.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/hold.log
+	grep -q "^FAIL hold slack -4.2 ps in func mode at fast" $(GATE_SELFTEST)/hold.log
+	echo "flow_gate_routed_hold_func_fast hold at FF" > $(GATE_SELFTEST)/pending
+	$(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed_hold_ff.rpt --pending $(GATE_SELFTEST)/pending \
+	    > $(GATE_SELFTEST)/hold_pending.log
+	! $(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed_unrouted.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/unrouted.log
+	grep -q "^FAIL unrouted_nets 1" $(GATE_SELFTEST)/unrouted.log
+	! $(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed_open.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/open.log
+	grep -q "^FAIL open_nets 1" $(GATE_SELFTEST)/open.log
+	! $(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed_marker.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/marker.log
+	grep -q "^FAIL markers 1" $(GATE_SELFTEST)/marker.log
+	! $(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed_no_fast.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/section.log
+	grep -q "lacks section timing at fast" $(GATE_SELFTEST)/section.log
+	! $(PYTHON) scripts/flow_gate.py --stage routed tests/cases/gate_routed_bad_line.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/line.log
+	grep -q "cannot read the value of setup_slack_ps_func_slow" $(GATE_SELFTEST)/line.log
+	! $(PYTHON) scripts/flow_gate.py --stage routed $(GATE_SELFTEST)/missing.rpt --pending /dev/null \
+	    | tee $(GATE_SELFTEST)/missing.log
+	grep -q "^FAIL cannot read $(GATE_SELFTEST)/missing.rpt" $(GATE_SELFTEST)/missing.log
+	rm -f $(GATE_SELFTEST)/open_net.odb $(GATE_SELFTEST)/wires.rpt
+	PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(GATE_SELFTEST)/open_net.odb $(PNR) tests/cases/open_net_db.tcl \
+	    > $(GATE_SELFTEST)/open_net_db.log 2>&1
+	STAGE_DIR=$(GATE_SELFTEST) LAYOUT_DB=$(GATE_SELFTEST)/open_net.odb DRC_REPORT=tests/cases/router_drc.rpt \
+	    THREADS=$(THREADS) $(PNR) flow/layout_gate_wires.tcl > $(GATE_SELFTEST)/wires.log 2>&1
+	grep -qx "markers 1" $(GATE_SELFTEST)/wires.rpt
+	grep -qx "router_violations 1" $(GATE_SELFTEST)/wires.rpt
+	grep -qx "unrouted_nets 1" $(GATE_SELFTEST)/wires.rpt
+	grep -qx "open_nets 1" $(GATE_SELFTEST)/wires.rpt
+	grep -q "^open n_open: terminals in 2 groups" $(GATE_SELFTEST)/open_nets.rpt
+	@echo "gate-selftest: every check failed on its bad input"
