@@ -134,3 +134,9 @@ The synthesis, layout, simulation and equivalence tools, and which of them runs 
   `make model-selftest`
 - Project checks: `make checks final-checks check-selftest`, timing record: `make timing-record`, pin tables of the
   integration notes: `make doc-pins LAYOUT=<run>`
+- Flow gates, which CI runs on every layout it builds: `make gate gate-routed gate-final` for the placed, routed and
+  final 1.0 layout, `make eco-gate recover-gate` for 1.1 and 1.2, and `make gate-3.0 gate-routed-3.0 gate-final-3.0`
+  (and the same for 2.0 and 2.1). The routed and final reports hold setup and hold in both modes at SS and FF on the
+  extracted layout, the markers in the database, the router's rule violations, and the signal nets whose wires leave
+  a terminal apart. A negative slack passes only under a row of `signoff/pending` such as `flow_gate_routed_hold` or,
+  for one mode and corner, `flow_gate_final_setup_func_slow`
