@@ -213,7 +213,7 @@ ci: ci-disk check-selftest
 
 ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover ci-2.0 ci-2.1-checks ci-2.1 unit-3.0 ci-3.0-checks ci-3.0
 
-ci-function:
+ci-function: unit-front
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci-function | tee $(SIGNOFF_OUT)/ci-function.log
 	@! grep -q -e '^SIGNOFF FAIL' -e '^SIGNOFF ERROR' $(SIGNOFF_OUT)/ci-function.log

@@ -1,28 +1,32 @@
-# Unit testbenches of the 3.0 stores, in the simulator and in Verilator, run from the repository root
+# Unit testbenches of the 3.0 stores and of the front end on the 3.0 sources, in the simulator and in Verilator, run
+# from the repository root
 
 REBANK_UNIT_BUILD ?= build/rebank_unit
 REBANK_UNIT_SEEDS ?= 1 2 3
 REBANK_UNIT_THREADS ?= 4
-REBANK_UNIT_BENCHES := chan_store cov_store
-REBANK_UNIT_SOURCES = -f tests/rebank/$(1).f
+REBANK_UNIT_BENCHES := chan_store cov_store front
+REBANK_UNIT_SOURCES = $(REBANK_UNIT_CELLS_$(1)) -f tests/rebank/$(1).f
+REBANK_UNIT_CELLS_front = $(FRONT_CELL_MODELS)
 
-# Illegal-access runs, as plusarg:assertion. Each must fail on that assertion of the store.
+# Runs that must fail, as plusarg:message: illegal accesses, each on that assertion of the store, and the front
+# bench's own bad runs
 REBANK_UNIT_BAD_chan_store := unread:write_over_unread other_half:write_over_unread same_bank:read_write_same_bank
 REBANK_UNIT_BAD_cov_store := entry:write_entry_range word:read_word_range
+REBANK_UNIT_BAD_front = $(FRONT_BAD)
 
 # Good run: exit 0, a BENCH PASS line and no BENCH FAIL
 REBANK_UNIT_EXPECT_PASS = { test $(1) -eq 0 && grep -qx 'BENCH PASS' $(2) && ! grep -q 'BENCH FAIL' $(2) \
     && echo "pass: $(2)"; } || { echo "FAIL: $(2)"; tail -n 20 $(2); false; }
 
-# Illegal-access run: non-zero exit, the assertion named and no BENCH PASS
+# Bad run: non-zero exit, the message named and no BENCH PASS
 REBANK_UNIT_EXPECT_FAIL = { test $(1) -ne 0 && grep -q "$(3)" $(2) && ! grep -qx 'BENCH PASS' $(2) \
     && echo "failed as expected on $(3): $(2)"; } \
-    || { echo "FAIL: $(2) did not fail on the assertion $(3)"; tail -n 20 $(2); false; }
+    || { echo "FAIL: $(2) did not fail on $(3)"; tail -n 20 $(2); false; }
 
 .PHONY: unit-3.0 unit-3.0-sim unit-3.0-verilator
 
 unit-3.0: src-3.0 unit-3.0-sim unit-3.0-verilator
-	@echo "unit-3.0: both stores passed in both simulators, and every illegal access failed on its assertion"
+	@echo "unit-3.0: both stores and the front end passed in both simulators, and every bad run failed as it should"
 
 unit-3.0-sim: $(REBANK_UNIT_BENCHES:%=$(REBANK_UNIT_BUILD)/sim/%.pass)
 

@@ -10,4 +10,5 @@ rtl/ch_ingest.sv
 rtl/cov_pass.sv
 rtl/align_fit.sv
 rtl/cov_engine.sv
+tests/unit/front_chan_store.sv
 tests/unit/front_tb.sv

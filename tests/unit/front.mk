@@ -8,8 +8,9 @@ FRONT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,a
     asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 FRONT_SOURCES := $(FRONT_CELL_MODELS) -f tests/unit/front.f
 
-# Runs that must fail, as plusarg:message: a corrupted expectation, and a pass that does not wait for the loop
-FRONT_BAD := entry:BENCH.FAIL early:derotation_phase
+# Runs that must fail, as plusarg:message: a corrupted expectation, a pass that does not wait for the loop, and
+# ALIGN words expected to move when a pass starts
+FRONT_BAD := entry:BENCH.FAIL early:derotation_phase hold:ALIGN_R
 
 front_expect_pass = { test $(1) -eq 0 && grep -qx 'BENCH PASS' $(2) && ! grep -q 'BENCH FAIL' $(2) \
   && echo "pass: $(2)"; } \

@@ -1,10 +1,4 @@
-// Unit testbench of the front end: channel ingest, channel store, pass control, alignment fit, covariance engine and
-// covariance store, checked against the reference model.
-// Each run sends random UEs of 1 to 4 resources with malformed ones in between, resets the core once during an
-// ingest and once during a pass, and checks every covariance entry as it is written and again by a broadcast read,
-// the final phase and slope of each resource, the UE and framing-error counts, and the rules of ch_ready.
-// +bad=entry checks against one corrupted entry, and +bad=early lets the pass start each group without waiting for
-// the loop; both runs are expected to fail.
+// Unit testbench of the front end, from the channel ingest to the covariance store, against the reference model
 
 module front_tb;
 
@@ -94,7 +88,8 @@ module front_tb;
   logic         bc_valid;
   logic [191:0] bc_data;
 
-  // +bad=early: the pass sees the loop ready in every cycle
+  // Runs that must fail: +bad=entry checks one entry against a corrupted value, +bad=early lets the pass see the
+  // loop ready in every cycle, and +bad=hold expects the ALIGN words to move when a pass starts
   logic         early_phase = 1'b0;
 
   ch_ingest u_ingest (
@@ -123,10 +118,9 @@ module front_tb;
     .noise_value   (noise_value)
   );
 
-  chan_store u_chan_store (
+  front_chan_store u_chan_store (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (1'b0),
     .wr_en     (st_wr_en),
     .wr_bank   (st_wr_bank),
     .wr_addr   (st_wr_addr),
@@ -235,7 +229,9 @@ module front_tb;
 
   // Results and errors
   int errors = 0;
+  string test_name = "start";
   bit bad_entry = 1'b0;
+  bit bad_hold = 1'b0;
   int entries_checked = 0;
   int readback_checked = 0;
   int passes_checked = 0;
@@ -244,7 +240,7 @@ module front_tb;
 
   function automatic void fail(string what);
     errors++;
-    $display("ERROR at %0t: %s", $time, what);
+    $display("ERROR at %0t in %s: %s", $time, test_name, what);
     if (errors > 20) begin
       $display("BENCH FAIL");
       $fatal(1, "too many errors");
@@ -417,22 +413,94 @@ module front_tb;
     end
   end
 
-  // Final phase and slope of each resource, once the pass has read the whole UE
+  // ALIGN words, checked in every cycle: those of the last completed pass, which move in the cycle after
+  // pass_busy falls
+  logic [15:0]  held_phase [4] = '{0, 0, 0, 0};
+  logic [15:0]  held_slope [4] = '{0, 0, 0, 0};
+  int           held_resources = 0;
+  bit           busy_before = 1'b0;
+  bit           move_next = 1'b0;
+  expected_ue_t ending;
+  int           hold_cycles = 0;
+  int           shrink_cycles = 0;
+
   always @(posedge clk) begin
-    if (rst_n && store_free) begin
-      if (expected_passes.size() == 0) begin
-        fail("store_free with no pass expected");
-      end else begin
-        for (int r = 0; r < 4; r++) begin
-          if (align_phase[16 * r +: 16] !== expected_passes[0].phase[r]
-              || align_slope[16 * r +: 16] !== expected_passes[0].slope[r]) begin
-            fail($sformatf("resource %0d: phase %h slope %h, model %h %h", r, align_phase[16 * r +: 16],
-                           align_slope[16 * r +: 16], expected_passes[0].phase[r], expected_passes[0].slope[r]));
+    bit turned;
+    bit turned_beyond;
+
+    if (rst_n !== 1'b1) begin
+      for (int r = 0; r < 4; r++) begin
+        held_phase[r] = '0;
+        held_slope[r] = '0;
+      end
+      held_resources = 0;
+      busy_before = 1'b0;
+      move_next = 1'b0;
+    end else begin
+      if (move_next) begin
+        held_phase = ending.phase;
+        held_slope = ending.slope;
+        held_resources = ending.resources;
+        phases_turned += int'(ending.phase[1] != '0 || ending.phase[2] != '0 || ending.phase[3] != '0);
+        move_next = 1'b0;
+      end
+
+      for (int r = 0; r < 4; r++) begin
+        if (align_phase[16 * r +: 16] !== held_phase[r] || align_slope[16 * r +: 16] !== held_slope[r]) begin
+          fail($sformatf("ALIGN_R%0d: phase %h slope %h, last completed pass %h %h", r, align_phase[16 * r +: 16],
+                         align_slope[16 * r +: 16], held_phase[r], held_slope[r]));
+        end
+      end
+
+      // Hold cases: a pass in progress after one whose loops ended away from zero, and after one with such a
+      // loop in a resource that the pass in progress does not have
+      if (pass_busy && expected_passes.size() > 0) begin
+        turned = 1'b0;
+        turned_beyond = 1'b0;
+        for (int r = 1; r < 4; r++) begin
+          if (held_phase[r] != '0 || held_slope[r] != '0) begin
+            turned = 1'b1;
+            turned_beyond |= r >= expected_passes[0].resources;
           end
         end
-        passes_checked++;
-        phases_turned += int'(align_phase != '0);
-        void'(expected_passes.pop_front());
+        hold_cycles += int'(turned);
+        shrink_cycles += int'(turned_beyond);
+      end
+
+      // +bad=hold: the words are expected to move when the pass starts
+      if (pass_busy && !busy_before && bad_hold && expected_passes.size() > 0) begin
+        held_phase = expected_passes[0].phase;
+        held_slope = expected_passes[0].slope;
+      end
+
+      if (busy_before && !pass_busy) begin
+        if (expected_passes.size() == 0) begin
+          fail("a pass ended with no UE expected");
+        end else begin
+          ending = expected_passes.pop_front();
+          move_next = 1'b1;
+          passes_checked++;
+        end
+      end
+      busy_before = pass_busy;
+    end
+  end
+
+  // Channel-store rule: no write lands in a half bank whose last word has been written and not yet released
+  logic [7:0] unread_half = '0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      unread_half = '0;
+    end else begin
+      if (st_wr_en && unread_half[st_wr_bank]) begin
+        fail($sformatf("write of word %0d into half bank %0d, which holds unread data", st_wr_addr, st_wr_bank));
+      end
+      if (st_rel_en) begin
+        unread_half[st_rel_bank] = 1'b0;
+      end
+      if (st_wr_en && st_wr_addr == 7'd127) begin
+        unread_half[st_wr_bank] = 1'b1;
       end
     end
   end
@@ -704,6 +772,7 @@ module front_tb;
     COUNTS,
     RESET,
     DELAY,
+    TEST,
     RANDOM_SETUP
   } action_t;
 
@@ -717,6 +786,7 @@ module front_tb;
     bit      last;
     int      traffic;
     int      gap;
+    string   name;
   } step_t;
 
   step_t steps [$];
@@ -736,6 +806,11 @@ module front_tb;
     steps.push_back(step);
   endfunction
 
+  function automatic void add_test(string name);
+    add(TEST);
+    steps[$].name = name;
+  endfunction
+
   // A well-formed UE of so many resources
   function automatic void add_ue(int resources, int style, int traffic = -1, int gap = -1);
     add(MAKE, resources, style, 0, 0, 1'b0, 1'b0, traffic, gap);
@@ -750,7 +825,7 @@ module front_tb;
       gap_percent = step.gap;
     end
     // ch_valid stays high from one sending step to the next, across ch_last, and falls before any other step
-    if (step.action != MAKE && step.action != SEND && step.action != STRAY) begin
+    if (!(step.action inside {MAKE, SEND, STRAY, TEST})) begin
       @(negedge clk);
       ch_valid = 1'b0;
     end
@@ -770,6 +845,10 @@ module front_tb;
       COUNTS: check_counts($sformatf("step %0d", step.count));
       RESET: core_reset(step.count);
       DELAY: repeat (step.count) @(posedge clk);
+      TEST: begin
+        test_name = step.name;
+        $display("test %s at %0t", test_name, $time);
+      end
       default: begin
         cfg_kp = 4'($urandom_range(0, 7));
         cfg_ki = 4'($urandom_range(0, 9));
@@ -783,14 +862,18 @@ module front_tb;
   initial begin
     string bad;
     int    resources;
+    int    last_counts [$];
+    int    cut_counts [$];
 
     model = new(6);
     if ($value$plusargs("bad=%s", bad)) begin
       bad_entry = bad == "entry";
       early_phase = bad == "early";
+      bad_hold = bad == "hold";
     end
 
     // Four resources at full rate, then one of each size with gaps and broadcast traffic
+    add_test("sizes");
     add_ue(4, 1, 0, 0);
     add_ue(1, 0, 40, 20);
     add_ue(2, 1);
@@ -799,6 +882,7 @@ module front_tb;
 
     // Malformed UEs, each followed by a good one: too short, cut by ch_first, one beat, cut by a one-beat UE,
     // 1,024 beats without ch_last and stray beats after it, one beat short and one beat long
+    add_test("malformed");
     add(MAKE, 2, 0);
     add(SEND, .count(300));
     add_ue(1, 3);
@@ -821,7 +905,50 @@ module front_tb;
     add_ue(1, 1);
     add(COUNTS, .count(2));
 
+    // ALIGN words across passes: loops that end away from zero in a UE of four resources, then UEs of two and one
+    // resource, during whose passes the earlier words must stay
+    add(WAIT_IDLE, .traffic(20), .gap(0));
+    add_test("align_hold");
+    add_ue(4, 1);
+    add_ue(2, 1);
+    add_ue(1, 1);
+    add_ue(3, 1);
+
+    // Drops at the half-bank edges at one beat a cycle, each followed by a UE of two resources: ch_last on the
+    // last beat, a cut by ch_first, a cut by a one-beat UE, and 1,024 beats without ch_last. A dropped UE's last
+    // word of a half bank, if written after the release, would leave that half bank marked unread.
+    last_counts = '{128, 129, 255, 257, 383, 384, 385, 1023};
+    cut_counts = '{128, 255, 256, 383, 384, 1023};
+    foreach (last_counts[i]) begin
+      add(WAIT_IDLE);
+      add_test($sformatf("drop_last_%0d", last_counts[i]));
+      add(MAKE, 4, 0);
+      add(SEND, .count(last_counts[i]));
+      add_ue(2, 1);
+    end
+    foreach (cut_counts[i]) begin
+      add(WAIT_IDLE);
+      add_test($sformatf("drop_cut_%0d", cut_counts[i]));
+      add(MAKE, 4, 0);
+      add(SEND, .count(cut_counts[i]), .last(1'b0));
+      add_ue(2, 1);
+      add(WAIT_IDLE);
+      add_test($sformatf("drop_one_beat_%0d", cut_counts[i]));
+      add(MAKE, 4, 0);
+      add(SEND, .count(cut_counts[i]), .last(1'b0));
+      add(SEND, .count(1));
+      add_ue(2, 1);
+    end
+    add(WAIT_IDLE);
+    add_test("drop_full_1024");
+    add(MAKE, 4, 0);
+    add(SEND, .count(1024), .last(1'b0));
+    add_ue(2, 1);
+    add(WAIT_IDLE);
+    add(COUNTS, .count(6));
+
     // Core reset during an ingest: the rest of that UE is discarded up to the next ch_first
+    add_test("ingest_reset");
     add(WAIT_IDLE);
     add(MAKE, 2, 1);
     add(SEND, .count(300), .last(1'b0));
@@ -831,6 +958,7 @@ module front_tb;
     add(COUNTS, .count(3));
 
     // Core reset during a pass
+    add_test("pass_reset");
     add(WAIT_IDLE);
     add_ue(4, 1);
     add(DELAY, .count(1500 + $urandom_range(0, 1000)));
@@ -839,6 +967,7 @@ module front_tb;
     add(COUNTS, .count(4));
 
     // Random configurations, sizes and rates, with ch_valid held high across UEs now and then
+    add_test("random");
     for (int u = 0; u < 6; u++) begin
       add(WAIT_IDLE);
       add(RANDOM_SETUP);
@@ -872,7 +1001,10 @@ module front_tb;
     $display("checked %0d entries as written and %0d by readback", entries_checked, readback_checked);
     $display("checked %0d passes (%0d with a phase turned), %0d ready rules, %0d beats", passes_checked, phases_turned,
              ready_checks, beats_taken);
-    if (errors == 0 && entries_checked > 0 && readback_checked > 0 && passes_checked > 0 && phases_turned > 0) begin
+    $display("ALIGN words held for %0d cycles of a pass, %0d of them for a resource that the pass did not have",
+             hold_cycles, shrink_cycles);
+    if (errors == 0 && entries_checked > 0 && readback_checked > 0 && passes_checked > 0 && phases_turned > 0
+        && shrink_cycles > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
