@@ -212,17 +212,27 @@ set groups [cluster_pins $items 4 [expr {60 * $dbu}]]
 # An SRAM clock buffer draws more current than any other cell, so it stands on the VDD landing strap
 # nearest its group's centre, where the rail stack feeds it. Placed at the covariance column's pin edge,
 # 5 um of rail from the nearest stack, it had the largest drop of the block (3.2% against 3%).
-set landing_x {}
-foreach swire [[$block findNet VDD] getSWires] {
-    foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDX] < [$box getDY]} {
-            lappend landing_x [expr {([$box xMin] + [$box xMax]) / 2}]
+proc landing_straps {block net_name} {
+    set xs {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDX] < [$box getDY]} {
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
         }
     }
+    if {[llength $xs] == 0} {
+        error "cts: no $net_name landing strap on M7"
+    }
+    return $xs
 }
-if {[llength $landing_x] == 0} {
-    error "cts: no VDD landing strap on M7"
-}
+set landing_x [landing_straps $block VDD]
+set ground_landing_x [landing_straps $block VSS]
+
+# In 3.0 the buffer stands between its VDD strap and the nearest VSS strap instead, fixed on a legal site.
+# Centred on the VDD strap, the legalizer moved the buffer of the channel store's north level to 4.4 um of
+# rail from the nearest VSS stack, and the VSS drop there reached 3.26% in the routed trial.
+set buffer_between_stacks [setting sram_buffer_between_stacks 0]
 set macro_halo [expr {round(2.5 * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -258,8 +268,31 @@ foreach group $groups {
     set x [lindex [lsort -integer -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] \
         $free_x] 0]
     set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
-    $buffer setLocation [expr {$x - [$sram_buffer_master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
+    if {$buffer_between_stacks} {
+        set ground_x [lindex [lsort -integer -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] \
+            $ground_landing_x] 0]
+        set x [expr {($x + $ground_x) / 2}]
+        set row ""
+        foreach candidate [$block getRows] {
+            set box [$candidate getBBox]
+            if {$y >= [$box yMin] && $y < [$box yMax] && $x > [$box xMin] && $x < [$box xMax]} {
+                set row $candidate
+            }
+        }
+        if {$row eq ""} {
+            error "cts: no row under SRAM group $index at [expr {$x / $dbu}] [expr {$y / $dbu}]"
+        }
+        set site_width [[$row getSite] getWidth]
+        set row_x [[$row getBBox] xMin]
+        set left [expr {$row_x + round(($x - [$sram_buffer_master getWidth] / 2 - $row_x) / double($site_width)) \
+            * $site_width}]
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $left [[$row getBBox] yMin]
+        $buffer setPlacementStatus FIRM
+    } else {
+        $buffer setLocation [expr {$x - [$sram_buffer_master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+    }
     set output [odb::dbNet_create $block sram_clock_$index]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output

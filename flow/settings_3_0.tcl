@@ -53,3 +53,8 @@ set settings(setup_margin_place) 30
 set settings(setup_margin_cts) 30
 set settings(setup_margin_route) 30
 set settings(hold_margin) 20
+
+# Clock tree
+# Each SRAM clock buffer stands midway between a VDD and a VSS landing strap, fixed on its site, so that both
+# rails' stacks feed it (the north level's buffer drew the block's worst VSS drop, design review R30-8).
+set settings(sram_buffer_between_stacks) 1
