@@ -493,6 +493,8 @@ plan was reviewed once against the requirements, the plan, the project's specifi
 grid documents, the two stores' RTL, the 2.0 sign-off configuration and the kit's macro views. Rows R30-1 to R30-3 are
 the faults that the review showed, each checked against the documents it cites, and each changed the plan. Rows
 R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-11 are weaknesses that the 3.0 job found.
+Rows R30-12 to R30-15 are faults found in simulation and in the flow after 3.0 was first signed off, and mended in
+one change to the 3.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -571,14 +573,15 @@ R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-11 a
        (g30-1), signoff-11, release-8 and signoff-12
    * - R30-8
      - low
-     - The VSS drop of the routed trial is 2.90% (20.3 mV), 0.1% under the limit, at a cell in the top rows of the
-       channel store's second channel. The north row of VSS bumps (y = 150 um) covers only the top 2.88 um of the
-       die, so the north edge of the store draws its VSS from the bumps at y = 100 um.
-     - None: within the limit. The M5 straps over each macro were made denser (0.864 um) before the trial, and the
-       recovery lowers the final leakage. A change that adds current at the store's north edge must run the drop
-       again.
-     - The trial's drop (g30-1, and ``make ir-trial-3.0`` in signoff-13); sign-off's ir check on the final layout
-       (signoff-13, release-9: VSS 2.882%)
+     - The VSS drop of g30-1's routed trial is 2.90% (20.3 mV), 0.1% under the limit, at a cell in the top row of
+       the channel store's second channel, and sign-off read 2.88% at the SRAM clock buffer there.
+     - The M5 straps over each macro were made denser (0.864 um) before the trial. The first layout from the
+       mended sources (g30-2) read 3.26% there: the drop was local to the top row of that channel, where the
+       north level's SRAM clock buffer, centred on its VDD landing strap and moved by the legalizer, drew its VSS
+       current along 4.4 um of rail to the row's one VSS stack. Each 3.0 SRAM clock buffer now stands midway
+       between a VDD and a VSS landing strap, fixed on its site (``sram_buffer_between_stacks``).
+     - ``make ir-trial-3.0`` on g30-2 (3.26%) and g30-3 (2.47%); sign-off's ir check on the final layout
+       (signoff-14: VSS 2.46%)
    * - R30-9
      - low
      - The stores' unread flags drive nothing but the stores' assertions, so only an assertion can show a wrong flag.
@@ -603,6 +606,45 @@ R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-11 a
        and fails at once with the figures if not; the check fails on a need of 10^12 GB in ``check-selftest``. The
        databases are kept, so that a failed step can be read.
      - ci-5
+   * - R30-12
+     - medium
+     - ALIGN_R1 to ALIGN_R3 read 0 from 33 cycles after the next UE's ch_last, and then took that UE's words one
+       resource at a time, while its pass ran (284 of 343 reads in one case). align_fit cleared the words at the
+       start of every pass and wrote each as its resource's loop ended, so they followed the pass in progress and
+       not the last completed pass. Every release carried it.
+     - The pass's words are held aside and move to the ALIGN registers together in the cycle after pass_busy falls,
+       0 for a resource that the pass did not have (block specification, Alignment loop).
+     - Front unit bench (``make unit-front``, and on the 3.0 sources in ``make unit-3.0``): the words are checked
+       every cycle against the last completed pass, test ``align_hold``; run unit-4
+   * - R30-13
+     - medium
+     - A UE dropped after exactly 128 beats (ch_last on beat 127, a cut by ch_first or a one-beat UE in the next
+       beat, or ch_last on beat 128) made the channel store's write_over_unread assertion fire, and stopped the
+       simulation, on legal input. A beat reaches the store two cycles after it is taken, and the pass releases half
+       bank 0 in the cycle after the dropping beat, so word 127 landed in or after the release and left the bank
+       marked unread. Every release carried it. The flags drive only the assertion, so no data was harmed.
+     - The ingest writes no beat of a UE once the UE is dropped, in neither of its two write registers (block
+       specification, Operation of one UE).
+     - Front unit bench, tests ``drop_last_N``, ``drop_cut_N``, ``drop_one_beat_N`` and ``drop_full_1024`` at
+       every half-bank edge, each followed by a legal UE, on the 1.0 and 3.0 sources; run unit-4
+   * - R30-14
+     - medium
+     - The hand-off Liberty and SDC views were written from the functional constraints only, which hold scan_en,
+       test_mode and scan_in at 0. The 3.0 views wrote every scan_out as a constant 0 and gave scan_in, scan_en and
+       test_mode no arc, so an SoC that timed its test mode against them checked nothing at the chains' ends.
+     - Release 3.0 adds shift-mode views (Liberty at SS and FF, and an SDC) from its shift constraints, built by
+       ``make views-3.0`` and held by sign-off with the others. test_mode keeps no arc, because it is held at 1
+       in both test modes. The views of 1.0 to 2.1 stay functional only (integration notes, Hand-off views).
+     - Sign-off's rebuilt check of the 3.0 views (signoff-14)
+   * - R30-15
+     - medium
+     - CI gated slack only at placement, with ideal clocks. A layout with negative routed setup at SS, negative hold
+       at FF after extraction, or an open net without a router marker would have passed CI.
+     - A gate report on the routed layout (with the route's parasitics) and on the final layout (with the final
+       SPEF) of every layout CI builds: setup and hold in both modes at SS and FF, unrouted and open nets traced on
+       the database, and the router's markers. CI fails on any of them unless signoff/pending lists the slack; the
+       bad inputs fail in ``make check-selftest``.
+     - ci-7; ``make check-selftest``
 
 Changes from the plan made in the specification
 -----------------------------------------------

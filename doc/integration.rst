@@ -8,7 +8,10 @@ notes describe is the one of run pd-6 (commit 5cafd60), release 1.0, which passe
 and the release run release-1 (Sunshiner-SRS 1.0 release notes). Its hand-off views (GDS, LEF abstract, Liberty for
 the slow and fast corners, netlist, SPEF and SDC) are built from it by ``make views``, and the LEF, both Liberty
 models and the SDC are also committed in ``views/``, where sign-off holds them equal to the rebuilt ones. The LEF abstract marks every layer that the block uses as blocked over the whole die, so the SoC
-routes nothing across it.
+routes nothing across it. The Liberty and SDC views of releases 1.0 to 2.1 cover the functional mode only: they hold
+scan_en, test_mode and scan_in at 0, write scan_out as a constant 0 and give the scan pins no arc, so the SoC must
+time the block's boundary in scan shift from the netlist and SPEF of those releases. Release 3.0 adds shift-mode
+views (section Release 3.0, Timing views).
 
 What the ports carry, the ring registers and the outcome of every collision are in the Sunshiner-SRS interface
 document. These notes cover what the SoC team needs to place, connect, power and test the block.
@@ -701,6 +704,18 @@ Release 1.2 adds (design review, rows E2-1 to E2-7):
   SRAMs leak more there.
 - Sign-off's drc checks a draw of windows: the windows of the 1.1 ECO's wires that no draw on 1.1 or 1.2 checked
   are listed in run drc-2.
+
+Two faults found later are in every release from 1.0 to 2.1, whose layouts were signed off before they were
+mended. Release 3.0 is the only layout built from the mended sources (design review, rows R30-12 and R30-13):
+
+- ALIGN_R1 to ALIGN_R3 follow the pass in progress instead of the last completed pass: they read 0 from about 33
+  cycles after the next UE's ch_last, and each takes the new UE's word as its resource's loop ends. They hold the
+  last pass's words only from its end until the next pass starts, so software must read them in that window,
+  allowing for the age of the ring's snapshot (at most 20 ring_clk cycles).
+- A UE dropped after exactly 128 beats leaves the first half bank of the channel store marked unread, and the
+  store's write_over_unread assertion then fires at the next UE's first write in a simulation of the RTL. The flag
+  drives only that assertion, so the block's function is unchanged, but an SoC simulation with assertions on stops
+  there.
 
 Open for the integration:
 
