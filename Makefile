@@ -202,16 +202,21 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-disk ci-function ci-layout ci-flow ci-early ci-eco-checks ci-eco ci-recover gate
 
 # The function checks and the layout steps share no file, so they run side by side, and the early sign-off
-# checks of the placement beside the rest of the layout steps (three jobs at a time). The six layouts keep their
-# databases (about 16 GB in ci-4), so CI first checks the build's free space: a CI run once stopped 22 minutes in
-# on a full disk.
+# checks of the placement beside the rest of the layout steps (three jobs at a time). CI first checks the build's
+# free space: a CI run once stopped 22 minutes in on a full disk.
+#
+# CI lays out release 3.0 alone. The sources of every release carry the mends of the ALIGN registers and the
+# dropped UE, while the layouts of 1.0 to 2.1 were signed off before them, so their flows (ci-flow, ci-early,
+# ci-eco, ci-recover, ci-2.0, ci-2.1) are left out. They rebuild those layouts as signed off from the commit
+# that identifies each release (run rebuild-3 rebuilt all five from one checkout, 585fdbf). Their sources still go
+# through sign-off's lock, design and bench checks here (ci-function, ci-eco-checks, ci-2.1-checks).
 CI_DISK_GB ?= 20
 
 ci: ci-disk check-selftest
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover ci-2.0 ci-2.1-checks ci-2.1 unit-3.0 ci-3.0-checks ci-3.0
+ci-layout: ci-eco-checks ci-2.1-checks unit-3.0 ci-3.0-checks ci-3.0
 
 ci-function: unit-front
 	@mkdir -p $(SIGNOFF_OUT)
