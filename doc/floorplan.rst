@@ -744,7 +744,10 @@ Pins
 
 The pins are placed by 1.0's rules on the new outline: the ch_ pins on the west edge in bus order, 0.864 um apart
 from y = 6.492 to 140.412 um, sch_ on the east edge, ring_ on the north edge around ring_clk at its middle, and clock,
-resets and scan on the south edge around core_clk. The integration notes give the pin table of 3.0.
+resets and scan on the south edge around core_clk. The pin placer sets the east, north and south pins from the
+netlist, so a new netlist would move them. Those rules therefore placed the pins once, in g30-1, and every later 3.0
+layout takes each pin's layer and box from the committed abstract ``views/release_3.0/sunshiner_srs.lef``
+(``pins_from_lef``), as 2.1 does from 2.0's. The integration notes give the pin table of 3.0.
 
 The 65 flops behind the scheduler pins, 24 input registers and 41 output registers, are held to a strip 6 um wide
 along the east core edge (``pin_register_strip_east``): the placement stage puts them in a group with a region over

@@ -7,6 +7,7 @@ D30 := build/release_3.0
 D30_PLATFORM := $(D30)/platform/asap7
 D30_WITHDRAWN := fakeram7_128x64
 D30_SETTINGS := flow/settings_3_0.tcl
+D30_PINS_LEF := views/release_3.0/sunshiner_srs.lef
 D30_FUNC_SDC := constraints/func.sdc
 D30_SHIFT_SDC := constraints/shift_2_0.sdc
 D30_SRC := $(D30)/src
@@ -87,7 +88,7 @@ floorplan-3.0: $(D30_FLOORPLAN_DB)
 
 $(D30)/floorplan/inputs.sha: $(D30_NETLIST) FORCE
 	$(call stamp,$(D30_NETLIST) flow/floorplan.tcl flow/macros_3_0.tcl flow/libraries.tcl flow/settings.tcl \
-	    $(D30_SETTINGS) $(D30_FUNC_SDC) $(SDC_HELPER) $(D30)/setup/inputs.sha,$(TOOL_VERSIONS))
+	    $(D30_SETTINGS) $(D30_PINS_LEF) $(D30_FUNC_SDC) $(SDC_HELPER) $(D30)/setup/inputs.sha,$(TOOL_VERSIONS))
 
 $(D30_FLOORPLAN_DB): $(D30)/floorplan/inputs.sha $(D30_NETLIST)
 	$(D30_ENV) STAGE_DIR=$(D30)/floorplan NETLIST=$(D30_NETLIST) $(PINNED) $(PNR) flow/floorplan.tcl 2>&1 \

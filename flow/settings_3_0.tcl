@@ -18,6 +18,10 @@ set settings(macro_script) macros_3_0.tcl
 set settings(east_face_rows) 18.0
 set settings(west_pins) bus_order
 set settings(west_pin_pitch) 0.864
+# The pins of 3.0 were placed from these settings in its first layout (g30-1), and the SoC's slot takes them
+# from its committed abstract. Every later 3.0 layout takes each pin's layer and box from that abstract, so
+# that a new run keeps the pins.
+set settings(pins_from_lef) views/release_3.0/sunshiner_srs.lef
 
 # Power grid
 # 2.0's M8 and M9 straps, and M7 landing straps in every slot from the channel store to the covariance
