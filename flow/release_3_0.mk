@@ -147,11 +147,11 @@ $(D30_ROUTED_DB): $(D30)/routed/inputs.sha $(D30_ROUTE_DB)
 recover-3.0: $(D30_RECOVER_DB)
 
 $(D30)/recover/inputs.sha: $(D30_ROUTED_DB) FORCE
-	$(call stamp,$(D30_ROUTED_DB) $(D30)/routed/$(TOP)_slow.spef $(REC_TCL) $(D30_FUNC_SDC) $(D30_SHIFT_SDC),SETUP_GUARD=$(D30_SETUP_GUARD) $(TOOL_VERSIONS))
+	$(call stamp,$(D30_ROUTED_DB) $(D30)/routed/$(TOP)_slow.spef $(REC_TCL) $(D30_FUNC_SDC) $(D30_SHIFT_SDC),SETUP_GUARD=$(D30_SETUP_GUARD) KEEP_TEST_MODE_CONE=1 $(TOOL_VERSIONS))
 
 $(D30_RECOVER_DB): $(D30)/recover/inputs.sha $(D30_ROUTED_DB)
 	$(D30_ENV) STAGE_DIR=$(D30)/recover BASE_DB=$(D30_ROUTED_DB) BASE_SPEF=$(D30)/routed/$(TOP)_slow.spef \
-	    SETUP_GUARD=$(D30_SETUP_GUARD) KEEP_PORT_BUFFERS=1 BASE_RELEASE="3.0 routed" RELEASE=3.0 \
+	    SETUP_GUARD=$(D30_SETUP_GUARD) KEEP_PORT_BUFFERS=1 KEEP_TEST_MODE_CONE=1 BASE_RELEASE="3.0 routed" RELEASE=3.0 \
 	    $(PINNED) $(PNR) recover/recover.tcl 2>&1 | tee $(D30)/recover/recover.log
 
 # Final layout, netlist and parasitics

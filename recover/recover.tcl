@@ -18,6 +18,10 @@ set keep_port_buffers [environment_setting KEEP_PORT_BUFFERS 0]
 if {$keep_port_buffers ni {0 1}} {
     error "recover: KEEP_PORT_BUFFERS is $keep_port_buffers, not 0 or 1"
 }
+set keep_test_mode_cone [environment_setting KEEP_TEST_MODE_CONE 0]
+if {$keep_test_mode_cone ni {0 1}} {
+    error "recover: KEEP_TEST_MODE_CONE is $keep_test_mode_cone, not 0 or 1"
+}
 
 set_thread_count $::env(THREADS)
 read_db $::env(BASE_DB)
@@ -136,6 +140,37 @@ if {$keep_port_buffers} {
     note "port buffers: [dict size $port_buffers] cells"
 }
 
+# Test mode cone: the gates between the test_mode port and the first register or macro
+# Both modes hold test_mode constant, so the flow's timer sees no transition on the nets that it alone drives,
+# and neither this stage's electrical check nor repair judges their slew, while sign-off does. In 3.0 a swap to
+# RVT left the inverter that drives the reset bypasses over the slew limit at SS (0.39 ns against 0.32). The
+# cone also takes the gates where test_mode meets functional logic, which keep their threshold as well.
+set test_mode_cone [dict create]
+if {$keep_test_mode_cone} {
+    set queue [list [[$block findBTerm test_mode] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $test_mode_cone [$inst getName]]} {
+                continue
+            }
+            dict set test_mode_cone [$inst getName] 1
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    note "test mode cone: [dict size $test_mode_cone] cells"
+}
+
 # Candidates and the reasons for the rest
 set candidates {}
 set left [dict create]
@@ -186,6 +221,8 @@ foreach inst [$block getInsts] {
         leave $inst "free spare"
     } elseif {[dict exists $port_buffers $name]} {
         leave $inst "port buffer"
+    } elseif {[dict exists $test_mode_cone $name]} {
+        leave $inst "test mode cone"
     } elseif {$vt eq "R"} {
         leave $inst "already RVT"
     } else {
@@ -652,6 +689,43 @@ phase "phase 2 (LVT to RVT)" 1 2 {20.0 10.0 5.0}
 repair_hold "final"
 repair_electrical "final"
 repair_setup "final"
+
+# Long nets of the test mode cone: each driver at SLVT
+# The flow's timer gives these nets no slew, and sign-off read 0.325 ns against 0.32 at SS on a 107 um net
+# of the cone driven by an LVT INVx1 in 3.0. A cone cell whose output net spans more than 40 um of half
+# perimeter therefore takes its fastest threshold, which needs no new routing.
+if {$keep_test_mode_cone} {
+    set fastest 0
+    foreach name [dict keys $test_mode_cone] {
+        set inst [$block findInst $name]
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [[$out getNet] getITerms] {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+            set master [$inst getMaster]
+            if {$span > 40.0 && [vt_of [$master getName]] ne "SL"} {
+                set twin [twin_master [$master getName] SL]
+                if {[master_shapes $twin] ne [master_shapes $master]} {
+                    error "recover: [$master getName] and [$twin getName] differ in size, pins or obstructions"
+                }
+                $inst swapMaster $twin
+                note [format "test mode cone: %s (%s, net of %.0f um) to %s" $name [$master getName] $span \
+                    [$twin getName]]
+                incr fastest
+            }
+        }
+    }
+    note "test mode cone: $fastest drivers of long nets at SLVT"
+}
 
 # Result
 set leakage_after [std_leakage]
