@@ -92,18 +92,18 @@ sunshiner_srs_2_1,wire_length_um,691263
 sunshiner_srs_3_0,bench_lanes,2
 sunshiner_srs_3_0,bench_search_cycles,15966
 sunshiner_srs_3_0,bench_stream_cycles,15964
-sunshiner_srs_3_0,cell_area_um2,16051.3
+sunshiner_srs_3_0,cell_area_um2,16155.5
 sunshiner_srs_3_0,core_area_um2,32886.9
 sunshiner_srs_3_0,die_area_um2,34518
 sunshiner_srs_3_0,excepted_endpoints,354
 sunshiner_srs_3_0,exceptions,12
-sunshiner_srs_3_0,hold_slack_ns,0.017771
+sunshiner_srs_3_0,hold_slack_ns,0.013622
 sunshiner_srs_3_0,lane_search_cycles,31932
 sunshiner_srs_3_0,lane_stream_cycles,31928
 sunshiner_srs_3_0,max_delays_ns,0.952
 sunshiner_srs_3_0,period_ns,0.952
-sunshiner_srs_3_0,power_mw,174.203
-sunshiner_srs_3_0,setup_slack_ns,0.035788
+sunshiner_srs_3_0,power_mw,174.27
+sunshiner_srs_3_0,setup_slack_ns,0.033969
 sunshiner_srs_3_0,synth_cells,99399
 sunshiner_srs_3_0,timed_endpoints,71274
-sunshiner_srs_3_0,wire_length_um,670166
+sunshiner_srs_3_0,wire_length_um,680907
