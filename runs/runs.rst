@@ -15,7 +15,9 @@ draws on the 1.2, 2.0 and 2.1 layouts, ``runs/drc-2.rst``, ``runs/drc-3.rst``, `
 the layout of d20-2, ``runs/signoff-8.rst``), signoff-9 and signoff-10 (the whole 2.1 sign-off runs on g21-4 and
 g21-8), signoff-11 (the whole 3.0 sign-off run on g30-1), drc-5 (drc draws on the 3.0 layout) and signoff-12 (3.0's power and
 ir checks tried again on g30-1) built no layout and have no row. signoff-13, the whole 3.0 sign-off run on 3.0's own
-limits file, built no layout either, but has a row, with sign-off's figures, as the run that signs 3.0 off.
+limits file, built no layout either, but has a row, with sign-off's figures, as the run that signs 3.0 off, and so
+have signoff-14, signoff-15 and signoff-16, the whole sign-off runs on g30-3, g30-4 and g30-5. unit-4 (the front unit bench on the two RTL mends,
+``runs/unit-4.rst``) built no layout and has no row.
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold
@@ -432,3 +434,75 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 24,452 (74%, 3.0)
+   * - g30-2 (3.0 from the mended sources; routed trial's VSS drop 3.26%; ``runs/g30-2.rst``)
+     - 5367bfb
+     - GDS, project's checks, flow gates; ``make ir-trial-3.0`` FAIL on VSS
+     - +30.0
+     - 0
+     - +17.1 (FF)
+     - 0
+     - 0
+     - 24,352 (74%)
+   * - g30-3 (3.0: SRAM clock buffers between the rails' stacks; 106 pins moved; ``runs/g30-3.rst``)
+     - 5b5dc83
+     - GDS, views, project's checks, flow gates; routed trial VDD 2.20%, VSS 2.47%; pins moved against g30-1
+     - +30.0
+     - 0
+     - +19.1 (FF)
+     - 0
+     - 0
+     - 24,354 (74%)
+   * - signoff-14 (3.0 whole sign-off run on g30-3's layout; ``runs/signoff-14.rst``)
+     - 5b5dc83 layout, 3e81933 recorded
+     - whole sign-off run SIGNOFF PASS (29 checks), power 174.2 mW, drop VDD 2.19%, VSS 2.46%; no layout built
+     - +35.8 (sign-off, SS)
+     - 0
+     - +17.8 (FF)
+     - 0
+     - 0
+     - 24,354 (74%)
+   * - ci-7 (CI from a clean clone on the mended sources; ``runs/ci-7.rst``)
+     - 597eb15
+     - stopped after 7 minutes on 2.0's floorplan check (72.22% at first placement, want 70 +-2)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - g30-4 (3.0: g30-3 with every pin from g30-1's abstract; ``runs/g30-4.rst``)
+     - 23a21dd
+     - GDS, views, project's checks, flow gates; routed trial VDD 2.25%, VSS 2.46%; abstract byte-identical with g30-1
+     - +30.0
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 24,458 (74%)
+   * - signoff-15 (3.0 whole sign-off run on g30-4's layout; ``runs/signoff-15.rst``)
+     - 23a21dd layout, not recorded
+     - whole sign-off run SIGNOFF FAIL on electrical only (slew at SS, 9 pins of the test_mode_n net, 0.3925 ns)
+     - +31.7 (sign-off, SS)
+     - 0
+     - +16.8 (FF)
+     - 0
+     - 0
+     - 24,458 (74%)
+   * - g30-5 (3.0 release layout: g30-4 with the test_mode cone's long-net drivers at SLVT; ``runs/g30-5.rst``)
+     - 4f62a5f
+     - recovery and final stage again; GDS, views, project's checks, final gate; sign-off's electrical check passes
+     - +30.0
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - 24,458 (74%)
+   * - signoff-16 (3.0 whole sign-off run on g30-5's layout; ``runs/signoff-16.rst``)
+     - 4f62a5f layout, c7fbd75 recorded
+     - whole sign-off run SIGNOFF PASS (29 checks), power 174.3 mW, drop VDD 2.23%, VSS 2.45%; no layout built
+     - +34.0 (sign-off, SS)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 24,458 (74%)
