@@ -93,6 +93,6 @@ Against signoff-13 (g30-1) and signoff-15 (g30-4)
      - 31,932, 31,928
      - at most 33,400
 
-The drc check drew 72 of the die's 360 windows, as every run with the default seed does; no further draws ran on
+The drc check drew 72 of the die's 360 windows (the default draw); no further draws ran on
 g30-5. The unit benches and the project's checks of the layout are not sign-off's and were run by make
 (``runs/unit-4.rst``, ``runs/g30-5.rst``).
