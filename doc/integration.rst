@@ -1052,11 +1052,14 @@ Release 3.0 is the 1.1 function on the memory release that withdraws the 128x64 
 256x64. Both stores are rebuilt from 23 macros of the one remaining shape, fakeram7_256x32, with every read latency of
 the specification unchanged, at 952 ps on a new outline. It is not a drop-in: the SoC gives it a new slot, and the
 outline, pins, bump sources and clock insertion are 3.0's own. The RTL is 1.1's with ``rebank/rtl.patch``, the bench
-and model are 1.1's, and the design file is ``rebank/design.json``. The layout is that of run g30-1 (sources of commit
-585fdbf), built by ``make flow-3.0`` under ``build/release_3.0``, and its LEF, Liberty and SDC views are committed in
-``views/release_3.0`` (commit d58fa7c). ``make signoff-3.0`` runs the sign-off of ``signoff/sunshiner_srs_3_0.toml``,
-which signs 3.0 off (signoff-13, and release-9 with the release bars), and ``make handoff-3.0`` gathers the GDS, LEF,
-Liberty SS and FF, netlist, SPEF of both corners and SDC, with their checksums, in ``build/release_3.0/views``.
+and model are 1.1's, and the design file is ``rebank/design.json``. The layout is that of run g30-5 (sources of commit
+4f62a5f), built by ``make flow-3.0`` under ``build/release_3.0``, and its LEF, Liberty and SDC views of both modes are
+committed in ``views/release_3.0`` (commit 8b9aa2c). Its RTL carries the two mends of design review rows R30-12 and
+R30-13: the ALIGN registers hold the last completed pass, and no beat of a dropped UE is written. It keeps every pin of
+3.0's first layout, g30-1, whose abstract it reproduces byte for byte. ``make signoff-3.0`` runs the sign-off of
+``signoff/sunshiner_srs_3_0.toml``, which signs 3.0 off (signoff-16), and ``make handoff-3.0`` gathers the GDS, LEF,
+Liberty SS and FF of both modes, netlist, SPEF of both corners and both SDC views, with their checksums, in
+``build/release_3.0/views``.
 
 Memories
 ~~~~~~~~
@@ -1141,7 +1144,7 @@ Clock insertion
 The tree is new, so each clock's mean arrival at its registers, from which every port budget counts, is 3.0's own.
 The SoC balances its tree to these figures:
 
-.. list-table:: Clock insertion at the registers (g30-1, final stage)
+.. list-table:: Clock insertion at the registers (g30-5, final stage)
    :header-rows: 1
 
    * - clock
@@ -1151,38 +1154,45 @@ The SoC balances its tree to these figures:
      - port registers against the mean, 3.0 (ps)
    * - core_clk
      - SS
-     - 241.0
+     - 240.7
      - 230.6
-     - -11.5 to +6.2
+     - -8.4 to +13.3
    * - core_clk
      - FF
-     - 143.6
+     - 143.8
      - 136.7
-     - -7.3 to +4.0
+     - -3.9 to +18.7
    * - ring_clk
      - SS
-     - 72.3
+     - 81.4
      - 82.8
-     - -1.1 to +1.0
+     - -2.4 to +0.3
    * - ring_clk
      - FF
-     - 42.7
+     - 47.2
      - 48.0
-     - -1.3 to +1.2
+     - -2.6 to +0.4
 
-Every port register lies within 30 ps of its clock's mean, which the final stage checks. The SRAM clocks are hung on
-the tree 31 to 78 ps ahead of the register mean at SS, as in 2.0.
+Every port register lies within 30 ps of its clock's mean, which the final stage checks. Against 3.0's first layout
+(g30-1: core_clk 241.0 and 143.6 ps, ring_clk 72.3 and 42.7 ps) core_clk's means are unchanged within 0.3 ps and
+ring_clk's are 9.1 ps later at SS and 4.5 ps at FF. The SRAM clocks are hung on the tree up to 80 ps ahead of the
+register mean at SS, except the four macros of the channel store's second channel at its north level, whose clock
+comes 28.4 ps after the mean (run g30-4).
 
 Timing views
 ~~~~~~~~~~~~
 
 The Liberty views ``views/release_3.0/sunshiner_srs_slow.lib`` (SS) and ``views/release_3.0/sunshiner_srs_fast.lib``
 (FF), each written in a session of its own, and the SDC view ``views/release_3.0/sunshiner_srs.sdc`` replace 2.0's.
+They time the functional mode. The scan shift mode has views of its own, written from the shift constraints:
+``sunshiner_srs_shift_slow.lib``, ``sunshiner_srs_shift_fast.lib`` and ``sunshiner_srs_shift.sdc``. In them scan_in
+and scan_en have setup and hold arcs to the clocks and scan_out has clock-to-output arcs and an arc from scan_en,
+which gates it. test_mode has no arc, because both test modes hold it at 1, so the SoC must keep it static.
 The constraints are 2.0's, ``constraints/func.sdc`` and ``constraints/shift_2_0.sdc``, unchanged, so every port budget,
 clock, mode, uncertainty and derate stays. The block keeps the margins that 2.0 gave the SoC, setup at least 25 ps at
-SS and hold at least 6 ps, as goals of its sign-off configuration: signoff-13 and the release run release-9 read
-+34.7 ps of setup at SS (func, in the covariance products) and +14.8 ps of hold at FF. The flow closed g30-1 at +30.0 ps, the
-threshold recovery's guard, and +15.4 ps at FF on the extracted layout. The recovery leaves many paths near its guard,
+SS and hold at least 6 ps, as goals of its sign-off configuration: signoff-16 read +34.0 ps of setup at SS (func, in the covariance products) and
++13.6 ps of hold at FF. The flow closed g30-5 at +30.0 ps, the threshold recovery's guard, and +16.3 ps at FF on the extracted
+layout. The recovery leaves many paths near its guard,
 so the SoC must time the block with the 3.0 views.
 
 Power
@@ -1190,9 +1200,8 @@ Power
 
 The 23 macros draw more than 2.0's 20. Sign-off counts each macro's Liberty power (1.345 pJ on each clock edge and
 0.129 mW of leakage) on top of the specification's estimate of 3 mW for a 256x32, about 5.95 mW for each, so the
-macros come to about 137 mW against 2.0's 128.5 mW. On the workload at TT the block draws 174.5 mW against 2.0's
-165.6 mW, 8.9 mW more, of which the macros take 137.0 mW, and it leaks 3.122 mW against 2.730 mW (sign-off's power
-check in signoff-13, on the layout of g30-1). The three added macros cause the rise, and the standard cells can't win
+macros come to about 137 mW against 2.0's 128.5 mW. On the workload at TT the block draws 174.3 mW against 2.0's
+165.6 mW, and it leaks 3.127 mW against 2.730 mW (sign-off's power check in signoff-16, on the layout of g30-5). The three added macros cause the rise, and the standard cells can't win
 it back, so 3.0 has no power or leakage goal. The figures rest on the macros' estimated power, so
 they are estimates. The static drop stays within 3% on each rail (Power grid document, section Release 3.0), with the
 bumps of section Bumps and supply pins; how the 3% is split between the SoC above the bumps and the block is still
@@ -1201,11 +1210,11 @@ open, as for 1.0.
 Test
 ~~~~
 
-Scan is as in 2.0: 13,753 scan flops (168 fewer than 2.0's 13,921, since the channel store has fewer registers) in 24
-chains of 573 to 574 with one lockup latch, shifted at 100 MHz, the seven rank-limit flops included, scan_en timed in
+Scan is as in 2.0: 13,850 scan flops (71 fewer than 2.0's 13,921: the channel store has 168 fewer registers, and the
+alignment fit's held ALIGN words add 97) in 24 chains of 577 to 578 with one lockup latch, shifted at 100 MHz, the seven rank-limit flops included, scan_en timed in
 shift mode, and the first stages of the two reset synchronizers and the 141 spare flops out of the chains with their
 scan inputs and enables tied low. ``make final-checks-3.0`` traced the 24 chains in the final DEF and shifted every
-chain through the final netlist of g30-1. The memory test covers the 23 macros of the macro map; each macro's
+chain through the final netlist of g30-5. The memory test covers the 23 macros of the macro map; each macro's
 enable is held off in test_mode, as before.
 
 What stays

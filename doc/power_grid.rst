@@ -331,44 +331,47 @@ Changes against 2.0
   as in 2.0.
 - **Bump sources** follow the new die (``signoff/power_sources_3_0.toml``): 42 VDD points under 15 bumps and 52 VSS
   points under 20 bumps.
+- **SRAM clock buffers** stand midway between a VDD and a VSS landing strap, fixed on their sites
+  (``sram_buffer_between_stacks``). Each draws more current than any other cell, and centred on its VDD strap the
+  north-level buffer of the channel store's second channel was moved by the legalizer to 4.4 um of rail from the
+  only VSS stack of its row segment, which read 3.26% on VSS (run g30-2).
 
 Drop
 ~~~~
 
 Sign-off's power and ir checks of 3.0 run on the limits file of 3.0, which gives the specification's estimate of 3 mW
 for each 256x32 macro, on top of the macros' own Liberty power, so the figures are estimates. The final layout's
-figures are those of the whole sign-off run signoff-13; the trial's are those of ``make ir-trial-3.0``, which runs the
-same configuration on the routed layout before recovery. Before 3.0 had its own limits file, its configuration named
-the limits of 1.0 to 2.1, whose estimate for the withdrawn 128x64 stopped both checks; a stand-in configuration
-without that entry gave the same figures as signoff-13 to the last digit (design review, R30-7).
+figures are those of the whole sign-off run signoff-16 on g30-5; the trial's are those of ``make ir-trial-3.0``, which
+runs the same configuration on the routed layout before recovery (g30-4's, which g30-5 shares).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 2.0, measured (signoff-8)
-     - 3.0 trial before recovery (g30-1 routed, ``make ir-trial-3.0``)
-     - 3.0 final (g30-1, signoff-13)
+     - 3.0 trial before recovery (g30-4 routed, ``make ir-trial-3.0``)
+     - 3.0 final (g30-5, signoff-16)
    * - total power at TT, workload
      - 165.6 mW
-     - 176.2 mW
-     - 174.5 mW (macros 137.0, internal 88.7, switching 13.7, clock 8.4)
+     - 175.9 mW
+     - 174.3 mW
    * - leakage at TT
      - 2.730 mW
-     - 3.414 mW
-     - 3.122 mW
+     - 3.391 mW
+     - 3.127 mW
    * - VDD
      - 2.63% (18.4 mV)
-     - 2.25% (15.8 mV at clkbuf_3_5__f__014493_, x 205.8 um, y 54.3 um)
-     - 2.22% (15.5 mV at clkbuf_4_15__f_core_clk, x 205.8 um, y 62.9 um)
+     - 2.25% (15.8 mV at a cell, x 206.0 um, y 70.5 um)
+     - 2.23% (15.6 mV at the same cell)
    * - VSS
      - 2.52% (17.7 mV)
-     - 2.90% (20.3 mV at a cell, x 61.8 um, y 143.6 um)
-     - 2.88% (20.2 mV at sram_clock_buffer_3, x 62.9 um, y 143.6 um)
+     - 2.46% (17.2 mV at sram_clock_buffer_3, x 64.9 um, y 144.2 um)
+     - 2.45% (17.2 mV at sram_clock_buffer_3)
 
-Both rails stay within 3%. VSS keeps only 0.12%: its worst point, an SRAM clock buffer in the final layout, lies in
-the top rows of the channel store's second channel at the die's north edge, where the north row of VSS bumps (y = 150
-um) covers only the die's top 2.88 um, so the north level of the store draws its VSS from the bumps at y = 100 um
-through the M9 straps. A change that adds current at the store's north edge must run the drop
-again (design review, R30-8). How the 3% is split between the SoC above the bumps and the block is still open, as for
+Both rails stay within 3%. VSS keeps 0.55%: its worst point is still the north-level SRAM clock buffer of the channel
+store's second channel, at the die's north edge, but that buffer now stands between a VDD and a VSS landing strap.
+Before that (g30-1, and g30-2 from the mended sources), the legalizer had moved it towards the row's end, and its VSS
+current ran along up to 4.4 um of rail to the one VSS stack of the row segment: 2.88% in g30-1's sign-off and 3.26%
+in g30-2's routed trial (design review, R30-8). A change that adds current at the store's north edge must run the
+drop again. How the 3% is split between the SoC above the bumps and the block is still open, as for
 1.0.
