@@ -494,7 +494,7 @@ grid documents, the two stores' RTL, the 2.0 sign-off configuration and the kit'
 the faults that the review showed, each checked against the documents it cites, and each changed the plan. Rows
 R30-4 to R30-6 are the changes of a unit's structure, and rows R30-7 to R30-11 are weaknesses that the 3.0 job found.
 Rows R30-12 to R30-15 are faults found in simulation and in the flow after 3.0 was first signed off, and mended in
-one change to the 3.0 layout.
+one change to the 3.0 layout, and row R30-16 a fault that the layout of that change met at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +580,8 @@ one change to the 3.0 layout.
        north level's SRAM clock buffer, centred on its VDD landing strap and moved by the legalizer, drew its VSS
        current along 4.4 um of rail to the row's one VSS stack. Each 3.0 SRAM clock buffer now stands midway
        between a VDD and a VSS landing strap, fixed on its site (``sram_buffer_between_stacks``).
-     - ``make ir-trial-3.0`` on g30-2 (3.26%) and g30-3 (2.47%); sign-off's ir check on the final layout
-       (signoff-14: VSS 2.46%)
+     - ``make ir-trial-3.0`` on g30-2 (3.26%), g30-3 (2.47%) and g30-4 (2.46%); sign-off's ir check on the final
+       layout (signoff-16: VSS 2.45%)
    * - R30-9
      - low
      - The stores' unread flags drive nothing but the stores' assertions, so only an assertion can show a wrong flag.
@@ -635,7 +635,7 @@ one change to the 3.0 layout.
      - Release 3.0 adds shift-mode views (Liberty at SS and FF, and an SDC) from its shift constraints, built by
        ``make views-3.0`` and held by sign-off with the others. test_mode keeps no arc, because it is held at 1
        in both test modes. The views of 1.0 to 2.1 stay functional only (integration notes, Hand-off views).
-     - Sign-off's rebuilt check of the 3.0 views (signoff-14)
+     - Sign-off's rebuilt check of the 3.0 views (signoff-16)
    * - R30-15
      - medium
      - CI gated slack only at placement, with ideal clocks. A layout with negative routed setup at SS, negative hold
@@ -644,7 +644,15 @@ one change to the 3.0 layout.
        SPEF) of every layout CI builds: setup and hold in both modes at SS and FF, unrouted and open nets traced on
        the database, and the router's markers. CI fails on any of them unless signoff/pending lists the slack; the
        bad inputs fail in ``make check-selftest``.
-     - ci-7; ``make check-selftest``
+     - ci-8; ``make check-selftest``
+   * - R30-16
+     - medium
+     - Sign-off failed 3.0's g30-4 on slew at SS: an INVx1 drove test_mode_n over about 106 um to both reset
+       synchronizers' bypasses, 0.39 ns against 0.32. Both modes hold test_mode constant, so the flow's timer saw
+       no transition there, placement repair left the INVx1 and the threshold recovery made it RVT.
+     - The 3.0 recovery leaves test_mode's combinational fanout at its threshold and moves its drivers of nets over
+       40 um of half perimeter to SLVT (``KEEP_TEST_MODE_CONE``), a swap that needs no routing.
+     - signoff-15 (fail), g30-5, signoff-16 (0.285 ns)
 
 Changes from the plan made in the specification
 -----------------------------------------------

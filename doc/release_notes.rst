@@ -13,34 +13,34 @@ with ``rebank/rtl.patch``, the bench and model are 1.1's, and the design file is
 stand in ``flow/settings_3_0.tcl`` and ``flow/macros_3_0.tcl``, and ``make flow-3.0`` builds the layout under
 ``build/release_3.0``.
 
-The layout is that of run g30-1, the trial, which passed every gate and became the release layout; it was built from
-the sources of commit 585fdbf, and its hand-off views were committed in d58fa7c. **Release 3.0 is signed off.** Its
-sign-off configuration ``signoff/sunshiner_srs_3_0.toml`` includes the limits file of 3.0,
-``signoff/sunshiner_srs_3_0.limits.toml``, which gives the one SRAM shape of the layout, fakeram7_256x32, the
-specification's estimate of 3 mW. The whole sign-off run with ``--record`` on g30-1's layout is run signoff-13
-(``runs/signoff-13.rst``), which commit fe188de records: SIGNOFF PASS with 29 checks passed and the six goals met,
-power 174.5 mW at TT and the static drop 2.22% on VDD and 2.88% on VSS. The release run from a clean clone, release-9
-(cloned at fe188de), gave **SIGNOFF PASS** with the release bars: 30 checks passed, the record 20 of 20 against
-signoff-13, 1 h 3 min from an empty build. Its layout is byte-identical with g30-1. CI with the new limits file passed
-in 36 minutes (ci-6; ci-5 took 29 with the same steps).
+The layout is that of run g30-5, built from the sources of commit 4f62a5f; its hand-off views were committed in
+8b9aa2c. Its RTL carries two mends that every release needed (design review, rows R30-12 and R30-13): the ALIGN
+registers now hold the last completed pass while the next one runs, and the ingest writes no beat of a UE that it
+drops, so the channel store's write_over_unread assertion no longer fires on legal input. The front unit bench tests
+both on the 1.0 and the 3.0 sources (run unit-4). The layout keeps every pin of 3.0's first layout, g30-1, whose
+abstract it reproduces byte for byte, and each SRAM clock buffer stands between a VDD and a VSS landing strap, which
+brought the VSS drop from 3.26% in the first layout of the mended sources (g30-2) to 2.45%. The threshold recovery
+leaves test_mode's combinational fanout at its threshold and puts its drivers of long nets at SLVT, since the flow's
+timer cannot see their slew (runs signoff-15 and g30-5). 3.0 now also has scan shift views, Liberty at SS and FF and
+an SDC, held by sign-off with the functional ones (R30-14), and CI gates setup, hold, unrouted and open nets and
+router markers on the routed and final layouts as well as at placement (R30-15).
 
-Before this, 3.0's configuration included the limits file of 1.0 to 2.1, whose SRAM estimate for the withdrawn 128x64
-shape stopped sign-off's power and ir checks, as sign-off requires every macro named there to be in the layout. They
-stood as two pending rows that gave the cause as a fault of the command, with a stand-in configuration (``make
-power-3.0``) that left that entry out; the whole run signoff-11 gave SIGNOFF OPEN, the release run release-8 SIGNOFF
-FAIL on those two checks only, and signoff-12 met the same stop (design review, R30-7). signoff-13 and release-9 give
-the stand-in's power and drop to the last digit, since the entry left out named no macro of the layout. Run rebuild-3
-rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 from the 3.0 sources byte for byte. Commit 234c709 makes CI check the build's free
-space first (20 GB; 16.3 GB at the peak, ci-5), after a CI run failed on a full disk. The specification, the
-floorplan, the power grid and the integration notes each have a section Release 3.0, and the design review table has
-rows R30-1 to R30-11. Release 3.0 is identified by commit 743827b, which records release-9 and ci-6; the repository
-holds no tag for it.
+**Release 3.0 is signed off.** Its sign-off configuration ``signoff/sunshiner_srs_3_0.toml`` includes the limits file
+of 3.0, ``signoff/sunshiner_srs_3_0.limits.toml``, which gives the one SRAM shape of the layout, fakeram7_256x32, the
+specification's estimate of 3 mW. The whole sign-off run with ``--record`` on g30-5's layout is run signoff-16
+(``runs/signoff-16.rst``), which commit c7fbd75 records: SIGNOFF PASS with 29 checks passed and the six goals met,
+power 174.3 mW at TT and the static drop 2.23% on VDD and 2.45% on VSS. {RELEASE_SENTENCE} {CI_SENTENCE}
+
+3.0's first layout, g30-1, was signed off by signoff-13 and the release run release-9 before the mends (commit
+743827b); the layouts of 1.0 to 2.1 carry both faults (integration notes, Known limits and open items). The
+specification, the floorplan, the power grid and the integration notes each have a section Release 3.0, and the
+design review table has rows R30-1 to R30-15. {IDENT_SENTENCE}
 
 .. figure:: layout_3_0.png
    :alt: Release 3.0 routed
 
-   The routed 3.0 block (235.0 x 146.9 um), made by ``make picture-3.0`` from the layout of run g30-1 (commit
-   585fdbf): the channel store's 16 macros in three facing pairs on the west, the covariance store's six as a facing
+   The routed 3.0 block (235.0 x 146.9 um), made by ``make picture-3.0`` from the layout of run g30-5 (commit
+   4f62a5f): the channel store's 16 macros in three facing pairs on the west, the covariance store's six as a facing
    pair past the east face, the capacity store by the east strip.
 
 Changes from 2.0
@@ -56,7 +56,7 @@ Changes from 2.0
    * - memories
      - 16 + 3 fakeram7_128x64, 1 fakeram7_256x32 (7,213.0 um2)
      - 23 fakeram7_256x32 (8,075.8 um2); the platform copy has no view of the 256x64 or the 128x64
-     - g30-1
+     - g30-5
    * - channel store
      - 8 banks {resource, group[2]} of two 64-bit halves, 4:1 then 2:1 read mux
      - 4 banks (one per resource) of four macros (one per transmit port), word {group, receive port}, one 4:1 read
@@ -69,49 +69,54 @@ Changes from 2.0
    * - RTL
      - 1.1's
      - 1.1's with ``rebank/rtl.patch``: chan_store, cov_store and the top's join of half bank and word; the 128x64
-       wrapper is gone
+       wrapper is gone. The ALIGN and dropped-UE mends are in the 1.0 sources that every release patches
      - sign-off design, bench, equiv
    * - synthesis
      - 99,501 cells, 13,923 registers, 20,473 um2 with macros
-     - 98,995 cells, 13,755 registers, 21,358 um2 with macros
-     - g30-1
+     - 99,422 cells, 13,852 registers, 21,437 um2 with macros
+     - g30-5
    * - outline
      - 228.528 x 142.83 um (32,641 um2), 70% of cells and macros
      - 235.008 x 146.88 um (34,518 um2), the rows that the cells need at 2.0's row density plus every macro with its
        halo
-     - g30-1
+     - g30-1, kept
    * - macros
      - channel store in four columns of four, covariance store in one column
      - channel store three high in three facing pairs, grouped by transmit port; covariance store as a facing pair
-     - g30-1
+     - g30-5
    * - pins
      - 2.0's places
-     - new places on the new edges by the same rules; the 65 scheduler pin registers held within 6 um of the east edge
-     - g30-1
+     - new places on the new edges by the same rules, set once in g30-1 and taken from its abstract since; the 65
+       scheduler pin registers held within 6 um of the east edge
+     - g30-5
    * - power grid
      - M7 landing straps over the channel store; 13 M5 straps of each net over a 128x64
      - M7 landing straps from the channel store to the covariance store; M5 straps 0.864 um apart, 7 of each net over a
-       256x32; new bump sources
-     - g30-1
+       256x32; new bump sources; each SRAM clock buffer between a VDD and a VSS landing strap
+     - g30-5
    * - clock insertion at SS / FF, core_clk
      - 230.6 / 136.7 ps
-     - 241.0 / 143.6 ps
-     - g30-1
+     - 240.7 / 143.8 ps
+     - g30-5
    * - setup, hold margin for the SoC
      - at least 25 ps and 6 ps
      - at least 25 ps and 6 ps
-     - signoff-13
+     - signoff-16
+   * - timing views
+     - functional mode only
+     - functional and scan shift modes
+     - signoff-16 rebuilt
    * - power at TT, leakage
      - 165.6 mW, 2.730 mW
-     - 174.5 mW, 3.122 mW (the three added macros; no goal)
-     - signoff-13 power
+     - 174.3 mW, 3.127 mW (the three added macros; no goal)
+     - signoff-16 power
 
 Targets
 ~~~~~~~
 
 The locked limits of 3.0, which are those of 1.0 to 2.1 less the 128x64 estimate, and 3.0's own goals and checks.
-Figures are from run signoff-13 (the whole sign-off run of release 3.0 with ``--record``, on the layout of g30-1),
-unless another run is named; signoff-11 read the same figures on the same layout, power and drop aside.
+Figures are from run signoff-16 (the whole sign-off run of release 3.0 with ``--record``, on the layout of g30-5),
+unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -122,76 +127,78 @@ unless another run is named; signoff-11 read the same figures on the same layout
      - run
    * - setup slack, func and shift, SS/TT/FF
      - at least 25 ps
-     - +34.7 ps (func, SS, u_cov.sample_last[1] to u_cov.prod_ii[3][29])
-     - signoff-13 slack, goals
+     - +34.0 ps (func, SS, u_cov.prod_phase[1] to u_cov.acc_re[9][37])
+     - signoff-16 slack, goals
    * - hold slack, func and shift, SS/TT/FF
      - at least 6 ps
-     - +14.8 ps (FF, u_cov.acc_re[6][30] to the scan input of u_align.angle[2])
-     - signoff-13 slack, goals
+     - +13.6 ps (FF, u_cov.queue_data[0][31] to u_cov_store.issue_wdata[31])
+     - signoff-16 slack, goals
    * - die area
      - at most 35,300 um2 (36,320 in the locked limits)
      - 34,518 um2 (235.008 x 146.88 um)
-     - signoff-13 goals
+     - signoff-16 goals
    * - channel-store read, alignment recursion
      - at most 3 and 6 cycles
      - held by the bench's assertions in every run, and by the stores' own assertions
-     - signoff-13 bench, gatesim
+     - signoff-16 bench, gatesim
    * - throughput
      - at most 33,400 lane-cycles
      - 31,932 (search) and 31,928 (stream)
-     - signoff-13 goals
+     - signoff-16 goals
    * - decisions
      - bit-exact to the model
      - every bench run passes on the RTL, and on the synthesized and final netlists from four starts each
-     - signoff-13 bench, gatesim
+     - signoff-16 bench, gatesim
    * - withdrawn shapes
      - no fakeram_256x64 or fakeram7_128x64
      - absent from the synthesized and final netlists, the placed and final DEF and the GDS
-     - g30-1, ``make checks-3.0 final-checks-3.0``
+     - g30-5, ``make checks-3.0 final-checks-3.0``
    * - static IR drop (estimate)
      - at most 3% per rail
-     - VDD 2.22% (15.5 mV), VSS 2.88% (20.2 mV at an SRAM clock buffer at the north edge)
-     - signoff-13 ir
+     - VDD 2.23% (15.6 mV), VSS 2.45% (17.2 mV, in the top row of the channel store's second channel)
+     - signoff-16 ir
    * - power at TT (estimate)
      - reported against 2.0, no goal
-     - 174.5 mW, leakage 3.122 mW
-     - signoff-13 power
+     - 174.3 mW, leakage 3.127 mW
+     - signoff-16 power
    * - SLVT share
      - at most 35%
-     - 28.0% at placement, 27.1% on the routed database before the recovery, 6.4% on the final layout
-     - g30-1, ``make checks-3.0 final-checks-3.0``
+     - 25.7% at placement, 7.2% on the final layout
+     - g30-5, ``make checks-3.0 final-checks-3.0``
    * - port registers against their clock's mean arrival
      - within 30 ps
-     - core_clk -11.5 to +6.2 ps at SS, ring_clk within 1.3 ps
-     - g30-1 final stage; signoff-13 clocks
+     - core_clk -8.4 to +13.3 ps at SS, ring_clk within 2.6 ps
+     - g30-5 final stage; signoff-16 clocks
    * - scan
      - every functional flop in 24 chains within one flop
-     - 13,753 flops in 24 chains of 573 to 574, one lockup latch; shifted on the final netlist
-     - g30-1, ``make final-checks-3.0``
+     - 13,850 flops in 24 chains of 577 to 578, one lockup latch; shifted on the final netlist
+     - g30-5, ``make final-checks-3.0``
    * - equivalence of the final netlist with the 3.0 RTL
      - proved
-     - equivalent (88 s)
-     - g30-1, ``make equiv-3.0``
+     - equivalent
+     - g30-5, ``make equiv-3.0``
    * - stores' unit testbenches
      - pass, illegal accesses fail on their assertions
-     - both stores pass in both simulators with three seeds; five illegal runs fail on their assertions
+     - both stores and the front end on the 3.0 sources pass in both simulators with three seeds; five illegal runs
+       fail on their assertions
      - ``make unit-3.0``
+   * - ALIGN registers, dropped UEs
+     - the last completed pass; no assertion on legal input
+     - held every cycle in the front unit bench; drops at every half-bank edge followed by a legal UE; the new tests
+       fail on the sources before the mends
+     - unit-4
    * - mutants, coverage
      - 85% and 70%; 90%
-     - 29 of 30 and 18 of 20, the four in the new store logic caught; 99.95% of lines and 99.87% of branches
-     - signoff-13 mutants, coverage
+     - 29 of 30 and 18 of 20; 99.95% of lines and 99.87% of branches
+     - signoff-16 mutants, coverage
    * - routing, drc, lvs
      - clean
-     - 0 router violations; drc ten draws passed, 267 of the 360 windows checked; lvs pass
-     - signoff-13, drc-5
+     - 0 router violations, 0 unrouted or open nets; drc passed on its draw of 72 of the 360 windows; lvs pass
+     - signoff-16, g30-5 gates
    * - release run from a clean clone
      - SIGNOFF PASS with the release bars
-     - SIGNOFF PASS: 30 checks passed, the record 20 of 20 against signoff-13, 1 h 3 min from an empty build; layout byte-identical with g30-1
-     - release-9
-   * - 1.0 to 2.1 from the 3.0 sources
-     - byte for byte
-     - 55 build files and 20 committed views equal, GDS equal in layout
-     - rebuild-3
+     - {RELEASE_ROW}
+     - {RELEASE_RUN}
 
 Power against 2.0
 ~~~~~~~~~~~~~~~~~
@@ -199,7 +206,7 @@ Power against 2.0
 3.0 has no power or leakage goal (design review, R30-2). Sign-off counts each macro's Liberty power (1.345 pJ on
 each clock edge and 0.129 mW of leakage) on top of the specification's estimate of 3 mW for a 256x32, and 23 macros
 against 20 raise the block's power by about 9 mW. The standard cells can't win that back. The figures come from
-sign-off's power check on the final layout of g30-1 (signoff-13), at TT on the workload's activity, and rest on the
+sign-off's power check on the final layout of g30-5 (signoff-16), at TT on the workload's activity, and rest on the
 macros' estimated power.
 
 .. list-table::
@@ -207,27 +214,27 @@ macros' estimated power.
 
    * - figure
      - 2.0 (signoff-8)
-     - 3.0 (g30-1, signoff-13)
+     - 3.0 (g30-5, signoff-16)
    * - total power at TT
      - 165.6 mW
-     - 174.5 mW
+     - 174.3 mW
    * - the macros
      - 128.6 mW (20)
      - 137.0 mW (23)
    * - leakage at TT, macros included
      - 2.730 mW
-     - 3.122 mW
+     - 3.127 mW
    * - static drop VDD, VSS
      - 2.63%, 2.52%
-     - 2.22%, 2.88%
+     - 2.23%, 2.45%
 
 Views
 ~~~~~
 
 The hand-off of 3.0, gathered by ``make handoff-3.0`` in ``build/release_3.0/views`` with ``sha256.txt``. The LEF,
-Liberty and SDC views are committed in ``views/release_3.0/``, where sign-off's rebuilt check holds them; the GDS,
-netlist and SPEF stay build products. The checksums are those of g30-1's build; release-9 rebuilt every one but the
-GDS byte for byte, and its GDS differs only in the date records that the GDS writer stamps.
+Liberty and SDC views of both modes are committed in ``views/release_3.0/``, where sign-off's rebuilt check holds
+them and whose ``README.rst`` gives their checksums; the GDS, netlist and SPEF stay build products. The checksums of
+g30-5's build:
 
 .. list-table::
    :header-rows: 1
@@ -235,23 +242,29 @@ GDS byte for byte, and its GDS differs only in the date records that the GDS wri
    * - view
      - SHA-256
    * - sunshiner_srs.gds
-     - ``6f77fd745e1b913fedf44513cd6fd1cd69c3503bd35064ada0a5f36fadc134b2``
+     - ``0ad4c51fc1c28335fd4b94ae0f0d9ccae1376ac7fa1cdf74e91ce6212ef275e7``
    * - sunshiner_srs.lef
-     - ``bc29a961c710bee7e5dc3d26d106a29dc6a6dc97a32e4d3d98241724bcfc2f13``
+     - ``bc29a961c710bee7e5dc3d26d106a29dc6a6dc97a32e4d3d98241724bcfc2f13`` (g30-1's, byte for byte)
    * - sunshiner_srs_slow.lib
-     - ``0ed7a282c15a5fc41eb6888f7f5fe2d5610d1f756d33bbce8be48065051e1ffe``
+     - ``77281112ec75b2986dae986920d1cdc2a2cbe6a76703afa376c1633d604571b0``
    * - sunshiner_srs_fast.lib
-     - ``dfd1a09b7919a5b15322bf3f4635152fd079b75eb46f017c1c29bee1b0a090ff``
+     - ``f9ebe538a9bc60b2b6eb79e992d5a378deaf3d310199cddac13b5f131a5e8be3``
+   * - sunshiner_srs_shift_slow.lib
+     - ``b6a22d519f727b945a12a9e12fe7f6572e0ae06854e61fdbbcdb3ec64d70a111``
+   * - sunshiner_srs_shift_fast.lib
+     - ``a4018a8ab34136311cf901af5053dd5ca93206d18eeb6821c842b5851bd51cf2``
    * - sunshiner_srs.v
-     - ``ee8b243d3477e051d9f645e477c13895d468da9ca31a4e0cad3599a7a46bd031``
+     - ``9f15bc82e5bd27ade77a8d2ab31c858e63237112404a2e7f6110c4f317e68170``
    * - sunshiner_srs_slow.spef, sunshiner_srs_fast.spef
-     - ``3967bb6a2ea52f16651ff3598891fee0edb1c70a6da6937d970cda6e77eac27b`` (one set of RC rules serves both corners)
+     - ``90ce8c0d6d06b0be87edc148d7c6a2f8d34eae423afb4a535e56014e926ea84e`` (one set of RC rules serves both corners)
    * - sunshiner_srs.sdc
-     - ``97c7f0a968f8446e0bd58927311e95ed46b068770227c98121a623ba1f981cc8``
+     - ``3ec509ec9ebf3fa6450d5e4a8856fd99df08d04f44b1d5fbcc292b485cfd5a3e``
+   * - sunshiner_srs_shift.sdc
+     - ``9bc9bc67ea481445133c7292167de37ff81ec14ae255e91d9845eb50bdec7f80``
 
 The macro map is ``doc/macro_map_3_0.rst``, the pin table ``doc/pins_3_0.rst`` and the bump sources
 ``signoff/power_sources_3_0.toml``. What the SoC must do to take 3.0 is in the integration notes, section Release
-3.0: a new slot of 235.008 x 146.88 um, the new pins and M9 supply pins, the bump sources above, its tree balanced to
+3.0: a new slot of 235.008 x 146.88 um, the pins and M9 supply pins of 3.0's first layout, the bump sources above, its tree balanced to
 3.0's clock insertion, the 23 macros in its memory test, and about 9 mW more at TT than 2.0.
 
 Rebuilding
@@ -263,26 +276,32 @@ release run. The steps are ``make setup-3.0 src-3.0 synth-3.0 floorplan-3.0 pdn-
 routed-3.0 recover-3.0 final-3.0 gds-3.0 views-3.0 checks-3.0 final-checks-3.0 picture-3.0``; ``make record-3.0``
 writes the timing records before detailed routing, ``make ir-trial-3.0`` runs sign-off's power and ir on a routed
 trial, ``make equiv-3.0`` proves the final netlist equal to the 3.0 RTL, ``make unit-3.0`` runs the stores' unit
-testbenches, ``make views-3.0-commit`` writes the committed views, and ``make doc-3.0 LAYOUT=<run>`` the pin table and
+testbenches and the front unit bench on the 3.0 sources, ``make gate-routed-3.0 gate-final-3.0`` the gates of the
+routed and final layouts, ``make views-3.0-commit`` writes the committed views, and ``make doc-3.0 LAYOUT=<run>`` the pin table and
 the macro map.
 
 What is open in 3.0
 ~~~~~~~~~~~~~~~~~~~
 
-- Sign-off's VSS drop is 2.88%, 0.12% under the limit, at the north edge of the channel store's second channel, where
-  the north row of VSS bumps covers only the die's top 2.88 um (R30-8).
-- Power rises by 8.9 mW at TT against 2.0 and leakage by 0.39 mW, with no goal (R30-2). The power, the drop and the
-  macros' timing rest on the SRAM estimates and typical-only views.
-- Sign-off's drc checks a draw of the die's windows. The whole run drew 72 of the 360, and nine more draws on
-  g30-1 (drc-5) brought the ten to 267, all passing. The 93 windows never drawn, listed in ``runs/drc-5.rst``, lie
-  mostly over the macro columns.
-- The rtl check leaves 1,556 of 42,345 compare points, in the lanes' projection, to random simulation.
+- The layouts of 1.0 to 2.1 were signed off before the mends and carry both faults; mending them needs a new layout
+  and sign-off for each, and a 2.0 layout of the mended sources would need its outline sized again (run ci-7).
+- VSS keeps 0.55% to the 3% limit at the top row of the channel store's second channel (R30-8).
+- The recovery keeps the whole combinational fanout of test_mode (2,566 cells) at its threshold, wider than the nets
+  that the flow's timer cannot see, and puts 108 of its drivers at SLVT (g30-5).
+- The four macros of the channel store's second channel at its north level take their clock 28.4 ps after the
+  register mean at SS, where the other 19 take it ahead: the tree stage found only two tree nets within reach for
+  their buffer (run g30-4). Sign-off's slack includes their paths.
+- Power rises against 2.0 at TT with no goal (R30-2). The power, the drop and the macros' timing rest on the SRAM
+  estimates and typical-only views.
+- Sign-off's drc checks a draw of the die's windows. On g30-5 only the whole run's draw of 72 of the 360 ran; the
+  ten draws on g30-1 (drc-5) checked 267.
+- The rtl check leaves 1,618 of 42,637 compare points, in the lanes' projection, to random simulation.
+- The scan shift views give test_mode no arc, since both test modes hold it at 1.
 - The stores' unread flags drive only the stores' assertions, and the unit testbenches' own mutant probe left two
   survivors that change only an illegal access or the read data while no read is valid (R30-9).
 - The three mutant survivors are those of 1.1 to 2.1, and change nothing that the interface defines (mutants-1).
-- A make started by hand beside a running sign-off run can restage the sources that the run reads, as
-  ``make ir-trial-3.0`` did 39 s into signoff-13 with the same files; release-9 repeated every check alone. Such makes
-  belong in a separate clone (design review, D20-9).
+- A make started by hand beside another make or a running sign-off run can restage the sources that the other reads
+  (design review, D20-9). Such makes belong in a separate clone.
 
 Release 2.1
 -----------
