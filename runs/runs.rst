@@ -506,3 +506,12 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 24,458 (74%)
+   * - ci-8 (CI from a clean clone, 3.0 as the one layout; ``runs/ci-8.rst``)
+     - c7fbd75
+     - every step passed in 8 min 25 s; 3.0 netlists and DEFs byte-identical with g30-5
+     - +30.0 (3.0)
+     - 0
+     - +16.3 (FF, 3.0)
+     - 0
+     - 0
+     - 24,458 (74%, 3.0)
