@@ -752,6 +752,7 @@ layout takes each pin's layer and box from the committed abstract ``views/releas
 The 65 flops behind the scheduler pins, 24 input registers and 41 output registers, are held to a strip 6 um wide
 along the east core edge (``pin_register_strip_east``): the placement stage puts them in a group with a region over
 that strip before global placement. In 2.1 the placer drew them towards their logic, and their port buffers then drove
-up to 15 fF of wire (design review, S21-8). In g30-1 all 65 stand in the strip after legalisation. The hold repair
-puts the delay of an input beside its register: on three inputs traced on the final layout, the register lies 1 to
-16 um along the edge from its port buffer, with its hold buffers within 2 um of it.
+up to 15 fF of wire (design review, S21-8). In g30-1 and in g30-4, whose placement g30-5 keeps, all 65 stand in the
+strip after legalisation. The hold repair puts the delay of an input beside its register: on three inputs traced on
+g30-1's final layout, the register lies 1 to 16 um along the edge from its port buffer, with its hold buffers within
+2 um of it.
