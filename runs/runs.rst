@@ -515,3 +515,12 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 24,458 (74%, 3.0)
+   * - release-10 (3.0, clean clone, on the mended sources; ``runs/release-10.rst``)
+     - 678c543
+     - GDS, views, project's checks, release run SIGNOFF PASS (30 checks, record 20 of 20); byte-identical with g30-5
+     - +30.0
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - 24,458 (74%)
