@@ -1057,7 +1057,7 @@ and model are 1.1's, and the design file is ``rebank/design.json``. The layout i
 committed in ``views/release_3.0`` (commit 8b9aa2c). Its RTL carries the two mends of design review rows R30-12 and
 R30-13: the ALIGN registers hold the last completed pass, and no beat of a dropped UE is written. It keeps every pin of
 3.0's first layout, g30-1, whose abstract it reproduces byte for byte. ``make signoff-3.0`` runs the sign-off of
-``signoff/sunshiner_srs_3_0.toml``, which signs 3.0 off (signoff-16), and ``make handoff-3.0`` gathers the GDS, LEF,
+``signoff/sunshiner_srs_3_0.toml``, which signs 3.0 off (signoff-16, and release-10 with the release bars), and ``make handoff-3.0`` gathers the GDS, LEF,
 Liberty SS and FF of both modes, netlist, SPEF of both corners and both SDC views, with their checksums, in
 ``build/release_3.0/views``.
 

@@ -29,12 +29,16 @@ router markers on the routed and final layouts as well as at placement (R30-15).
 of 3.0, ``signoff/sunshiner_srs_3_0.limits.toml``, which gives the one SRAM shape of the layout, fakeram7_256x32, the
 specification's estimate of 3 mW. The whole sign-off run with ``--record`` on g30-5's layout is run signoff-16
 (``runs/signoff-16.rst``), which commit c7fbd75 records: SIGNOFF PASS with 29 checks passed and the six goals met,
-power 174.3 mW at TT and the static drop 2.23% on VDD and 2.45% on VSS. {RELEASE_SENTENCE} {CI_SENTENCE}
+power 174.3 mW at TT and the static drop 2.23% on VDD and 2.45% on VSS. The release run from a clean clone, release-10
+(cloned at 678c543), gave **SIGNOFF PASS** with the release bars: 30 checks passed, the record 20 of 20 against
+signoff-16, 34 min from an empty build, its layout byte-identical with g30-5. CI, which now lays out 3.0 alone,
+passed in 8 minutes (ci-8).
 
 3.0's first layout, g30-1, was signed off by signoff-13 and the release run release-9 before the mends (commit
 743827b); the layouts of 1.0 to 2.1 carry both faults (integration notes, Known limits and open items). The
 specification, the floorplan, the power grid and the integration notes each have a section Release 3.0, and the
-design review table has rows R30-1 to R30-15. {IDENT_SENTENCE}
+design review table has rows R30-1 to R30-16. Release 3.0 is identified by commit 6de4bad, which records
+release-10; the repository holds no tag for it.
 
 .. figure:: layout_3_0.png
    :alt: Release 3.0 routed
@@ -197,8 +201,9 @@ unless another run is named.
      - signoff-16, g30-5 gates
    * - release run from a clean clone
      - SIGNOFF PASS with the release bars
-     - {RELEASE_ROW}
-     - {RELEASE_RUN}
+     - SIGNOFF PASS: 30 checks passed, the record 20 of 20 against signoff-16, 34 min from an empty build; layout
+       byte-identical with g30-5
+     - release-10
 
 Power against 2.0
 ~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 g30-2: the 3.0 layout from the mended sources, stopped by the VSS drop of its routed trial
-========================================================================================
+==========================================================================================
 
 g30-2 is the first 3.0 layout after the two RTL mends of this change: the ALIGN registers now take a pass's words
 when the pass ends (019b05d), and the ingest writes no beat of a dropped UE (5367bfb). It was built by ``make

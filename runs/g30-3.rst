@@ -1,5 +1,5 @@
 g30-3: the 3.0 layout with the SRAM clock buffers between the rails' stacks, whose pins had moved
-==============================================================================================
+=================================================================================================
 
 g30-3 is g30-2 with one change of the clock tree stage (commit 5b5dc83): each SRAM clock buffer of 3.0 stands
 midway between the VDD landing strap nearest its group and the VSS landing strap nearest that, fixed on a site of

@@ -1,5 +1,5 @@
 g30-5: the 3.0 release layout, g30-4 with the test_mode cone's drivers of long nets at SLVT
-========================================================================================
+===========================================================================================
 
 g30-5 is g30-4 with one change of the threshold recovery (commit 4f62a5f, ``KEEP_TEST_MODE_CONE=1`` for 3.0 alone),
 after signoff-15 failed on slew at SS on the test_mode_n net. The floorplan, placement, clock tree and routing are

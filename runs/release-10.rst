@@ -1,5 +1,5 @@
 release-10: the release run of 3.0 on the mended sources, from a clean clone
-===========================================================================
+============================================================================
 
 ``make signoff-3.0 SIGNOFF_FLAGS=--release`` in a clean clone of commit 678c543 beside the checkout, with ``build/``
 a link to an empty cache folder, from 22:48 to 23:22 on 2026-12-26 (33 min 42 s: the build from synthesis to the

@@ -1,5 +1,5 @@
 signoff-14: the whole sign-off run of release 3.0 on the layout of g30-3, with --record
-=====================================================================================
+=======================================================================================
 
 ``signoff run signoff/sunshiner_srs_3_0.toml --record -j 8 --out build/signoff/s14`` on the final layout of g30-3,
 built from the sources of commit 5b5dc83, with the views of that layout committed in ``views/release_3.0`` (the four

@@ -1,5 +1,5 @@
 signoff-16: the whole sign-off run of release 3.0 on the layout of g30-5, with --record
-=====================================================================================
+=======================================================================================
 
 ``signoff run signoff/sunshiner_srs_3_0.toml --record -j 8 --out build/signoff/s16`` on the final layout of g30-5,
 built from the sources of commit 4f62a5f, with its views committed in 8b9aa2c (LEF, Liberty at SS and FF and SDC of

@@ -10,43 +10,45 @@ and the release notes.
 
 ![Routed layout of release 3.0](doc/layout_3_0.png)
 
-Release 3.0 routed (235.0 x 146.9 um), drawn by `make picture-3.0` from the layout of run g30-1 (commit 585fdbf):
+Release 3.0 routed (235.0 x 146.9 um), drawn by `make picture-3.0` from the layout of run g30-5 (commit 4f62a5f):
 the channel store's 16 macros in three facing pairs on the west, the covariance store's six as a facing pair past
 the east face, the capacity store by the east strip, with the lanes, sequencer and ports around them.
 
 ## Targets against measured results
 
 Release 3.0, the current release, is the 1.1 function with both stores rebanked onto 23 fakeram7_256x32 macros, at
-952 ps on a new outline with its own pins, bumps and clock insertion. Figures are from signoff-13, its whole sign-off
-run with `--record` on the layout of g30-1 (recorded by commit fe188de), unless another run is named. The runs are
-recorded in `runs/`.
+952 ps on a new outline with its own pins, bumps and clock insertion. Its layout is that of run g30-5, built from the
+sources of commit 4f62a5f, which carry the two RTL mends of design review rows R30-12 (the ALIGN registers hold the
+last completed pass) and R30-13 (no beat of a dropped UE is written), and keeps every pin of 3.0's first layout.
+Figures are from signoff-16, the whole sign-off run with `--record` on that layout (recorded by commit c7fbd75),
+unless another run is named. The runs are recorded in `runs/`.
 
-**Release 3.0 is signed off.** Its configuration includes the limits file of 3.0, which gives only the 256x32 shape
-its SRAM estimate. The whole run signoff-13 gave SIGNOFF PASS with 29 checks passed, and the release run from a clean
-clone, release-9, gave SIGNOFF PASS with the release bars (30 checks passed, record 20 of 20), its layout
-byte-identical with g30-1. The earlier runs on the limits file of 1.0 to 2.1, whose estimate for the withdrawn 128x64
-shape stopped the power and ir checks, were signoff-11, release-8 and signoff-12 (design review, R30-7).
+**Release 3.0 is signed off** on the layout of g30-5: signoff-16 gave SIGNOFF PASS with 29 checks passed, and the
+release run from a clean clone, release-10, gave SIGNOFF PASS with the release bars (30 checks passed, record 20 of
+20), its layout byte-identical with g30-5.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, hold slack, both modes, SS/TT/FF | >= 25 ps, >= 6 ps | +34.7 ps (func, SS, covariance products), +14.8 ps (FF) | signoff-13 slack, goals |
-| die area | <= 35,300 um2 | 34,518 um2 (235.008 x 146.88 um) | signoff-13 goals |
-| memories, withdrawn shapes | 256x32 only; no 256x64 or 128x64 | 23 fakeram7_256x32; neither withdrawn shape in netlist, DEF or GDS | g30-1, `make final-checks-3.0` |
-| channel-store read, alignment recursion | <= 3, <= 6 cycles | held by assertions in every bench run; the read path keeps its 3 stages | signoff-13 bench; g30-1 record |
-| search cycles x lanes, stream interval x lanes | <= 33,400 | 15,966 x 2 = 31,932, 15,964 x 2 = 31,928 | signoff-13 goals |
-| decisions bit-exact to the model | every run | bench 16 of 16 items (12 runs), gatesim 24 of 24 on the synthesized and final netlists | signoff-13 bench, gatesim |
+| setup, hold slack, both modes, SS/TT/FF | >= 25 ps, >= 6 ps | +34.0 ps (func, SS, covariance products), +13.6 ps (FF) | signoff-16 slack, goals |
+| die area | <= 35,300 um2 | 34,518 um2 (235.008 x 146.88 um) | signoff-16 goals |
+| memories, withdrawn shapes | 256x32 only; no 256x64 or 128x64 | 23 fakeram7_256x32; neither withdrawn shape in netlist, DEF or GDS | g30-5, `make final-checks-3.0` |
+| channel-store read, alignment recursion | <= 3, <= 6 cycles | held by assertions in every bench run; the read path keeps its 3 stages | signoff-16 bench; g30-4 record |
+| search cycles x lanes, stream interval x lanes | <= 33,400 | 15,966 x 2 = 31,932, 15,964 x 2 = 31,928 | signoff-16 goals |
+| decisions bit-exact to the model | every run | bench 16 of 16 items (12 runs), gatesim 24 of 24 on the synthesized and final netlists | signoff-16 bench, gatesim |
+| ALIGN registers hold the last completed pass; a dropped UE writes nothing | every cycle; no assertion on legal input | front unit bench on the 1.0 and the 3.0 sources: every cycle checked, drops at every half-bank edge; the new tests fail on the sources before the mends | unit-4, `make unit-front unit-3.0` |
 | stores' unit testbenches | pass; illegal accesses fail | pass in both simulators; 5 illegal runs fail on their assertions | `make unit-3.0` |
-| line, branch coverage; mutants (all, control) | >= 90%; >= 85%, >= 70% | 99.95%, 99.87%; 29 of 30, 18 of 20 (4 in the new store logic, all caught) | signoff-13 coverage, mutants |
-| static IR drop (estimate) | <= 3% | VDD 2.22%, VSS 2.88% (0.12% to spare, at the north edge) | signoff-13 ir, release-9 |
-| power, leakage (TT, estimate) | reported against 2.0 | 174.5 mW, 3.122 mW (2.0: 165.6, 2.730); the three added macros | signoff-13 power, release-9 |
-| SLVT share | <= 35% | 28.0% at placement, 27.1% routed before recovery, 6.4% final | g30-1 |
-| port registers from their clock's mean | within 30 ps | core_clk -11.5 to +6.2 ps (SS), ring_clk within 1.3 ps | g30-1 final stage |
-| scan | every functional flop, 24 chains within one flop | 13,753 flops in 24 chains of 573 to 574, shifted on the final netlist | g30-1, `make final-checks-3.0` |
-| final netlist equals the 3.0 RTL | proved | equivalent by the equivalence checker; rtl leaves 1,556 of 42,345 points to simulation | g30-1, `make equiv-3.0`; signoff-13 rtl |
-| routing, DRC, LVS | clean | 0 router violations, drc (ten draws, 267 of 360 windows) and lvs pass | signoff-13, drc-5 |
-| 1.0, 1.1, 1.2, 2.0 and 2.1 rebuilt from this checkout | byte for byte | DEFs, netlists, SPEF and views equal, GDS equal in layout | rebuild-3 |
-| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, record 20 of 20, 1 h 3 min from an empty build; layout byte-identical with g30-1 | release-9 |
-| CI (`.ci/run`) with the 3.0 step | about 30 minutes | 36 minutes on this machine (ci-5: 29 minutes with the same steps), every step passed, 16.5 GB of disk at the peak | ci-6 |
+| line, branch coverage; mutants (all, control) | >= 90%; >= 85%, >= 70% | 99.95%, 99.87%; 29 of 30, 18 of 20 (the three survivors of 1.0) | signoff-16 coverage, mutants |
+| static IR drop (estimate) | <= 3% | VDD 2.23%, VSS 2.45% | signoff-16 ir |
+| power, leakage (TT, estimate) | reported against 2.0 | 174.3 mW, 3.127 mW (2.0: 165.6, 2.730); the three added macros | signoff-16 power |
+| SLVT share | <= 35% | 25.7% at placement, 7.2% final | g30-4, g30-5 |
+| port registers from their clock's mean | within 30 ps | core_clk -8.4 to +13.3 ps (SS), ring_clk within 2.6 ps | g30-5 final stage |
+| scan | every functional flop, 24 chains within one flop | 13,850 flops in 24 chains of 577 to 578, shifted on the final netlist | g30-5, `make final-checks-3.0` |
+| timing views in every mode | Liberty SS and FF, SDC | functional and scan shift views, held by sign-off's rebuilt check (7 of 7) | signoff-16 rebuilt |
+| final netlist equals the 3.0 RTL | proved | equivalent by the equivalence checker; rtl leaves 1,618 of 42,637 points to simulation | g30-5, `make equiv-3.0`; signoff-16 rtl |
+| routing, DRC, LVS | clean | 0 router violations, 0 unrouted or open nets; drc (72 of 360 windows in this run) and lvs pass | signoff-16, g30-5 gates |
+| pins of 3.0's slot | as in g30-1 | every pin from g30-1's abstract; the abstract written from g30-5 is byte-identical | g30-4, signoff-16 rebuilt |
+| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, record 20 of 20, 33 min 42 s from an empty build; layout byte-identical with g30-5 | release-10 |
+| CI (`.ci/run`) | about 30 minutes | 8 min 25 s, every step passed; lays out 3.0 alone, its layout byte-identical with g30-5 | ci-8 |
 
 ## Releases
 
@@ -63,20 +65,42 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 - 2.1, the 1.15 GHz grade of 2.0 at 870 ps, a physical drop-in on 2.0's outline, pins, bumps and clock insertion:
   SIGNOFF PASS, runs signoff-10 (layout g21-8, sources of 2b86472) and release-7 (clean clone of ddff9d6 signed off
   at 09ec83f); identified by commit d14c3d4. It stays the 1.15 GHz grade of 2.0; its ten drc draws are drc-4.
-- 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: SIGNOFF PASS, runs
-  signoff-13 (layout g30-1, sources of 585fdbf) and release-9 (clean clone of fe188de), on the limits file of 3.0;
-  identified by commit 743827b, which records release-9 and ci-6. The runs on the limits file of 1.0 to 2.1
-  (signoff-11, release-8, signoff-12) stopped on its 128x64 estimate (design review, R30-7).
+- 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: SIGNOFF PASS on the
+  layout of g30-5 (sources of 4f62a5f), runs signoff-16 and release-10 (clean clone of 678c543); identified by
+  commit 6de4bad, which records release-10. Its first layout, g30-1, was signed off by signoff-13 and release-9
+  (commit 743827b) before the two RTL mends.
+
+The layouts of 1.0 to 2.1 were signed off before the ALIGN and the dropped-UE faults were found, and they carry both
+(integration notes, Known limits and open items). The RTL of every release is mended in this checkout, since
+`rtl/` holds the 1.0 sources on which the later ones are patched, but only 3.0 is laid out again. At this commit the
+flows of 1.0 to 2.1 therefore build layouts from the mended sources that are not signed off. Their committed views
+come from the layouts before the mends, so their sign-off runs were not run at this commit. Each of those
+releases is rebuilt as signed off from the commit that identifies it, and run rebuild-3 rebuilt all five byte for byte
+from one checkout at 585fdbf. Their flows, the scripts of the 1.1 ECO and the 1.2 recovery among them, stay in the
+tree and out of CI from this change on (run ci-7). They run as signed off at 81519a3, the last commit before the
+mends, since nothing that builds them changed between 585fdbf and 81519a3 but CI's make lines. The 3.0 layout
+needs no script of an earlier ECO.
 
 ## Open items
 
-- 3.0's VSS drop keeps about 0.1% to the 3% limit at the north edge of the channel store's second channel, where the
-  north row of VSS bumps covers only the die's top 2.88 um (R30-8; Power grid, section Release 3.0).
+- The layouts of releases 1.0 to 2.1 carry the two faults of R30-12 and R30-13, and their views cover the functional
+  mode only; mending them needs a new layout and sign-off for each (section Releases).
+- 3.0's SRAM clock buffers now stand between the two rails' stacks, and VSS keeps 0.55% to the 3% limit at the
+  top row of the channel store's second channel (R30-8; Power grid, section Release 3.0).
+- The four macros of the channel store's second channel at its north level take their clock 28.4 ps after the
+  register mean at SS, where the other 19 take it ahead, because the tree stage found only two tree nets within reach
+  for their buffer (run g30-4). Sign-off's slack includes their paths.
+- The recovery of 3.0 keeps the whole combinational fanout of test_mode (2,566 cells) at its threshold, though only
+  the nets that test_mode alone drives escape the flow's timer, and puts 108 drivers of long nets at SLVT (g30-5).
 - The figures of 3.0's power and drop rest on the SRAM estimates and the macros' typical-only views, so they are
   estimates; power rises against 2.0 with no goal, since 3.0 has three more macros (R30-2).
 - Sign-off's drc draws part of the die's windows a run; the ten draws on 2.0 checked 246 of 345 (`runs/drc-3.rst`),
-  the ten on 2.1 248 of 345 (`runs/drc-4.rst`) and the ten on 3.0 267 of 360 (`runs/drc-5.rst`). The windows
-  never drawn lie mostly over the macro columns.
+  the ten on 2.1 248 of 345 (`runs/drc-4.rst`) and the ten on g30-1 267 of 360 (`runs/drc-5.rst`). On g30-5 only
+  the default draw of 72 windows ran (signoff-16, release-10). The windows never drawn lie mostly over the macro
+  columns.
+- The 3.0 shift views give test_mode no arc, because it is held at 1 in both test modes.
+- The gate reports count the timer's constraint warnings, but a constraint that matches nothing is only a warning
+  there and is not counted.
 - The stores' unread flags have no output but the stores' assertions, and the unit testbenches' own mutant probe left
   two survivors that change only an illegal access or read data while no read is valid (R30-9).
 - Release 2.1 keeps 1.7 ps over its setup goal at a scheduler input (+11.7 ps against 10), whose pin registers are
@@ -84,12 +108,12 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 - With the SRAM power scaled by 952/870 the 2.1 drop is 2.96% on VDD, 0.04% under the limit, at a clock buffer
   (Power grid, section Release 2.1).
 - 2.1's clock insertion rests on root and first-level sizes chosen by trial on an extracted layout; any change ahead
-  of its clock tree must run `make root-trial-2.1` again (S21-7).
+  of its clock tree must run `make root-trial-2.1` again (S21-7), the mended sources included.
 - The threshold recovery spends setup slack down to its guard (30 ps in 2.0 and 3.0, 15 ps in 2.1), so the SoC must
   time the block with its own release's views (design review, E2-1).
 - The two reset synchronizers' first stages stay out of the chains, as in 1.0, so that no chain crosses a clock
   there (design review, D20-5).
-- The rtl check leaves 1,556 of 42,345 points in the lanes' projection to simulation in 3.0 (1,455 in 2.1).
+- The rtl check leaves 1,618 of 42,637 points in the lanes' projection to simulation in 3.0 (1,455 in 2.1).
 - The mutant survivors change only what the interface leaves free, or nothing at the ports (`runs/mutants-1.rst`,
   `runs/mutants-2.rst`); 3.0 has the same three.
 - A lane is about 28,000 cells against the plan's 8,000, so LANES = 2 (`runs/synth-1.rst`), and search_seq and
@@ -97,10 +121,9 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
 - Stuck-at coverage was not measured.
 - The bench cannot see at the ports that the core uses the default rank limit between a core reset and its first
   pull. The rtl check proves the reset value.
-- A make started by hand beside a running sign-off run can restage the sources that the run reads: in signoff-13,
-  `make ir-trial-3.0` copied and patched `build/release_3.0/src` again 39 s into the whole run, after the Makefile had
-  changed. The files written were the same byte for byte and release-9 repeated every check alone, but nothing stops
-  it; run such makes in a separate clone (as design review D20-9 says for two makes).
+- A make started by hand beside another make, or beside a running sign-off run, can restage the sources that the
+  other reads, and two makes can race on the same stamp (design review, D20-9); two makes started together once
+  stopped on a missing stamp file and were run again one at a time. Run such makes in a separate clone.
 - The open items of the earlier releases are listed in the release notes.
 
 ## Build and test
@@ -110,17 +133,19 @@ The flow needs the `signoff` command, which is the project's sign-off, and OpenR
 The synthesis, layout, simulation and equivalence tools, and which of them runs each step, are in `tools/README.rst`.
 `build/` may be a link to a cache folder, since every result rebuilds from the committed files.
 
-- Test command (CI): `make ci`; it needs 20 GB free where `build/` lies (16.5 GB at the peak in ci-6) and checks
-  that first (`make ci-disk`, `CI_DISK_GB`)
+- Test command (CI): `make ci`; it lays out 3.0 alone, needs 20 GB free where `build/` lies and checks that first
+  (`make ci-disk`, `CI_DISK_GB`)
 - Sign-off of 3.0 from a clean checkout to GDS, with the project's checks, views and the whole sign-off run:
   `make signoff-3.0`; `make signoff-2.1`, `make signoff-2.0`, `make signoff`,
-  `make signoff-1.1` and `make signoff-1.2` for the earlier releases (steps in the release notes); add
-  `SIGNOFF_FLAGS=--release` for a release run
+  `make signoff-1.1` and `make signoff-1.2` for the earlier releases (steps in the release notes), whose signed-off
+  layouts the commit that identifies each release rebuilds (section Releases); add `SIGNOFF_FLAGS=--release` for a
+  release run
 - The 3.0 flow by stage: `make setup-3.0 src-3.0 synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0
   routed-3.0 recover-3.0 final-3.0`, with its settings in `flow/settings_3_0.tcl` and its macros and regions in
   `flow/macros_3_0.tcl`; timing records before detailed routing: `make record-3.0`; sign-off's power and drop
   on a routed trial: `make ir-trial-3.0`; hand-off in one folder: `make handoff-3.0`;
-  stores' unit testbenches: `make unit-3.0`; pin table and macro map: `make doc-3.0 LAYOUT=<run>`
+  unit testbenches of the stores and of the front end on the 3.0 sources: `make unit-3.0`; pin table and macro
+  map: `make doc-3.0 LAYOUT=<run>`
 - The 2.1 flow by stage: `make synth-2.1 floorplan-2.1 pdn-2.1 place-2.1 cts-2.1 route-2.1 routed-2.1 recover-2.1
   final-2.1`, with its settings in `flow/settings_2_1.tcl`; timing records before detailed routing:
   `make record-2.1`; clock root trial on the routed layout: `make root-trial-2.1`; drop-in checks against 2.0:
