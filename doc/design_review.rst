@@ -596,7 +596,7 @@ one change to the 3.0 layout, and row R30-16 a fault that the layout of that cha
      - Sign-off's drc checks a draw of 72 of the 3.0 die's 360 windows a run; windows that no draw reaches are not
        checked by the deck.
      - Nine more draws on g30-1 (drc-5), listing the windows never drawn.
-     - drc-5; the router's 0 violations on the whole layout (signoff-11 routing)
+     - drc-5 on g30-1, drc-6 on g30-5; the router's 0 violations on the whole layout (signoff-11, signoff-16 routing)
    * - R30-11
      - low
      - CI keeps six layouts' databases, 16.3 GB at the peak. The project's CI run after ci-4 stopped 22 minutes in

@@ -197,8 +197,8 @@ unless another run is named.
      - signoff-16 mutants, coverage
    * - routing, drc, lvs
      - clean
-     - 0 router violations, 0 unrouted or open nets; drc passed on its draw of 72 of the 360 windows; lvs pass
-     - signoff-16, g30-5 gates
+     - 0 router violations, 0 unrouted or open nets; drc ten draws passed, 270 of the 360 windows checked; lvs pass
+     - signoff-16, drc-6, g30-5 gates
    * - release run from a clean clone
      - SIGNOFF PASS with the release bars
      - SIGNOFF PASS: 30 checks passed, the record 20 of 20 against signoff-16, 34 min from an empty build; layout
@@ -298,8 +298,8 @@ What is open in 3.0
   their buffer (run g30-4). Sign-off's slack includes their paths.
 - Power rises against 2.0 at TT with no goal (R30-2). The power, the drop and the macros' timing rest on the SRAM
   estimates and typical-only views.
-- Sign-off's drc checks a draw of the die's windows. On g30-5 only the whole run's draw of 72 of the 360 ran; the
-  ten draws on g30-1 (drc-5) checked 267.
+- Sign-off's drc checks a draw of the die's windows. The ten draws on g30-5 (drc-6) checked 270 of the 360, all
+  passing; the 90 never drawn, mapped in ``runs/drc-6.rst``, lie mostly over the macro columns.
 - The rtl check leaves 1,618 of 42,637 compare points, in the lanes' projection, to random simulation.
 - The scan shift views give test_mode no arc, since both test modes hold it at 1.
 - The stores' unread flags drive only the stores' assertions, and the unit testbenches' own mutant probe left two

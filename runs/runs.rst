@@ -17,7 +17,7 @@ g21-8), signoff-11 (the whole 3.0 sign-off run on g30-1), drc-5 (drc draws on th
 ir checks tried again on g30-1) built no layout and have no row. signoff-13, the whole 3.0 sign-off run on 3.0's own
 limits file, built no layout either, but has a row, with sign-off's figures, as the run that signs 3.0 off, and so
 have signoff-14, signoff-15 and signoff-16, the whole sign-off runs on g30-3, g30-4 and g30-5. unit-4 (the front unit bench on the two RTL mends,
-``runs/unit-4.rst``) built no layout and has no row.
+``runs/unit-4.rst``) and drc-6 (drc draws on g30-5, ``runs/drc-6.rst``) built no layout and have no row.
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold

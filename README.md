@@ -45,7 +45,7 @@ release run from a clean clone, release-10, gave SIGNOFF PASS with the release b
 | scan | every functional flop, 24 chains within one flop | 13,850 flops in 24 chains of 577 to 578, shifted on the final netlist | g30-5, `make final-checks-3.0` |
 | timing views in every mode | Liberty SS and FF, SDC | functional and scan shift views, held by sign-off's rebuilt check (7 of 7) | signoff-16 rebuilt |
 | final netlist equals the 3.0 RTL | proved | equivalent by the equivalence checker; rtl leaves 1,618 of 42,637 points to simulation | g30-5, `make equiv-3.0`; signoff-16 rtl |
-| routing, DRC, LVS | clean | 0 router violations, 0 unrouted or open nets; drc (72 of 360 windows in this run) and lvs pass | signoff-16, g30-5 gates |
+| routing, DRC, LVS | clean | 0 router violations, 0 unrouted or open nets; drc (ten draws, 270 of 360 windows) and lvs pass | signoff-16, drc-6, g30-5 gates |
 | pins of 3.0's slot | as in g30-1 | every pin from g30-1's abstract; the abstract written from g30-5 is byte-identical | g30-4, signoff-16 rebuilt |
 | release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, record 20 of 20, 33 min 42 s from an empty build; layout byte-identical with g30-5 | release-10 |
 | CI (`.ci/run`) | about 30 minutes | 8 min 25 s, every step passed; lays out 3.0 alone, its layout byte-identical with g30-5 | ci-8 |
@@ -95,9 +95,8 @@ needs no script of an earlier ECO.
 - The figures of 3.0's power and drop rest on the SRAM estimates and the macros' typical-only views, so they are
   estimates; power rises against 2.0 with no goal, since 3.0 has three more macros (R30-2).
 - Sign-off's drc draws part of the die's windows a run; the ten draws on 2.0 checked 246 of 345 (`runs/drc-3.rst`),
-  the ten on 2.1 248 of 345 (`runs/drc-4.rst`) and the ten on g30-1 267 of 360 (`runs/drc-5.rst`). On g30-5 only
-  the default draw of 72 windows ran (signoff-16, release-10). The windows never drawn lie mostly over the macro
-  columns.
+  the ten on 2.1 248 of 345 (`runs/drc-4.rst`) and the ten on g30-5 270 of 360 (`runs/drc-6.rst`), all passing. The
+  windows never drawn lie mostly over the macro columns.
 - The 3.0 shift views give test_mode no arc, because it is held at 1 in both test modes.
 - The gate reports count the timer's constraint warnings, but a constraint that matches nothing is only a warning
   there and is not counted.
