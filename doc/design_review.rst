@@ -595,7 +595,7 @@ one change to the 3.0 layout, and row R30-16 a fault that the layout of that cha
      - low
      - Sign-off's drc checks a draw of 72 of the 3.0 die's 360 windows a run; windows that no draw reaches are not
        checked by the deck.
-     - Nine more draws on g30-1 (drc-5), listing the windows never drawn.
+     - Nine more draws on each layout (drc-5 on g30-1, drc-6 on g30-5), listing the windows never drawn.
      - drc-5 on g30-1, drc-6 on g30-5; the router's 0 violations on the whole layout (signoff-11, signoff-16 routing)
    * - R30-11
      - low
