@@ -22,6 +22,11 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PDN_DB := $(BUILD)/pdn/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
+# 1.0's stage settings: the shared defaults and the release's outline and pins, which every stage reads
+SETTINGS_1_0 := flow/settings_1_0.tcl
+STAGE_SETTINGS := flow/settings.tcl $(SETTINGS_1_0)
+PINS_LEF := views/sunshiner_srs.lef
+
 .PHONY: all flow setup synth floorplan pdn place checks check-selftest clean FORCE
 .DELETE_ON_ERROR:
 
@@ -61,31 +66,31 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha $(BUILD)/setup/done
 floorplan: $(FLOORPLAN_DB)
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/libraries.tcl $(FUNC_SDC) $(SDC_HELPER) $(BUILD)/setup/inputs.sha,$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/libraries.tcl $(STAGE_SETTINGS) $(PINS_LEF) $(FUNC_SDC) $(SDC_HELPER) $(BUILD)/setup/inputs.sha,$(TOOL_VERSIONS))
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha $(SYNTH_NETLIST)
 	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/floorplan NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
-	THREADS=$(THREADS) $(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
+	SETTINGS=$(SETTINGS_1_0) THREADS=$(THREADS) $(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
 
 # Power grid
 pdn: $(PDN_DB)
 
 $(BUILD)/pdn/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) flow/pdn.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(FLOORPLAN_DB) flow/pdn.tcl $(STAGE_SETTINGS),$(TOOL_VERSIONS))
 
 $(PDN_DB): $(BUILD)/pdn/inputs.sha $(FLOORPLAN_DB)
-	STAGE_DIR=$(BUILD)/pdn FLOORPLAN_DB=$(FLOORPLAN_DB) THREADS=$(THREADS) \
+	STAGE_DIR=$(BUILD)/pdn FLOORPLAN_DB=$(FLOORPLAN_DB) SETTINGS=$(SETTINGS_1_0) THREADS=$(THREADS) \
 	$(PNR) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn/pdn.log
 
 # Placement
 place: $(PLACE_DB)
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(BUILD)/floorplan/regions.txt flow/place.tcl flow/spares.tcl flow/scan.tcl flow/gate.tcl flow/libraries.tcl flow/layers.tcl $(FUNC_SDC) $(SDC_HELPER),$(TOOL_VERSIONS))
+	$(call stamp,$(PDN_DB) $(BUILD)/floorplan/regions.txt flow/place.tcl flow/spares.tcl flow/scan.tcl flow/gate.tcl flow/libraries.tcl flow/layers.tcl $(STAGE_SETTINGS) $(FUNC_SDC) $(SDC_HELPER),$(TOOL_VERSIONS))
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha $(PDN_DB)
 	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/place PDN_DB=$(PDN_DB) REGIONS=$(BUILD)/floorplan/regions.txt \
-	SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) $(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
+	SDC_FILE=$(FUNC_SDC) SETTINGS=$(SETTINGS_1_0) THREADS=$(THREADS) $(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
 
 # Project checks
 checks: $(PLACE_DB)

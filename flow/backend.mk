@@ -19,7 +19,7 @@ LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
 CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
     asap7sc7p5t_28_R_220121a.gds)
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
-BACKEND_TCL := flow/corners.tcl flow/layers.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER)
+BACKEND_TCL := flow/corners.tcl flow/layers.tcl $(STAGE_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER)
 
 .PHONY: cts route final gds views timing-record picture backend-selftest gate-selftest
 
@@ -30,7 +30,7 @@ $(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/reports.tcl $(BACKEND_TCL),$(TOOL_VERSIONS) $(CTS_ARGS))
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha $(PLACE_DB)
-	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/cts PLACE_DB=$(PLACE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/cts SETTINGS=$(SETTINGS_1_0) PLACE_DB=$(PLACE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) \
 	CTS_ARGS="$(CTS_ARGS)" $(PINNED) $(PNR) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 
 # Routing
@@ -40,7 +40,7 @@ $(BUILD)/route/inputs.sha: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) flow/route.tcl flow/reports.tcl $(BACKEND_TCL),$(TOOL_VERSIONS))
 
 $(ROUTE_DB): $(BUILD)/route/inputs.sha $(CTS_DB)
-	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/route CTS_DB=$(CTS_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/route SETTINGS=$(SETTINGS_1_0) CTS_DB=$(CTS_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) \
 	$(PINNED) $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 # Final layout, netlist and parasitics
@@ -50,7 +50,7 @@ $(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) flow/final.tcl flow/reports.tcl $(BACKEND_TCL),$(TOOL_VERSIONS))
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha $(ROUTE_DB)
-	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/final ROUTE_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(BUILD)/final SETTINGS=$(SETTINGS_1_0) ROUTE_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) THREADS=$(THREADS) \
 	$(PINNED) $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
 
 # Gate reports of the routed and the final layout

@@ -5,6 +5,7 @@
 D20 := build/release_2.0
 D20_SETTINGS := flow/settings_2_0.tcl
 D20_SHIFT_SDC := constraints/shift_2_0.sdc
+D20_PINS_LEF := views/release_2.0/sunshiner_srs.lef
 D20_NETLIST := $(ECO_SYNTH_NETLIST)
 D20_FLOORPLAN_DB := $(D20)/floorplan/$(TOP).odb
 D20_PDN_DB := $(D20)/pdn/$(TOP).odb
@@ -38,8 +39,8 @@ flow-2.0: final-2.0
 floorplan-2.0: $(D20_FLOORPLAN_DB)
 
 $(D20)/floorplan/inputs.sha: $(D20_NETLIST) FORCE
-	$(call stamp,$(D20_NETLIST) flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl $(D20_SETTINGS) $(FUNC_SDC) \
-	    $(SDC_HELPER) $(BUILD)/setup/inputs.sha,$(TOOL_VERSIONS))
+	$(call stamp,$(D20_NETLIST) flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl $(D20_SETTINGS) $(D20_PINS_LEF) \
+	    $(FUNC_SDC) $(SDC_HELPER) $(BUILD)/setup/inputs.sha,$(TOOL_VERSIONS))
 
 $(D20_FLOORPLAN_DB): $(D20)/floorplan/inputs.sha $(D20_NETLIST)
 	$(D20_ENV) STAGE_DIR=$(D20)/floorplan NETLIST=$(D20_NETLIST) $(PINNED) $(PNR) flow/floorplan.tcl 2>&1 \

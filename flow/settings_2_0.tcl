@@ -12,6 +12,8 @@ set settings(die_area_limit) 32750
 set settings(east_face_rows) 18.0
 set settings(west_pins) bus_order
 set settings(west_pin_pitch) 0.864
+# Every pin takes the layer and box that 2.0's committed abstract gives it, so that the SoC keeps its floorplan.
+set settings(pins_from_lef) views/release_2.0/sunshiner_srs.lef
 
 # Power grid
 # M8 and M9 straps as wide as the 2.7 um slot allows (1.0 um apart), and M9 through the pin margin to the die edges so that
