@@ -98,6 +98,7 @@ checks: $(PLACE_DB)
 	$(PYTHON) scripts/check_withdrawn.py $(SYNTH_NETLIST) $(BUILD)/place/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --regions $(BUILD)/floorplan/regions.txt \
 	    --first-placement $(BUILD)/place/$(TOP)_global_place.def --settings $(wildcard flow/*.tcl) \
+	    --pending signoff/pending --pending-key floorplan_1_0 \
 	    -- $(BUILD)/place/$(TOP).def
 
 # Each check must fail on its bad input, the floorplan check in every part
@@ -124,6 +125,18 @@ check-selftest: $(BUILD)/setup/done backend-selftest gate-selftest scan-selftest
 	@for part in $(FLOORPLAN_PARTS); do \
 	    grep -q "^FAIL $$part:" $(BUILD)/selftest/floorplan.log || { echo "check-selftest: $$part did not fail"; exit 1; }; \
 	done
+	! $(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --regions tests/cases/floorplan_regions.txt \
+	    --first-placement tests/cases/floorplan_bad.def --settings tests/cases/layers_bad.tcl --west-bus-order \
+	    --pending tests/cases/floorplan_pending.txt --pending-key floorplan_case \
+	    -- tests/cases/floorplan_bad.def | tee $(BUILD)/selftest/floorplan_pending.log
+	grep -q "^MISS utilization: .* 5.64% at first placement .*listed as pending (floorplan_case_utilization)" \
+	    $(BUILD)/selftest/floorplan_pending.log
+	grep -q "^FAIL floorplan: 12 of the checks failed .*; 2 missed and listed as pending" $(BUILD)/selftest/floorplan_pending.log
+	! $(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --regions tests/cases/floorplan_regions.txt \
+	    --first-placement tests/cases/floorplan_bad.def --settings tests/cases/layers_bad.tcl --utilization 5.64 \
+	    --pending tests/cases/floorplan_pending.txt --pending-key floorplan_case \
+	    -- tests/cases/floorplan_bad.def | tee $(BUILD)/selftest/floorplan_stale.log
+	grep -q "^FAIL utilization: .*passes, but the pending list still names it" $(BUILD)/selftest/floorplan_stale.log
 	@echo "check-selftest: every check failed on its bad input"
 
 # Clock tree, routing, final layout, GDS and hand-off views

@@ -193,7 +193,8 @@ checks-2.1: $(D21_PLACE_DB)
 	$(PYTHON) scripts/check_withdrawn.py $(D21_NETLIST) $(D21)/place/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --regions $(D21)/floorplan/regions.txt \
 	    --first-placement $(D21)/place/$(TOP)_global_place.def --settings $(wildcard flow/*.tcl) --west-bus-order --utilization 70 \
-	    --max-region-density 85 -- $(D21)/place/$(TOP).def
+	    --max-region-density 85 --pending signoff/pending --pending-key floorplan_2_1 \
+	    -- $(D21)/place/$(TOP).def
 
 # Gate reports of the routed layout, with the route stage's parasitics, and of the final layout after
 # recovery, which keeps the routed wires and so the route stage's rule check

@@ -242,7 +242,8 @@ checks-3.0: $(D30_PLACE_DB)
 	$(D30_WITHDRAWN_CHECK) $(D30_NETLIST) $(D30)/place/$(TOP).def
 	$(PYTHON) scripts/check_floorplan.py --lef-dir $(D30_PLATFORM)/lef --regions $(D30)/floorplan/regions.txt \
 	    --first-placement $(D30)/place/$(TOP)_global_place.def --settings $(wildcard flow/*.tcl) --west-bus-order \
-	    --row-density $(D30_ROW_DENSITY) --max-region-density 85 -- $(D30)/place/$(TOP).def
+	    --row-density $(D30_ROW_DENSITY) --max-region-density 85 --pending signoff/pending --pending-key floorplan_3_0 \
+	    -- $(D30)/place/$(TOP).def
 
 # Gate reports of the routed layout, with the route stage's parasitics, and of the final layout after
 # recovery, which keeps the routed wires and so the route stage's rule check

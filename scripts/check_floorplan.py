@@ -21,6 +21,10 @@ SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 POWER_LAYERS = {"M8", "M9"}
 EDGE_TOLERANCE = 1.0
 
+# The parts of the check, each a name that a pending row can follow
+FLOORPLAN_PARTS = ["aspect", "utilization", "orientation", "halo", "inside", "grid", "edge_rows", "keep_out",
+                   "pin_sides", "pin_middle", "pin_order", "routing_layers", "power_layers", "region_density"]
+
 # Pin sides, first match wins
 PIN_SIDES = [
     ("ch_*", "west"),
@@ -49,10 +53,26 @@ ORIENTATIONS = {
 
 
 class Results:
-    def __init__(self):
+    """Each part's verdict. A part that fails while the pending list names it (KEY_PART, KEY from --pending-key)
+    is a listed miss: printed as MISS with its figure, and not counted as a failure. A listed part that passes
+    fails, since a pending row under which nothing fails must be removed."""
+
+    def __init__(self, pending=(), key=None):
         self.failed = []
+        self.missed = []
+        self.listed = {f"{key}_{name}" for name in FLOORPLAN_PARTS if f"{key}_{name}" in pending} if key else set()
+        self.key = key
 
     def record(self, name, good, text):
+        row = f"{self.key}_{name}" if self.key else None
+        if row in self.listed:
+            if good:
+                print(f"FAIL {name}: {text}; passes, but the pending list still names it ({row})")
+                self.failed.append(name)
+            else:
+                print(f"MISS {name}: {text}; listed as pending ({row})")
+                self.missed.append(name)
+            return
         print(f"{'PASS' if good else 'FAIL'} {name}: {text}")
         if not good:
             self.failed.append(name)
@@ -379,9 +399,23 @@ def main():
                              "leave, in place of the starting utilization (3.0: 74)")
     parser.add_argument("--max-region-density", type=float, default=REGION_DENSITY_PCT,
                         help="densest region allowed after detailed placement in percent (1.0: 80, 2.0: 85)")
+    parser.add_argument("--pending", help="the pending list, a row per item not yet met (name first)")
+    parser.add_argument("--pending-key", help="the release's prefix of the pending rows, floorplan_2_0 say, "
+                                              "followed by _ and the part")
     arguments = parser.parse_args()
 
-    results = Results()
+    pending = set()
+    if arguments.pending:
+        try:
+            with open(arguments.pending) as stream:
+                pending = {line.split()[0] for line in stream if line.strip() and not line.lstrip().startswith("#")}
+        except OSError as error:
+            print(f"FAIL read: cannot read the pending list: {error}")
+            return 1
+    if bool(arguments.pending) != bool(arguments.pending_key):
+        print("FAIL read: --pending and --pending-key go together")
+        return 1
+    results = Results(pending, arguments.pending_key)
     try:
         sizes, grid = read_lef_sizes(arguments.lef_dir)
         if grid is None:
@@ -402,7 +436,9 @@ def main():
         print(f"FAIL read: {error}")
         return 1
     print(f"{'FAIL' if results.failed else 'PASS'} floorplan: {len(results.failed)} of the checks failed"
-          + (f" ({', '.join(results.failed)})" if results.failed else ""))
+          + (f" ({', '.join(results.failed)})" if results.failed else "")
+          + (f"; {len(results.missed)} missed and listed as pending ({', '.join(results.missed)})"
+             if results.missed else ""))
     return 1 if results.failed else 0
 
 
