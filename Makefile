@@ -174,7 +174,7 @@ include tests/rebank/rebank.mk
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-.PHONY: final-checks power-sources doc-pins views-commit signoff
+.PHONY: final-checks power-sources doc-pins views-commit signoff signoff-1.0
 
 final-checks: $(FINAL_GDS)
 	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST) $(FINAL_DEF)
@@ -202,12 +202,27 @@ views-commit: views
 	$(PYTHON) scripts/views_manifest.py $(addprefix views/,$(VIEW_FILES)) > views/README.rst.new
 	mv views/README.rst.new views/README.rst
 
-# Sign-off: every result rebuilt to GDS and the hand-off views, the project's checks on the final
-# layout, then the whole sign-off run, whose verdict is the target's. SIGNOFF_FLAGS=--release makes it
-# the release run.
+# Sign-off of every release whose figures runs/signoff.csv holds, one release at a time and in order, each by
+# its own target. A release that fails does not stop the later ones; the target fails if any did, and ends with
+# each release's exit status and sign-off verdict. SIGNOFF_FLAGS=--release makes every run a release run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1 3.0
+SIGNOFF_LOGS := 1.0:full.log 1.1:release_1.1/full.log 1.2:release_1.2/full.log 2.0:release_2.0/full.log \
+    2.1:release_2.1/full.log 3.0:release_3.0/full.log
 
-signoff: checks final-checks views timing-record picture
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/releases.txt; status=0; \
+	for release in $(SIGNOFF_RELEASES); do \
+	    log=$(SIGNOFF_OUT)/$$(echo "$(SIGNOFF_LOGS)" | tr ' ' '\n' | sed -n "s|^$$release:||p"); rm -f $$log; \
+	    code=0; $(MAKE) --no-print-directory signoff-$$release || code=$$?; [ $$code = 0 ] || status=1; \
+	    verdict=$$(grep -h '^SIGNOFF ' $$log 2>/dev/null | tail -1); \
+	    echo "signoff-$$release: exit $$code, $${verdict:-no sign-off verdict}" >> $(SIGNOFF_OUT)/releases.txt; \
+	done; \
+	echo "signoff: every release, one at a time"; cat $(SIGNOFF_OUT)/releases.txt; exit $$status
+
+# Sign-off of 1.0: every result rebuilt to GDS and the hand-off views, the project's checks on the final
+# layout, then the whole sign-off run, whose verdict is the target's.
+signoff-1.0: checks final-checks views timing-record picture
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
 	    status=$$?; cat $(SIGNOFF_OUT)/full.log; exit $$status
