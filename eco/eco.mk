@@ -17,7 +17,7 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_SIGNOFF_CONFIG := signoff/sunshiner_srs_1_1.toml
 ECO_TCL := eco/eco.tcl eco/rank_limit.tcl flow/corners.tcl flow/layers.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_HELPER)
 
-.PHONY: eco-src eco-synth eco-cones eco eco-final eco-gds eco-views eco-views-commit eco-checks eco-masks eco-doc \
+.PHONY: eco-src eco-synth eco-cones eco-anchors eco eco-final eco-gds eco-views eco-views-commit eco-checks eco-masks eco-doc \
     eco-picture eco-selftest signoff-1.1
 
 # Patched copy of the sources
@@ -47,6 +47,16 @@ eco-cones: $(ECO_DIR)/cones.rpt
 
 $(ECO_DIR)/cones.rpt: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py scripts/eco_netlist.py
 	$(PYTHON) scripts/eco_cones.py --platform $(PLATFORM_DIR) --output $@ $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+
+# The patch's anchors carried from the 1.0 netlist that they name (ECO_ANCHORS_FROM) to the current final
+# 1.0 netlist, matched by value in a simulation of both; eco/rank_limit.tcl is rewritten only if every anchor matches
+ECO_ANCHORS_FROM ?= $(error give ECO_ANCHORS_FROM, the final 1.0 netlist that eco/rank_limit.tcl names)
+
+eco-anchors: $(FINAL_DB)
+	@mkdir -p $(ECO_DIR)/anchors
+	$(PYTHON) scripts/eco_anchors.py --platform $(PLATFORM_DIR) --patch eco/rank_limit.tcl \
+	    --write $(ECO_DIR)/anchors/rank_limit.tcl $(ECO_ANCHORS_FROM) $(FINAL_NETLIST) | tee $(ECO_DIR)/anchors/anchors.rpt
+	cp $(ECO_DIR)/anchors/rank_limit.tcl eco/rank_limit.tcl
 
 # The ECO on the 1.0 routed database
 eco: $(ECO_ROUTE_DB)
@@ -175,5 +185,8 @@ eco-selftest: $(BUILD)/setup/done
 	! $(PYTHON) scripts/eco_cones.py --platform $(PLATFORM_DIR) --output $(ECO_DIR)/selftest/cones.rpt \
 	    tests/cases/eco_no_registers.v tests/cases/eco_no_registers.v 2>&1 | tee $(ECO_DIR)/selftest/cones.log
 	grep -q "a netlist has no registers" $(ECO_DIR)/selftest/cones.log
+	! $(PYTHON) scripts/eco_anchors.py --platform $(PLATFORM_DIR) --patch tests/cases/eco_anchors/patch.tcl \
+	    tests/cases/eco_anchors/old.v tests/cases/eco_anchors/new.v 2>&1 | tee $(ECO_DIR)/selftest/anchors.log
+	grep -q "^FAIL driver _100_/Y: no net of the same value (complement at _200_/Y)" $(ECO_DIR)/selftest/anchors.log
 	@echo "eco-selftest: every check failed on its bad input"
 
