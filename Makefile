@@ -235,21 +235,16 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-disk ci-function ci-layout ci-flow ci-early ci-eco-checks ci-eco ci-recover gate
 
 # The function checks and the layout steps share no file, so they run side by side, and the early sign-off
-# checks of the placement beside the rest of the layout steps (three jobs at a time). CI first checks the build's
-# free space: a CI run once stopped 22 minutes in on a full disk.
-#
-# CI lays out release 3.0 alone. The sources of every release carry the mends of the ALIGN registers and the
-# dropped UE, while the layouts of 1.0 to 2.1 were signed off before them, so their flows (ci-flow, ci-early,
-# ci-eco, ci-recover, ci-2.0, ci-2.1) are left out. They rebuild those layouts as signed off from the commit
-# that identifies each release (run rebuild-3 rebuilt all five from one checkout, 585fdbf). Their sources still go
-# through sign-off's lock, design and bench checks here (ci-function, ci-eco-checks, ci-2.1-checks).
+# checks of the placement beside the rest of the layout steps (three jobs at a time). CI lays out every release
+# from these sources: 1.0 (ci-flow, ci-early), the 1.1 ECO and the 1.2 recovery on it (ci-eco, ci-recover), 2.0,
+# 2.1 and 3.0. The six layouts keep their databases, so CI first checks the build's free space.
 CI_DISK_GB ?= 20
 
 ci: ci-disk check-selftest
 	$(MAKE) --no-print-directory -j3 ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-eco-checks ci-2.1-checks unit-3.0 ci-3.0-checks ci-3.0
+ci-layout: ci-flow ci-early ci-eco-checks ci-eco ci-recover ci-2.0 ci-2.1-checks ci-2.1 unit-3.0 ci-3.0-checks ci-3.0
 
 ci-function: unit-front
 	@mkdir -p $(SIGNOFF_OUT)
@@ -265,7 +260,7 @@ gate: $(PLACE_DB)
 # The flow at full size through detailed routing and the final netlist, which must equal the RTL, the gates of
 # the placed, routed and final layouts, and the scan chains' count and balance in the final DEF. The chain
 # check reads the placement's chain report and the final DEF, which it does not name as prerequisites, so it
-# runs after them: under make -j it had started before the flow and failed on the missing report.
+# runs after them.
 ci-flow: gate gate-routed gate-final checks equiv-place $(FINAL_DB) equiv-route
 	$(MAKE) --no-print-directory scan-check
 

@@ -183,7 +183,7 @@ recover-selftest: $(BUILD)/setup/done
 
 # Equivalence of the 1.2 netlist with the patched RTL, with the hints of the patched RTL's synthesis. The seven
 # registers that the 1.1 ECO built from spare flops are named as the RTL names them in the job's copy of the
-# netlist (recover/registers.txt); without that the checker found no partner for them and gave no answer.
+# netlist (recover/registers.txt), since the checker pairs registers by name.
 ECO_EQUIV_RTL = $(filter %_pkg.sv,$(ECO_RTL)) $(filter-out %_pkg.sv,$(ECO_RTL))
 
 recover-equiv: EQUIV_HINTS = $(ECO_DIR)/synth/stages
