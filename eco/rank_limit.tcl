@@ -9,11 +9,11 @@
 set eco_cells {
     config_limit_0        SDFH  ring  {D {new config_limit_0_d} QN {new config_limit_0_n}}
     config_limit_0_q      INV   -     {A {new config_limit_0_n} Y {new config_limit_0}}
-    config_limit_0_mux    AOI22 -     {A1 {at _111467_/Y} A2 {at input9398/Y} B1 {at _138119_/Y} B2 {new config_limit_0} Y {new config_limit_0_m}}
+    config_limit_0_mux    AOI22 -     {A1 {at _138118_/Y} A2 {at input9398/Y} B1 {at _138119_/Y} B2 {new config_limit_0} Y {new config_limit_0_m}}
     config_limit_0_reset  NAND2 -     {A {at u_ring_rst.u_sync_out/Y} B {new config_limit_0_m} Y {new config_limit_0_d}}
     config_limit_1        SDFH  ring  {D {new config_limit_1_d} QN {new config_limit_1_n}}
     config_limit_1_q      INV   -     {A {new config_limit_1_n} Y {new config_limit_1}}
-    config_limit_1_mux    AOI22 -     {A1 {at _111467_/Y} A2 {at input9352/Y} B1 {at _138119_/Y} B2 {new config_limit_1} Y {new config_limit_1_m}}
+    config_limit_1_mux    AOI22 -     {A1 {at _138118_/Y} A2 {at input9352/Y} B1 {at _138119_/Y} B2 {new config_limit_1} Y {new config_limit_1_m}}
     config_limit_1_reset  NAND2 -     {A {at u_ring_rst.u_sync_out/Y} B {new config_limit_1_m} Y {new config_limit_1_d}}
 
     offer_9               SDFH  ring  {D {new offer_9_d} QN {new offer_9_n}}
@@ -23,19 +23,19 @@ set eco_cells {
     offer_10_q            INV   -     {A {new offer_10_n} Y {new offer_10}}
     offer_10_mux          AO22  -     {A1 {at _123842_/Y} A2 {new config_limit_1} B1 {at _123841_/Y} B2 {new offer_10} Y {new offer_10_d}}
 
-    read_9_select         AO22  -     {A1 {at _112249_/Y} A2 {at _112249_/Y} B1 {new config_limit_0_n} B2 {new config_limit_0_n} Y {new read_9_n}}
+    read_9_select         AO22  -     {A1 {at _138389_/Y} A2 {at _138389_/Y} B1 {new config_limit_0_n} B2 {new config_limit_0_n} Y {new read_9_n}}
     read_9                NAND2 -     {A {at _138702_/Y} B {new read_9_n} Y {new read_9}}
-    read_10_select        AO22  -     {A1 {at _112249_/Y} A2 {at _112249_/Y} B1 {new config_limit_1_n} B2 {new config_limit_1_n} Y {new read_10_n}}
+    read_10_select        AO22  -     {A1 {at _138389_/Y} A2 {at _138389_/Y} B1 {new config_limit_1_n} B2 {new config_limit_1_n} Y {new read_10_n}}
     read_10               NAND2 -     {A {at _138706_/Y} B {new read_10_n} Y {new read_10}}
 
     limit_0               SDFH  core  {D {new limit_0_d} QN {new limit_0_n}}
     limit_0_q             INV   -     {A {new limit_0_n} Y {new limit_0}}
     limit_0_mux           AOI22 -     {A1 {at _137633_/Y} A2 {new offer_9} B1 {at _137632_/Y} B2 {new limit_0} Y {new limit_0_m}}
-    limit_0_reset         NAND2 -     {A {at _107671_/Y} B {new limit_0_m} Y {new limit_0_d}}
+    limit_0_reset         NAND2 -     {A {at rebuffer4843/Y} B {new limit_0_m} Y {new limit_0_d}}
     limit_1               SDFH  core  {D {new limit_1_d} QN {new limit_1_n}}
     limit_1_q             INV   -     {A {new limit_1_n} Y {new limit_1}}
     limit_1_mux           AOI22 -     {A1 {at _137633_/Y} A2 {new offer_10} B1 {at _137632_/Y} B2 {new limit_1} Y {new limit_1_m}}
-    limit_1_reset         NAND2 -     {A {at _107671_/Y} B {new limit_1_m} Y {new limit_1_d}}
+    limit_1_reset         NAND2 -     {A {at rebuffer4843/Y} B {new limit_1_m} Y {new limit_1_d}}
 
     rank_cap_1            NOR2  -     {A {at u_sched.head[7]$_DFFE_PP_/QN} B {new limit_1_n} Y {new rank_cap_1}}
     rank_cap_above        NOR2  -     {A {at u_sched.head[7]$_DFFE_PP_/QN} B {new limit_1} Y {new rank_cap_above}}

@@ -3,10 +3,13 @@
 
 The ECO patch (eco/rank_limit.tcl) names pins of the routed 1.0 netlist: drivers of nets that the patch reads
 ('at INST/PIN', eco_load_moves), pins that it rewires (eco_rewires) and gates that it leaves dead (eco_dead). A new
-1.0 layout gives those nets and cells new names. This script simulates both netlists with the same random values on
-every port, register and macro output (registers by their RTL name), and finds for each anchor the pin of the new
-netlist whose net carries the same value: a driver pin by its net, an input pin by its cell's output and its own
-net, a dead gate by its output. An anchor with no match, or a cell function it cannot read, fails the run.
+1.0 layout gives those nets and cells new names. This script simulates both netlists with the same random words on
+every port, register (by its RTL name) and macro output, in rounds of different bias, and finds for each anchor the
+pin of the new netlist whose net carries the same value: a driver pin by its net, an input pin by its cell's output
+and its own net, a dead gate by its output. An anchor whose value is too rare to tell nets apart (a register
+decode, say) is matched among the nets of the same value by its sources and an SMT solver's proof that the two
+cones are equal for every value of them. An anchor with no match, a cell function it cannot read or a solver
+without an answer fails the run. The equivalence check of the ECO's result stays the proof of the whole.
 
 With --write, the patch file is written again with every anchor renamed; nothing else in it changes.
 """
@@ -16,11 +19,18 @@ import gzip
 import random
 import re
 import sys
+import zlib
 
 from eco_netlist import Netlist, lefs_from, read_lef_directions
 
-WIDTH = 256
+# Values are words of WIDTH bits, in rounds of ROUND bits whose sources are 1 with the round's bias, so that
+# rare terms (wide decodes of a register address, say) take both values too
+ROUND = 512
+BIASES = [(1, "and"), (1, "and"), (2, "and"), (2, "or"), (3, "and"), (3, "or"), (5, "and"), (5, "or")]
+WIDTH = ROUND * len(BIASES)
 MASK = (1 << WIDTH) - 1
+# An anchor whose value has fewer ones or zeros than this is too rare to tell apart by value
+LEAST_TOGGLES = 64
 
 
 class ScriptError(Exception):
@@ -101,6 +111,67 @@ def parse_function(text):
     return result
 
 
+def parse_smt(text, env):
+    """A Liberty function as an SMT-LIB Bool term, with each pin's term from env."""
+    items = list(tokens(text))
+    position = [0]
+
+    def peek():
+        return items[position[0]] if position[0] < len(items) else None
+
+    def take():
+        token = items[position[0]]
+        position[0] += 1
+        return token
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            inner = expression()
+            if take() != ")":
+                raise ScriptError(f"unbalanced function {text!r}")
+            result = inner
+        elif token in ("0", "1"):
+            result = "true" if token == "1" else "false"
+        elif re.match(r"[A-Za-z_]", token):
+            result = env.get(token, "false")
+        else:
+            raise ScriptError(f"cannot read function {text!r}")
+        while peek() == "'":
+            take()
+            result = f"(not {result})"
+        return result
+
+    def term():
+        result = primary()
+        while peek() is not None and (peek() in ("*", "&", "!", "(") or re.match(r"[A-Za-z_01]", peek())):
+            if peek() in ("*", "&"):
+                take()
+            result = f"(and {result} {primary()})"
+        return result
+
+    def xor_term():
+        result = term()
+        while peek() == "^":
+            take()
+            result = f"(xor {result} {term()})"
+        return result
+
+    def expression():
+        result = xor_term()
+        while peek() in ("+", "|"):
+            take()
+            result = f"(or {result} {xor_term()})"
+        return result
+
+    result = expression()
+    if position[0] != len(items):
+        raise ScriptError(f"cannot read function {text!r}")
+    return result
+
+
 def read_liberty(directory):
     """cell -> {'outputs': {pin: expression}, 'ff': (a, b, next_state) or None, 'latch': bool}"""
     cells = {}
@@ -148,9 +219,21 @@ class Simulation:
         self.seed = seed
         self.values = {}
         self.compiled = {}
+        self.mask = MASK
+
+    def variable(self, key):
+        return self.random_word(key)
 
     def random_word(self, key):
-        return random.Random(f"{self.seed}:{key}").getrandbits(WIDTH)
+        generator = random.Random(f"{self.seed}:{key}")
+        word = 0
+        for index, (count, join) in enumerate(BIASES):
+            part = generator.getrandbits(ROUND)
+            for _ in range(count - 1):
+                other = generator.getrandbits(ROUND)
+                part = part & other if join == "and" else part | other
+            word |= part << (index * ROUND)
+        return word
 
     def function_of(self, cell, pin):
         key = (cell, pin)
@@ -168,17 +251,17 @@ class Simulation:
         if info is None:
             raise ScriptError(f"no Liberty cell {cell} (instance {name})")
         if cell.startswith("fakeram") or cell.startswith("ICG"):
-            return self.random_word(f"macro:{name}/{pin}")
+            return self.variable(f"macro:{name}/{pin}")
         if info["ff"]:
             first, second, next_state = info["ff"]
-            state = self.random_word(f"register:{register_name(name)}")
+            state = self.variable(f"register:{register_name(name)}")
             environment = {variable: 0 for variable in re.findall(r"[A-Za-z_]\w*", next_state)}
             environment["D"] = state
-            first_value = eval(f"lambda v, M: {parse_function(next_state)}")(environment, MASK)
-            values = {first: first_value, second: ~first_value & MASK}
-            return self.function_of(cell, pin)(values, MASK) if info["outputs"].get(pin) else first_value
+            first_value = eval(f"lambda v, M: {parse_function(next_state)}")(environment, self.mask)
+            values = {first: first_value, second: ~first_value & self.mask}
+            return self.function_of(cell, pin)(values, self.mask) if info["outputs"].get(pin) else first_value
         if info["latch"]:
-            return self.random_word(f"latch:{name}/{pin}")
+            return self.variable(f"latch:{name}/{pin}")
         return None
 
     def value(self, net):
@@ -193,7 +276,7 @@ class Simulation:
             driver = self.netlist.drivers.get(current)
             if driver is None:
                 if current in ("1'b1", "1'h1"):
-                    self.values[current] = MASK
+                    self.values[current] = self.mask
                 elif current in ("1'b0", "1'h0"):
                     self.values[current] = 0
                 else:
@@ -202,7 +285,7 @@ class Simulation:
                 continue
             name, pin = driver
             if name == "PORT":
-                self.values[current] = self.random_word(f"port:{pin}")
+                self.values[current] = self.variable(f"port:{pin}")
                 stack.pop()
                 continue
             fixed = self.source(name, pin)
@@ -218,9 +301,143 @@ class Simulation:
                     raise ScriptError(f"combinational loop near {name}")
                 stack.extend(missing)
                 continue
-            self.values[current] = self.function_of(cell, pin)({p: self.values[n] for p, n in inputs.items()}, MASK)
+            self.values[current] = self.function_of(cell, pin)({p: self.values[n] for p, n in inputs.items()}, self.mask)
             stack.pop()
         return self.values[net]
+
+
+class Support(Simulation):
+    """The sources that a net's value rests on: ports, registers and macro outputs, by key."""
+
+    def __init__(self, netlist, liberty, limit):
+        super().__init__(netlist, liberty, "support")
+        self.keys = set()
+        self.limit = limit
+
+    def variable(self, key):
+        self.keys.add(key)
+        if len(self.values) > self.limit:
+            raise ScriptError("cone too large")
+        return 0
+
+    def of(self, net):
+        self.values = {}
+        self.keys = set()
+        self.value(net)
+        return frozenset(self.keys)
+
+
+def smt_cone(netlist, liberty, net, prefix, lines):
+    """Define-funs for the cone of net, sources as declared constants named by their key; the net's term."""
+    defined = {}
+
+    def source_term(key):
+        name = "s_" + re.sub(r"[^A-Za-z0-9_]", "_", key) + "_" + format(zlib.crc32(key.encode()), "08x")
+        if name not in declared:
+            declared[name] = key
+        return name
+
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in defined:
+            stack.pop()
+            continue
+        driver = netlist.drivers.get(current)
+        label = f"{prefix}{len(defined)}"
+        if driver is None:
+            if current in ("1'b1", "1'h1", "1'b0", "1'h0"):
+                defined[current] = "true" if current.endswith("1") else "false"
+                stack.pop()
+                continue
+            raise ScriptError(f"net {current} has no driver")
+        name, pin = driver
+        if name == "PORT":
+            defined[current] = source_term(f"port:{pin}")
+            stack.pop()
+            continue
+        cell = netlist.cells[name]
+        info = liberty.get(cell)
+        if info is None:
+            raise ScriptError(f"no Liberty cell {cell}")
+        if cell.startswith(("fakeram", "ICG")) or info["latch"]:
+            defined[current] = source_term(f"macro:{name}/{pin}")
+            stack.pop()
+            continue
+        if info["ff"]:
+            first, second, next_state = info["ff"]
+            state = source_term(f"register:{register_name(name)}")
+            env = {"D": state}
+            first_term = parse_smt(next_state, env)
+            term = parse_smt(info["outputs"][pin], {first: first_term, second: f"(not {first_term})"}) \
+                if info["outputs"].get(pin) else first_term
+            lines.append(f"(define-fun {label} () Bool {term})")
+            defined[current] = label
+            stack.pop()
+            continue
+        inputs = {p: n for p, n in netlist.pins[name].items() if p not in info["outputs"]}
+        missing = [n for n in inputs.values() if n not in defined]
+        if missing:
+            stack.extend(missing)
+            continue
+        text = info["outputs"].get(pin)
+        if text is None:
+            raise ScriptError(f"{cell}/{pin} has no function")
+        lines.append(f"(define-fun {label} () Bool {parse_smt(text, {p: defined[n] for p, n in inputs.items()})})")
+        defined[current] = label
+        stack.pop()
+    return defined[net]
+
+
+declared = {}
+
+
+def smt_equal(old, new, liberty, old_net, new_net, solver="z3"):
+    """True if the two nets are equal for every value of their sources, by an SMT solver; an unknown fails."""
+    import subprocess
+    declared.clear()
+    lines = []
+    left = smt_cone(old, liberty, old_net, "a", lines)
+    right = smt_cone(new, liberty, new_net, "b", lines)
+    text = "".join(f"(declare-const {name} Bool)\n" for name in sorted(declared)) + "\n".join(lines) + \
+        f"\n(assert (not (= {left} {right})))\n(check-sat)\n"
+    result = subprocess.run([solver, "-in", "-smt2"], input=text, capture_output=True, text=True, timeout=120)
+    answer = result.stdout.strip()
+    if answer == "unsat":
+        return True
+    if answer == "sat":
+        return False
+    raise ScriptError(f"the solver gave no answer for {old_net} against {new_net}: {answer or result.stderr.strip()}")
+
+
+def exact_match(old, new, liberty, old_net, candidates, limit=5000):
+    """The candidates (driver pins of the new netlist) whose net rests on the same sources as old_net and equals
+    it for every value of them, by an SMT solver."""
+    support = Support(old, liberty, limit).of(old_net)
+    finder = Support(new, liberty, limit)
+    matches = []
+    # Cells of the same function first (size and threshold aside); the rest only if none of those is equal
+    kind = cell_kind(old.cells[old.drivers[old_net][0]]) if old.drivers[old_net][0] in old.cells else None
+    first = [c for c in candidates if cell_kind(new.cells[c[0]]) == kind]
+    rest = [c for c in candidates if cell_kind(new.cells[c[0]]) != kind]
+    for group in (first, rest):
+        for name, pin in group:
+            net = new.pins[name][pin]
+            try:
+                if finder.of(net) != support:
+                    continue
+            except ScriptError:
+                continue
+            if smt_equal(old, new, liberty, old_net, net):
+                matches.append((name, pin))
+        if matches:
+            break
+    return matches, len(support)
+
+
+def cell_kind(master):
+    """A cell's function without its drive and threshold: OR2x2_ASAP7_75t_R gives OR2."""
+    return re.sub(r"x(p\d+|\d+)\w*$", "", master.split("_ASAP7")[0])
 
 
 # Anchors ------------------------------------------------------------------------------------------------------------
@@ -294,6 +511,17 @@ def main():
             if name not in old.cells or pin not in old.pins[name]:
                 raise ScriptError(f"{spec} is not in the old netlist")
             value = old_sim.value(old.pins[name][pin])
+            ones = bin(value).count("1")
+            if min(ones, WIDTH - ones) < LEAST_TOGGLES:
+                exact, width = exact_match(old, new, liberty, old.pins[name][pin], table.get(value, []))
+                found = choose(name, old.cells[name], exact, new)
+                if found is None:
+                    failures.append(f"driver {spec}: its value is {ones} ones in {WIDTH}, and no net of the same "
+                                    f"{width} sources is proved equal to it")
+                    continue
+                print(f"proved   {spec}: {len(exact)} nets of its {width} sources proved equal by the solver")
+                renames[spec] = f"{found[0]}/{found[1]}"
+                continue
             found = choose(name, old.cells[name], table.get(value, []), new)
             if found is None:
                 complement = table.get(~value & MASK, [])
@@ -313,6 +541,10 @@ def main():
             if name not in old.cells:
                 raise ScriptError(f"{spec} is not in the old netlist")
             pin_value = old_sim.value(old.pins[name][pin])
+            ones = bin(pin_value).count("1")
+            if min(ones, WIDTH - ones) < LEAST_TOGGLES:
+                failures.append(f"load {spec}: its value is {ones} ones in {WIDTH}, too rare to match by value")
+                continue
             if old.cells[name].startswith(("SDF", "DFF")):
                 if name in new.cells and new_sim.value(new.pins[name][pin]) == pin_value:
                     renames[spec] = spec
@@ -320,6 +552,10 @@ def main():
                     failures.append(f"load {spec}: register missing or its {pin} differs")
                 continue
             out_value = output_value(old, old_sim, name)
+            ones = bin(out_value).count("1")
+            if min(ones, WIDTH - ones) < LEAST_TOGGLES:
+                failures.append(f"load {spec}: its cell's output is {ones} ones in {WIDTH}, too rare to match by value")
+                continue
             matches = []
             for candidate, candidate_pin in table.get(out_value, []):
                 for input_pin, net in new.pins[candidate].items():
@@ -337,6 +573,10 @@ def main():
             if name not in old.cells:
                 raise ScriptError(f"{name} is not in the old netlist")
             out_value = output_value(old, old_sim, name)
+            ones = bin(out_value).count("1")
+            if min(ones, WIDTH - ones) < LEAST_TOGGLES:
+                failures.append(f"dead {name}: its output is {ones} ones in {WIDTH}, too rare to match by value")
+                continue
             found = choose(name, old.cells[name], table.get(out_value, []), new)
             if found is None:
                 failures.append(f"dead {name}: no cell with the same output")
