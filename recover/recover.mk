@@ -21,7 +21,7 @@ SETUP_GUARD := 30
 # Leakage target: the standard cells' leakage at SS at most this share of 1.1's
 LEAKAGE_MAX_RATIO := 0.60
 
-.PHONY: recover recover-final recover-gds recover-views recover-views-commit recover-checks recover-masks recover-equiv \
+.PHONY: leakage-baseline-1.2 recover recover-final recover-gds recover-views recover-views-commit recover-checks recover-masks recover-equiv \
     recover-picture recover-census recover-power-ss recover-leakage recover-selftest signoff-1.2 measure-1.1 \
     leakage-baseline
 
@@ -146,6 +146,15 @@ measure-1.1: $(ECO_FINAL_GDS)
 leakage-baseline:
 	$(PYTHON) scripts/check_leakage.py baseline --run "$(MEASURE_1_1)" --ss $(MEASURE_SS) --tt $(MEASURE_TT) \
 	    --output recover/leakage_1_1.json
+
+# 1.2's figures, which 2.0's leakage target compares with (recover/leakage_1_2.json), from the tables of
+# make signoff-1.2: its power check at SS and its whole run at TT
+MEASURE_1_2 ?= $(error give MEASURE_1_2, the run that signs 1.2 off)
+
+leakage-baseline-1.2:
+	$(PYTHON) scripts/check_leakage.py baseline --run "$(MEASURE_1_2)" \
+	    --ss $(SIGNOFF_OUT)/release_1.2/power_ss/power/instances.tsv \
+	    --tt $(SIGNOFF_OUT)/release_1.2/full/power/instances.tsv --output recover/leakage_1_2.json
 
 # The leakage target on the 1.2 tables: at SS at most LEAKAGE_MAX_RATIO of 1.1's, reported at TT too
 recover-leakage:
