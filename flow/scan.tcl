@@ -714,6 +714,32 @@ if {[llength $items] > 0} {
 if {[llength $inverted_items] > 0} {
     lappend leaves {*}[drive_groups [cluster $inverted_items $leaf_fanout] $leaf_inverter_master 0 [llength $leaves] ""]
 }
+# A release's settings may bound a leaf's spread: a leaf whose loads span more than
+# settings(scan_enable_leaf_span) um of half perimeter takes the trunk's stronger cell, since sign-off
+# holds the slew of the enable's nets, which the flow's timer sees as constant.
+set leaf_span [setting scan_enable_leaf_span 0]
+if {$leaf_span > 0} {
+    set dbu_per_um [[ord::get_db_block] getDefUnits]
+    foreach leaf $leaves {
+        set cell [[lindex $leaf 0] getInst]
+        set xs {}
+        set ys {}
+        foreach iterm [[[lindex [signal_iterms $cell OUTPUT] 0] getNet] getITerms] {
+            if {[$iterm getInst] eq $cell} continue
+            lassign [center [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu_per_um}]
+        if {$span > $leaf_span && [$cell getMaster] eq $leaf_buffer_master} {
+            $cell swapMaster $trunk_buffer_master
+            puts [format "scan: leaf %s spans %.1f um, over %g: %s" [$cell getName] $span $leaf_span \
+                [$trunk_buffer_master getName]]
+        }
+    }
+}
+
 set items $leaves
 set level 1
 set port_box [[$block findBTerm scan_en] getBBox]
