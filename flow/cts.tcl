@@ -77,6 +77,42 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer -apply_ndr none {*}$cts_args
 estimate_parasitics -placement
 
+# A release may keep the tree's top as its predecessor built it: where the root's net drives one tree buffer
+# alone (a repeater between the root and the first level), settings(clock_root_drives_first_level) takes that
+# buffer out and gives its loads to the root's net.
+if {[setting clock_root_drives_first_level 0]} {
+    foreach clock {core_clk ring_clk} {
+        set loads [[[$block findBTerm $clock] getNet] getITerms]
+        if {[llength $loads] != 1} {
+            error "cts: $clock drives [llength $loads] pins from its port, not one root buffer"
+        }
+        set root_net [[[lindex $loads 0] getInst] findITerm Y]
+        set root_net [$root_net getNet]
+        set inputs [lmap iterm [$root_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1 || ![string match BUF* [[[[lindex $inputs 0] getInst] getMaster] getName]]} {
+            puts "cts: $clock root drives [llength $inputs] pins, no lone repeater to take out"
+            continue
+        }
+        set repeater [[lindex $inputs 0] getInst]
+        set repeater_net [[$repeater findITerm Y] getNet]
+        set moved 0
+        foreach iterm [$repeater_net getITerms] {
+            if {[$iterm getInst] eq $repeater} continue
+            $iterm disconnect
+            $iterm connect $root_net
+            incr moved
+        }
+        foreach iterm [$repeater getITerms] {
+            $iterm disconnect
+        }
+        set name [$repeater getName]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $repeater_net
+        puts "cts: $clock lone repeater $name taken out, its $moved loads now on the root's net"
+    }
+    estimate_parasitics -placement
+}
+
 # Insertion delay
 # A release that drops into an earlier one's place keeps the mean clock arrival at the registers that
 # the SoC's tree is balanced to. Its settings may then give each clock's root buffer and the buffers of
