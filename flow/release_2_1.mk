@@ -261,7 +261,8 @@ D21_CLOCK_BASELINE := speed/clock_arrivals_2_0.rpt
 dropin-2.1: $(D21_VIEWS_DIR)/done
 	$(PYTHON) scripts/check_sdc_change.py $(FUNC_SDC) $(D21_FUNC_SDC) --allow 'set core_period'
 	$(PYTHON) scripts/check_lef_dropin.py $(D21_PINS_LEF) $(D21_VIEWS_DIR)/$(TOP).lef
-	$(PYTHON) scripts/check_clock_arrival.py --baseline $(D21_CLOCK_BASELINE) --tolerance 3 $(D21)/final/clock_arrivals.rpt
+	$(PYTHON) scripts/check_clock_arrival.py --baseline $(D21_CLOCK_BASELINE) --tolerance 3 $(D21)/final/clock_arrivals.rpt \
+	    --pending signoff/pending --pending-key clock_arrival_2_1
 
 # 2.0's clock report of its final layout, kept as the grade's baseline
 clock-baseline-2.1: $(D20_FINAL_DB)
@@ -281,6 +282,11 @@ speed-selftest:
 	! $(PYTHON) scripts/check_clock_arrival.py --baseline tests/cases/clock_arrival_base.rpt --tolerance 3 \
 	    tests/cases/clock_arrival_no_corner.rpt | tee $(D21)/selftest/clock_corner.log
 	grep -q "^FAIL ring_clk FF: missing" $(D21)/selftest/clock_corner.log
+	! $(PYTHON) scripts/check_clock_arrival.py --baseline tests/cases/clock_arrival_base.rpt --tolerance 3 \
+	    tests/cases/clock_arrival_late.rpt --pending tests/cases/clock_arrival_pending.txt --pending-key clock_case \
+	    | tee $(D21)/selftest/clock_pending.log
+	grep -q "^MISS core_clk SS: .*listed as pending (clock_case_core_clk_SS)" $(D21)/selftest/clock_pending.log
+	grep -q "^FAIL ring_clk FF: .*passes, but the pending list still names it" $(D21)/selftest/clock_pending.log
 	$(PYTHON) scripts/check_sdc_change.py $(FUNC_SDC) $(D21_FUNC_SDC) --allow 'set core_period'
 	! $(PYTHON) scripts/check_sdc_change.py $(FUNC_SDC) tests/cases/func_2_1_bad.sdc --allow 'set core_period' \
 	    | tee $(D21)/selftest/sdc_change.log

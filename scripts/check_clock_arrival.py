@@ -38,7 +38,22 @@ def main():
     parser.add_argument("--baseline", required=True, help="clock report of the release that is matched")
     parser.add_argument("--tolerance", required=True, type=Decimal, help="largest difference of a mean in ps")
     parser.add_argument("report", help="clock report of the new layout (final/clock_arrivals.rpt)")
+    parser.add_argument("--pending", help="the pending list: a clock and corner off the baseline whose row "
+                                          "KEY_CLOCK_CORNER it holds is a listed miss")
+    parser.add_argument("--pending-key", help="the rows' prefix, clock_arrival_2_1 say")
     arguments = parser.parse_args()
+
+    pending = set()
+    if bool(arguments.pending) != bool(arguments.pending_key):
+        print("FAIL read: --pending and --pending-key go together")
+        return 1
+    if arguments.pending:
+        try:
+            with open(arguments.pending) as stream:
+                pending = {line.split()[0] for line in stream if line.strip() and not line.lstrip().startswith("#")}
+        except OSError as error:
+            print(f"FAIL read: cannot read the pending list: {error}")
+            return 1
 
     try:
         base = read_report(arguments.baseline)
@@ -48,6 +63,7 @@ def main():
         return 1
 
     failed = []
+    missed = []
     clocks = sorted({clock for clock, _ in base} | {clock for clock, _ in new})
     for clock in clocks:
         for corner in CORNERS.values():
@@ -62,13 +78,24 @@ def main():
             count, mean = new[(clock, corner)]
             difference = mean - old_mean
             good = abs(difference) <= arguments.tolerance
-            print(f"{'PASS' if good else 'FAIL'} {item}: mean {mean} ps against {old_mean} ps, {difference:+} ps "
-                  f"(at most {arguments.tolerance} ps either way); {count} registers against {old_count}")
+            text = (f"{item}: mean {mean} ps against {old_mean} ps, {difference:+} ps "
+                    f"(at most {arguments.tolerance} ps either way); {count} registers against {old_count}")
+            row = f"{arguments.pending_key}_{clock}_{corner}" if arguments.pending_key else None
+            if row in pending:
+                if good:
+                    print(f"FAIL {text}; passes, but the pending list still names it ({row})")
+                    failed.append(item)
+                else:
+                    print(f"MISS {text}; listed as pending ({row})")
+                    missed.append(item)
+                continue
+            print(f"{'PASS' if good else 'FAIL'} {text}")
             if not good:
                 failed.append(item)
 
     print(f"{'FAIL' if failed else 'PASS'} clock_arrival: {len(failed)} of {2 * len(clocks)} clocks and corners "
-          f"off the baseline" + (f" ({', '.join(failed)})" if failed else ""))
+          f"off the baseline" + (f" ({', '.join(failed)})" if failed else "")
+          + (f"; {len(missed)} off and listed as pending ({', '.join(missed)})" if missed else ""))
     return 1 if failed else 0
 
 
