@@ -20,13 +20,17 @@ set settings(setup_margin_route) 20
 set settings(hold_margin) 20
 
 # Clock insertion
-# The SoC's tree is balanced to 2.0's mean arrival at the registers (230.6 and 136.7 ps for core_clk,
-# 82.8 and 48.0 ps for ring_clk, at SS and FF on 2.0's final layout). core_clk's root keeps the tree's
-# BUFx16f and its first level takes BUFx12, and ring_clk's root takes BUFx12, as the trial on the extracted
-# layout of run g21-7 chose (make root-trial-2.1: 229.4 and 136.1 ps, 83.6 and 47.6 ps; Floorplan
-# document, section Release 2.1).
-set settings(clock_first_level_core_clk) BUFx12_ASAP7_75t_L
-set settings(clock_root_ring_clk) BUFx12_ASAP7_75t_L
+# The SoC's tree is balanced to 2.0's mean arrival at the registers (speed/clock_arrivals_2_0.rpt, 2.0's final
+# layout). The tree builder puts a lone repeater between each root and its first level here, which 2.0's
+# trees lack, so the tree stage takes it out. With that, the trial on the extracted layout of run g21-10
+# (make root-trial-2.1) chose BUFx12f for both of core_clk's levels, and BUFx12f at ring_clk's root over a
+# first level of BUFx12: 234.5 and 150.6 ps for core_clk, 91.6 and 62.0 ps for ring_clk, at SS and FF,
+# against 2.0's 232.0, 140.5, 87.9 and 50.5 ps. No size brings the FF means nearer.
+set settings(clock_root_drives_first_level) 1
+set settings(clock_root_core_clk) BUFx12f_ASAP7_75t_L
+set settings(clock_first_level_core_clk) BUFx12f_ASAP7_75t_L
+set settings(clock_root_ring_clk) BUFx12f_ASAP7_75t_L
+set settings(clock_first_level_ring_clk) BUFx12_ASAP7_75t_L
 
 # Power grid
 # M7 landing straps in every slot from the channel store to the covariance column (Power grid document,
