@@ -73,8 +73,8 @@ reason = "the configuration word is held while config_ack is high, and the core 
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_ring_0_19", "spare_ring_0_20"]
-to = ["spare_lane_array_6_19", "spare_covariance_column_3_19"]
+from = ["spare_ring_0_18", "spare_ring_1_19"]
+to = ["spare_store_north_1_18", "spare_store_north_3_19"]
 reason = "the ECO's spare flops hold config_offer[10:9] and the core's copy cfg_rank_limit; the word is held while config_ack is high, and the core loads it only on the synchronized acknowledge, through the same enable as KP, KI and ALIGN_EN"
 
 # Scan lockup latches, added by the flow where a chain passes from one clock's flops to the other's
