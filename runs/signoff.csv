@@ -2,21 +2,21 @@ name,figure,value
 sunshiner_srs,bench_lanes,2
 sunshiner_srs,bench_search_cycles,15966
 sunshiner_srs,bench_stream_cycles,15964
-sunshiner_srs,cell_area_um2,15658.9
+sunshiner_srs,cell_area_um2,15645.1
 sunshiner_srs,core_area_um2,34643.9
 sunshiner_srs,die_area_um2,36317.5
 sunshiner_srs,excepted_endpoints,350
 sunshiner_srs,exceptions,13
-sunshiner_srs,hold_slack_ns,0.006254
+sunshiner_srs,hold_slack_ns,0.009422
 sunshiner_srs,lane_search_cycles,31932
 sunshiner_srs,lane_stream_cycles,31928
 sunshiner_srs,max_delays_ns,0.952
 sunshiner_srs,period_ns,0.952
-sunshiner_srs,power_mw,166.876
-sunshiner_srs,setup_slack_ns,0.025991
-sunshiner_srs,synth_cells,99977
-sunshiner_srs,timed_endpoints,58616
-sunshiner_srs,wire_length_um,710466
+sunshiner_srs,power_mw,167.259
+sunshiner_srs,setup_slack_ns,0.033282
+sunshiner_srs,synth_cells,98462
+sunshiner_srs,timed_endpoints,59004
+sunshiner_srs,wire_length_um,717030
 sunshiner_srs_1_1,bench_lanes,2
 sunshiner_srs_1_1,bench_search_cycles,15966
 sunshiner_srs_1_1,bench_stream_cycles,15964
