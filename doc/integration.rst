@@ -499,9 +499,9 @@ Release 1.1
 
 Release 1.1 adds the carrier's rank limit, RANK_LIMIT in CONFIG[10:9] (interface page, section Register ring). At its
 default of 3 the block answers exactly as release 1.0 does. It is built as a metal-only ECO on the routed database of
-1.0 (run pd-6), with the spare cells that 1.0 placed, so the base layers, the placement, the pins and the clock tree
-of 1.0 stand unchanged. The 1.0 RTL, flow and limits are untouched and ``make signoff`` still rebuilds and signs off
-1.0. The change itself lives in eco/:
+1.0 (run pd-8), with the spare cells that 1.0 placed, so the base layers, the placement, the pins and the clock tree
+of 1.0 stand unchanged. The 1.0 RTL, flow and limits are untouched and ``make signoff-1.0`` still rebuilds and signs
+off 1.0. The change itself lives in eco/:
 
 .. list-table::
    :header-rows: 1
@@ -567,20 +567,29 @@ Spares, hold and masks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (``make eco``) takes, for each patch cell, the free spare of its kind nearest the 1.0 cells on its nets.
-It used 40 spares for the logic and 10 BUFx2 for hold delay, and left 937 of the 987 spare gates and flops free; the
-document Spare cells of the release 1.1 ECO lists every spare used, its function and the free ones by island.
+It used 40 spares for the logic and 10 BUFx2 for hold delay (run eco-3); the document Spare cells of the release 1.1
+ECO lists every spare used, its function and the free ones by island.
+
+The patch names the 1.0 nets that it reads by the instance and pin that drive them in the 1.0 layout. A new 1.0
+layout names them otherwise, so ``make eco-anchors ECO_ANCHORS_FROM=<the 1.0 netlist the patch names>`` carries the
+names to the current 1.0 netlist by function: ``scripts/eco_anchors.py`` simulates both netlists with the same
+random values on every port, register and macro output and takes the net of the same value; an anchor whose value
+is too rare to tell nets apart by simulation (a register decode such as CONFIG's write enable) is taken among the
+nets that rest on the same sources and that z3 proves equal to it. The 26 anchors of the patch were carried so from
+the 1.0 layout before the RTL mends to pd-8; the equivalence check of the 1.2 netlist (``make recover-equiv``) and
+sign-off's equivalence and rtl checks of 1.1 judge the result.
 
 In shift mode both clocks come from the tester clock, so the new config_offer to cfg_rank_limit paths need hold delay
 as their 1.0 neighbours do. The stage adds spare buffers one at a time and times hold at FF in shift mode on the
-patched database after each, until the margin is 20 ps on the placement estimate. It took seven buffers on bit 9 and
-three on bit 10, and sign-off read +34.3 ps and +22.4 ps on the routed layout (run eco-1).
+patched database after each, until the margin is 20 ps on the placement estimate. On pd-8 it took seven buffers on
+bit 9 and three on bit 10 (shift hold at FF +37.2 and +40.2 ps on the placement estimate, run eco-3).
 
 Only the changed nets are routed again. The patch's wires use M2 to M7 with their vias, and the pin vias land on M1,
 so the metal and via masks M1 to M7 and V1 to V6 change. M8, M9, V7, V8 and every base layer are those of 1.0. The
 run record eco-1 gives the two attempts to keep the patch on M2 and M3 and why they failed.
 
 The seven new registers are spare flops, which stay out of scan: their scan inputs and enables remain on their tie
-nets, and the chain report of 1.0 lists them as left out. The 24 chains, their balance (579 to 580 flops) and the
+nets, and the chain report of 1.0 lists them as left out. The 24 chains, their balance (583 to 584 flops) and the
 shift through every chain are checked on the 1.1 netlist by ``make eco-checks``. In scan test the new flops capture
 their functional inputs and are not observed through a chain, so the rank-limit logic is not covered by the
 stuck-at patterns of the chains.
@@ -590,8 +599,9 @@ Crossings
 
 config_offer[10:9] joins the existing qualified crossing: the word is held while config_ack is high and the core loads
 it only on the synchronized acknowledge, through the same enable as KP, KI and ALIGN_EN. Sign-off's configuration of
-1.1 names the spare flops that carry it: spare_ring_1_19 and spare_ring_1_20 (config_offer[9] and [10]) and
-spare_store_north_2_19 and spare_store_north_3_18 (cfg_rank_limit[0] and [1]).
+1.1 names the spare flops that carry it on pd-8: spare_ring_0_18 and spare_ring_1_19 (config_offer[9] and [10]) and
+spare_store_north_1_18 and spare_store_north_3_19 (cfg_rank_limit[0] and [1]). A new 1.0 layout can move the ECO to
+other spares, and these names must then follow ``build/eco/route/spares_used.rpt``.
 
 Release 1.2
 -----------
@@ -705,8 +715,10 @@ Release 1.2 adds (design review, rows E2-1 to E2-7):
 - Sign-off's drc checks a draw of windows: the windows of the 1.1 ECO's wires that no draw on 1.1 or 1.2 checked
   are listed in run drc-2.
 
-Two faults found later are in every release from 1.0 to 2.1, whose layouts were signed off before they were
-mended. Release 3.0 is the only layout built from the mended sources (design review, rows R30-12 and R30-13):
+Every release's layout built from this checkout carries the two RTL mends of design review rows R30-12 and
+R30-13: ALIGN_R1 to ALIGN_R3 hold the last completed pass, and a dropped UE writes nothing to the channel store.
+The layouts of 1.0 to 2.1 handed off before the mends (those of the commits that the release notes name for each
+release's first sign-off) carry both faults:
 
 - ALIGN_R1 to ALIGN_R3 follow the pass in progress instead of the last completed pass: they read 0 from about 33
   cycles after the next UE's ch_last, and each takes the new UE's word as its resource's loop ends. They hold the
@@ -716,6 +728,11 @@ mended. Release 3.0 is the only layout built from the mended sources (design rev
   store's write_over_unread assertion then fires at the next UE's first write in a simulation of the RTL. The flag
   drives only that assertion, so the block's function is unchanged, but an SoC simulation with assertions on stops
   there.
+
+The layouts of the mended sources keep each release's outline, pins and bumps, but their timing views, clock
+insertion and drop are new, so the SoC re-times each block with the views of the layout it takes in. 2.0's mean
+clock arrival moved by up to +5.1 ps against its first layout (ring_clk at SS, run d20-3), and 2.1 no longer matches
+2.0's at FF (section Release 2.1).
 
 Open for the integration:
 
@@ -993,10 +1010,12 @@ of its 381 pins, VDD and VSS included, by name, direction, layer and shape, and 
 ``doc/pins_2_0.rst`` hold for 2.1 too. The bump sources are 2.0's (``signoff/power_sources_2_0.toml``), and the final
 DEF gives the same list.
 
-Each clock's mean arrival at its registers, from which every port budget counts, stays within 3 ps of 2.0's at SS
-and FF, so the SoC's tree needs no change:
+Each clock's mean arrival at its registers, from which every port budget counts, stays within 3 ps of 2.0's at SS.
+At FF, core_clk arrives 7.8 ps and ring_clk 10.7 ps later than in 2.0, over the drop-in's 3 ps; both are listed as
+misses (``signoff/pending``). An SoC tree balanced to 2.0 sees 2.1's registers that much later at FF, which costs
+hold at the block's inputs and eases it at its outputs by as much: time 2.1's ports with its own views.
 
-.. list-table:: Clock insertion at the registers (g21-8, final stage)
+.. list-table:: Clock insertion at the registers (g21-11 against d20-4, final stage)
    :header-rows: 1
 
    * - clock
@@ -1006,24 +1025,24 @@ and FF, so the SoC's tree needs no change:
      - port registers against the mean, 2.1 (ps)
    * - core_clk
      - SS
-     - 228.9
-     - 230.6
-     - -5.3 to +11.9
+     - 232.1
+     - 232.0
+     - -5.2 to +8.7
    * - core_clk
      - FF
-     - 135.8
-     - 136.7
-     - -3.7 to +11.8
+     - 148.3
+     - 140.5
+     - -4.5 to +8.1
    * - ring_clk
      - SS
-     - 83.1
-     - 82.8
-     - -0.6 to +0.7
+     - 90.7
+     - 87.9
+     - -16.3 to +2.4
    * - ring_clk
      - FF
-     - 47.3
-     - 48.0
-     - -0.7 to +0.6
+     - 61.2
+     - 50.5
+     - -15.3 to +1.8
 
 The check is ``scripts/check_clock_arrival.py`` against 2.0's clock report (``speed/clock_arrivals_2_0.rpt``), run by
 ``make dropin-2.1``. The Floorplan document tells how the roots were sized (section Release 2.1).
