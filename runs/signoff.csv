@@ -20,21 +20,21 @@ sunshiner_srs,wire_length_um,717030
 sunshiner_srs_1_1,bench_lanes,2
 sunshiner_srs_1_1,bench_search_cycles,15966
 sunshiner_srs_1_1,bench_stream_cycles,15964
-sunshiner_srs_1_1,cell_area_um2,15658.9
+sunshiner_srs_1_1,cell_area_um2,15645.1
 sunshiner_srs_1_1,core_area_um2,34643.9
 sunshiner_srs_1_1,die_area_um2,36317.5
 sunshiner_srs_1_1,excepted_endpoints,354
 sunshiner_srs_1_1,exceptions,13
-sunshiner_srs_1_1,hold_slack_ns,0.006253
+sunshiner_srs_1_1,hold_slack_ns,0.009422
 sunshiner_srs_1_1,lane_search_cycles,31932
 sunshiner_srs_1_1,lane_stream_cycles,31928
 sunshiner_srs_1_1,max_delays_ns,0.952
 sunshiner_srs_1_1,period_ns,0.952
-sunshiner_srs_1_1,power_mw,166.878
-sunshiner_srs_1_1,setup_slack_ns,0.025991
-sunshiner_srs_1_1,synth_cells,99481
-sunshiner_srs_1_1,timed_endpoints,58630
-sunshiner_srs_1_1,wire_length_um,711428
+sunshiner_srs_1_1,power_mw,167.261
+sunshiner_srs_1_1,setup_slack_ns,0.033284
+sunshiner_srs_1_1,synth_cells,100529
+sunshiner_srs_1_1,timed_endpoints,59018
+sunshiner_srs_1_1,wire_length_um,718265
 sunshiner_srs_1_2,bench_lanes,2
 sunshiner_srs_1_2,bench_search_cycles,15966
 sunshiner_srs_1_2,bench_stream_cycles,15964
