@@ -653,6 +653,45 @@ one change to the 3.0 layout, and row R30-16 a fault that the layout of that cha
      - The 3.0 recovery leaves test_mode's combinational fanout at its threshold and moves its drivers of nets over
        40 um of half perimeter to SLVT (``KEEP_TEST_MODE_CONE``), a swap that needs no routing.
      - signoff-15 (fail), g30-5, signoff-16 (0.285 ns)
+   * - R36-1
+     - high
+     - ``make signoff`` from a clean checkout stopped in 1.0's final checks: 1.0's floorplan sized the die from the
+       netlist it was given, so the mended sources gave a die 0.27 um lower and narrower, and the power sources no
+       longer matched the committed ones. The 1.0 stages' input stamps also lacked the settings files, and CI did
+       not lay out 1.0 to 2.1, so nothing had shown it.
+     - 1.0 keeps its outline as numbers and takes every pin from its committed abstract (``flow/settings_1_0.tcl``),
+       as 2.0 now does too; the stamps name the settings; CI lays out every release again; ``make signoff`` runs
+       every release's sign-off.
+     - pd-8, d20-4; ci-9 (every layout byte-identical); signoff-18 to signoff-22
+   * - R36-2
+     - high
+     - The 1.1 ECO names 1.0 nets by their synthesized drivers. On a new 1.0 layout the names changed, and a carry
+       by random simulation matched four register decodes (nearly constant under random values) to wrong nets; the
+       ECO routed clean and only the equivalence check saw ring_out_data[9] and [10] differ.
+     - ``scripts/eco_anchors.py`` refuses to match a rare value by simulation and proves those anchors with z3
+       among the nets of the same sources (``make eco-anchors``).
+     - eco-2 (refused), eco-3 with ``make recover-equiv`` and signoff-19
+   * - R36-3
+     - medium
+     - scan_en is constant in both modes, so the flow never repairs its tree; a leaf of 1.0's new layout drove 25
+       loads over 43 um from a BUFx2, 0.346 ns of slew at SS against 0.32.
+     - A release may bound a scan_en leaf's span (``settings(scan_enable_leaf_span)``, 25 um in 1.0), over which the
+       leaf takes the trunk's BUFx4.
+     - signoff-17 (fail), signoff-18 (0.227 ns)
+   * - R36-4
+     - medium
+     - The tree builder put a lone repeater under both of 2.1's roots on the mended sources, so 2.1's insertion
+       stood 20 ps (core_clk) and 14 ps (ring_clk) after 2.0's at SS; no root or first-level size could take that
+       back.
+     - The tree stage takes out such a repeater where a release asks (``settings(clock_root_drives_first_level)``),
+       before the sizes of the trial. At FF 2.1 stays 7.8 and 10.7 ps after 2.0, listed as misses.
+     - g21-9, g21-10, g21-11; ``make dropin-2.1``
+   * - R36-5
+     - medium
+     - Sign-off read 2.0's worst setup 7 ps below the flow's timer after the threshold recovery (+23.0 against
+       +30.0 ps), so a recovery to the 30 ps guard missed 2.0's 25 ps goal.
+     - 2.0's recovery guard is 38 ps.
+     - d20-3, d20-4, signoff-21
 
 Changes from the plan made in the specification
 -----------------------------------------------

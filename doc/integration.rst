@@ -523,7 +523,7 @@ off 1.0. The change itself lives in eco/:
    * - ``eco/design.json``
      - sign-off's design file of 1.1 (patched RTL, bench and model)
 
-``make signoff-1.1`` rebuilds 1.0's database as ``make signoff`` does, applies the patches, synthesizes the patched
+``make signoff-1.1`` rebuilds 1.0's database as ``make signoff-1.0`` does, applies the patches, synthesizes the patched
 RTL, runs the ECO, the final stage, GDS and views, the project's checks on the 1.1 layout, and then the whole sign-off
 run of ``signoff/sunshiner_srs_1_1.toml``.
 
@@ -609,7 +609,7 @@ Release 1.2
 Release 1.2 is the block's leakage recovery. Cells of the routed 1.1 layout with setup slack to spare at SS move to a
 higher threshold voltage: SLVT to LVT or RVT, LVT to RVT. A kit cell's three threshold versions have the same size,
 pins and obstructions and differ only in the threshold implant, so no cell moves and no wire changes. The RTL,
-bench, model and design file are those of 1.1 (``eco/``), and ``make signoff`` and ``make signoff-1.1`` still
+bench, model and design file are those of 1.1 (``eco/``), and ``make signoff-1.0`` and ``make signoff-1.1``
 rebuild and sign off 1.0 and 1.1. The change lives in recover/:
 
 .. list-table::

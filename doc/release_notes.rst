@@ -1,6 +1,55 @@
 Sunshiner-SRS release notes
 ===========================
 
+The layouts of this commit
+--------------------------
+
+Every release's layout is built from the sources that carry the two RTL mends of design review rows R30-12 (the
+ALIGN registers hold the last completed pass) and R30-13 (no beat of a dropped UE is written). ``make signoff``
+signs off all six, one at a time, each by its own target, and ends with each one's verdict. The layouts of 1.0 to
+2.1 that were first signed off (sections Release 1.0 to Release 2.1) came from the sources before the mends; those of
+this commit keep each release's outline, pins and bumps, so that the SoC's floorplan stands, but their timing views,
+clock insertion and drop are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layout
+     - sign-off run
+     - verdict
+     - setup / hold
+     - drop VDD / VSS
+     - power, leakage (TT)
+@@RN_ROWS@@
+
+What each layout needed:
+
+- 1.0 (pd-8). 1.0's outline came from whatever netlist the flow was given, so the mended sources gave a smaller die
+  and moved the top row of VSS bump sources. ``flow/settings_1_0.tcl`` now keeps the outline as numbers (542 rows of
+  4,384 sites) and takes every pin from 1.0's committed abstract. signoff-17 on the first such layout (pd-7) failed
+  on VSS drop at two clock buffers between the stores (3.47%) and on slew at one scan_en leaf that spanned 43 um
+  (0.346 ns); pd-8 takes 2.1's M7 landing straps up to the covariance column and gives wide scan_en leaves a BUFx4.
+- 1.1 (eco-3). The ECO's patch names 1.0 nets by their drivers, which the new 1.0 layout names otherwise.
+  ``make eco-anchors`` carries the 26 names by function, four of them (register decodes) by a proof with z3; a first
+  carry by simulation alone took wrong nets for those four, and the equivalence check refused the result (eco-2).
+  The ECO takes other spare flops than in eco-1, and sign-off's crossing entry names them.
+- 1.2 (recover-3). The swap as before, on eco-3. Its leakage target is 60% of 1.1's standard-cell leakage at SS on
+  eco-3 (power-2, 2.756 mW); @@RN12@@
+- 2.0 (d20-4). The pins come from 2.0's committed abstract. The mended sources place 15,224 um2 of cells on the
+  fixed outline, 72.25% at first placement against the 70% +-2 that sized it, a listed miss. The recovery's guard is
+  38 ps, since sign-off read 7 ps less than the flow at the worst path of d20-3 (+23.0 against 2.0's goal of 25 ps).
+  @@RN20@@
+- 2.1 (g21-11). The tree builder put a lone repeater under each root, 20 ps of insertion over 2.0's; the tree stage
+  now takes it out (``settings(clock_root_drives_first_level)``), and the root and first-level sizes are the trial's
+  on g21-10. Against 2.0's current layout the mean arrival is within 3 ps at SS, and 7.8 ps (core_clk) and 10.7 ps
+  (ring_clk) later at FF, listed misses. The 870 ps netlist fills the outline to 72.47%, a listed miss. @@RN21@@
+- 3.0 (g30-5). Unchanged: CI's 3.0 layout gives all seven committed views byte for byte (ci-9), and signoff-16
+  stands.
+
+CI (ci-9) lays out every release from a clean clone in 28 minutes, each layout byte-identical with the one signed
+off here. The whole ``make signoff`` was not run in one go from a clean clone; each release's target ran on its own.
+
 Release 3.0
 -----------
 
@@ -35,7 +84,8 @@ signoff-16, 34 min from an empty build, its layout byte-identical with g30-5. CI
 passed in 8 minutes (ci-8).
 
 3.0's first layout, g30-1, was signed off by signoff-13 and the release run release-9 before the mends (commit
-743827b); the layouts of 1.0 to 2.1 carry both faults (integration notes, Known limits and open items). The
+743827b); the first layouts of 1.0 to 2.1 carry both faults, and the layouts of this commit do not (section The
+layouts of this commit). The
 specification, the floorplan, the power grid and the integration notes each have a section Release 3.0, and the
 design review table has rows R30-1 to R30-16. Release 3.0 is identified by commit 6de4bad, which records
 release-10; the repository holds no tag for it.
@@ -288,8 +338,6 @@ the macro map.
 What is open in 3.0
 ~~~~~~~~~~~~~~~~~~~
 
-- The layouts of 1.0 to 2.1 were signed off before the mends and carry both faults; mending them needs a new layout
-  and sign-off for each, and a 2.0 layout of the mended sources would need its outline sized again (run ci-7).
 - VSS keeps 0.55% to the 3% limit at the top row of the channel store's second channel (R30-8).
 - The recovery keeps the whole combinational fanout of test_mode (2,566 cells) at its threshold, wider than the nets
   that the flow's timer cannot see, and puts 108 of its drivers at SLVT (g30-5).
@@ -1208,7 +1256,7 @@ CI (``make ci``) also runs sign-off's lock, design and bench checks on the patch
 that it routed (``make ci-eco``). ``.ci/run`` passed from a clean clone of commit 101619d in 36 minutes, on a machine
 that three sign-off runs shared, so above the aim of 30. The ECO in CI wrote the same DEF as eco-1.
 
-The 1.0 sources, flow, constraints, limits, design file and views are untouched, so ``make signoff`` still rebuilds
+The 1.0 sources, flow, constraints, limits, design file and views are untouched, so ``make signoff-1.0`` rebuilds
 1.0. The clean rebuilds of release-2 gave the 1.0 database byte for byte as pd-6, and CI's 1.0 checks passed on the
 1.1 commits. The whole 1.0 sign-off run was started again on the 1.1 sources (``make signoff
 SIGNOFF_FLAGS=--release``). The project's checks passed, and the 11 sign-off checks that had finished (lock to equiv)

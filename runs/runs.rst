@@ -524,3 +524,76 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 24,458 (74%)
+   * - pd-7 (1.0 on the mended sources, outline and pins kept; ``runs/pd-7.rst``)
+     - 773edc9
+     - GDS, views, project's checks
+     - +28.3
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 22,964 (66%)
+   * - signoff-17 (1.0 whole sign-off run on pd-7; ``runs/signoff-17.rst``)
+     - 54ccac5
+     - SIGNOFF FAIL on ir (VSS 3.471%) and electrical (slew 0.346 ns on a scan_en leaf)
+     - (passed)
+     - 0
+     - (passed)
+     - 0
+     - 0
+     - 22,964 (66%)
+   * - pd-8 (1.0 release layout: pd-7 with landing straps and no wide scan_en leaf; ``runs/pd-8.rst``)
+     - 62d6290
+     - GDS, views, project's checks; sign-off's electrical and ir pass
+     - +29.3
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 23,020 (66%)
+   * - signoff-18 (1.0 whole sign-off run on pd-8; ``runs/signoff-18.rst``)
+     - ae76371 layout, 9469833 recorded
+     - whole sign-off run SIGNOFF PASS (29 checks), drop VDD 2.62%, VSS 2.67%
+     - +33.3 (sign-off, SS)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 23,020 (66%)
+   * - eco-2 (1.1 ECO on pd-7; ``runs/eco-2.rst``)
+     - d874d7f
+     - routed with 0 violations; the 1.2 swap on it not proved equal to the RTL
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - eco-3 (1.1 release layout: the ECO on pd-8; ``runs/eco-3.rst``)
+     - 62d6290
+     - GDS, views, project's checks, equivalence of the 1.2 swap on it
+     - (see signoff-19)
+     - 0
+     - (see signoff-19)
+     - 0
+     - 0
+     - 23,020 (66%)
+   * - signoff-19 (1.1 whole sign-off run on eco-3; ``runs/signoff-19.rst``)
+     - 7886a14
+     - whole sign-off run SIGNOFF PASS (30 checks), frozen 0 changes
+     - +33.3 (sign-off, SS)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 23,020 (66%)
+   * - d20-3 (2.0 on the mended sources, pins from 2.0's abstract; ``runs/d20-3.rst``)
+     - 57b9b9c
+     - GDS, views, checks (utilization 72.25%, listed); sign-off's slack +23.0 ps at SS
+     - +30.0
+     - 0
+     - +18.5 (FF)
+     - 0
+     - 0
+     - 23,618 (76%)
+@@MOREROWS@@

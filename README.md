@@ -25,7 +25,8 @@ unless another run is named. The runs are recorded in `runs/`.
 
 **Release 3.0 is signed off** on the layout of g30-5: signoff-16 gave SIGNOFF PASS with 29 checks passed, and the
 release run from a clean clone, release-10, gave SIGNOFF PASS with the release bars (30 checks passed, record 20 of
-20), its layout byte-identical with g30-5.
+20), its layout byte-identical with g30-5. The tree and scan stages have new settings since, off for 3.0; CI's 3.0
+layout at 0802ee6 gives all seven committed views byte for byte (ci-9), so 3.0's sign-off run was not repeated.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,43 +49,50 @@ release run from a clean clone, release-10, gave SIGNOFF PASS with the release b
 | routing, DRC, LVS | clean | 0 router violations, 0 unrouted or open nets; drc (ten draws, 270 of 360 windows) and lvs pass | signoff-16, drc-6, g30-5 gates |
 | pins of 3.0's slot | as in g30-1 | every pin from g30-1's abstract; the abstract written from g30-5 is byte-identical | g30-4, signoff-16 rebuilt |
 | release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, record 20 of 20, 33 min 42 s from an empty build; layout byte-identical with g30-5 | release-10 |
-| CI (`.ci/run`) | about 30 minutes | 8 min 25 s, every step passed; lays out 3.0 alone, its layout byte-identical with g30-5 | ci-8 |
+| CI (`.ci/run`) | about 30 minutes | 27 min 44 s, every step passed; lays out every release, each layout byte-identical with its release layout, and 3.0's views equal those signed off on g30-5 | ci-9 |
+
+## Every release at this commit
+
+`make signoff` signs off every release whose figures `runs/signoff.csv` holds, one at a time: 1.0, 1.1, 1.2, 2.0,
+2.1 and 3.0, each by its own target (`make signoff-1.0` and so on), and ends with each one's verdict. Every layout is
+built from the sources with the two RTL mends, on its release's signed-off outline, pins and bumps. The whole
+`make signoff` was not run in one go from a clean clone (about four hours); each release's target was run on its
+own in this checkout, and CI rebuilt every layout from a clean clone byte for byte (ci-9).
+
+@@RELEASE_TABLE@@
+
+Listed misses (`signoff/pending`, each check printing MISS with its figure): 2.0 and 2.1 fill 2.0's fixed outline to
+72.25% and 72.47% at first placement against the 70% +-2 that sized it, and 2.1's mean clock arrival at FF is 7.8 ps
+(core_clk) and 10.7 ps (ring_clk) later than 2.0's, against the drop-in's 3 ps (it is within 3 ps at SS).
+@@MISSES@@
 
 ## Releases
 
 Each release is identified by a commit, with no tag. Its targets, runs, views and notes for the SoC are in
-`doc/release_notes.rst`.
+`doc/release_notes.rst`. The first sign-off of each release, before the RTL mends:
 
-- 1.0, the block: SIGNOFF PASS, commit ade7197, runs signoff-5 (layout pd-6) and release-1 (clean checkout of 63cbe7d).
-- 1.1, rank limit as a metal-only ECO on 1.0's layout: SIGNOFF PASS, commit b504807, runs signoff-6 (layout eco-1)
-  and release-2 (clean clone of 8bc8e48).
-- 1.2, leakage recovery by threshold swap on 1.1's layout: SIGNOFF PASS, commit f79ff75, runs signoff-7
-  (layout recover-1) and release-4 (clean clone of d7d4a92).
-- 2.0, 1.1's RTL on a new layout 10% smaller: SIGNOFF PASS, runs signoff-8 (layout d20-2, sources of 197ab22) and
-  release-6 (clean clone of 28610d3); identified by commit c36c9de, which records release-6.
+- 1.0, the block: commit ade7197, runs signoff-5 (layout pd-6) and release-1.
+- 1.1, rank limit as a metal-only ECO on 1.0's layout: commit b504807, runs signoff-6 (eco-1) and release-2.
+- 1.2, leakage recovery by threshold swap on 1.1's layout: commit f79ff75, runs signoff-7 (recover-1) and release-4.
+- 2.0, 1.1's RTL on a new layout 10% smaller: commit c36c9de, runs signoff-8 (d20-2) and release-6.
 - 2.1, the 1.15 GHz grade of 2.0 at 870 ps, a physical drop-in on 2.0's outline, pins, bumps and clock insertion:
-  SIGNOFF PASS, runs signoff-10 (layout g21-8, sources of 2b86472) and release-7 (clean clone of ddff9d6 signed off
-  at 09ec83f); identified by commit d14c3d4. It stays the 1.15 GHz grade of 2.0; its ten drc draws are drc-4.
-- 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: SIGNOFF PASS on the
-  layout of g30-5 (sources of 4f62a5f), runs signoff-16 and release-10 (clean clone of 678c543); identified by
-  commit 6de4bad, which records release-10. Its first layout, g30-1, was signed off by signoff-13 and release-9
-  (commit 743827b) before the two RTL mends.
+  commit d14c3d4, runs signoff-10 (g21-8) and release-7.
+- 3.0 (current), the 1.1 function on 23 fakeram7_256x32 macros at 952 ps on a new outline: commit 6de4bad, runs
+  signoff-16 (g30-5) and release-10, already on the mended sources; its first layout g30-1 was signed off before
+  them (signoff-13, release-9).
 
-The layouts of 1.0 to 2.1 were signed off before the ALIGN and the dropped-UE faults were found, and they carry both
-(integration notes, Known limits and open items). The RTL of every release is mended in this checkout, since
-`rtl/` holds the 1.0 sources on which the later ones are patched, but only 3.0 is laid out again. At this commit the
-flows of 1.0 to 2.1 therefore build layouts from the mended sources that are not signed off. Their committed views
-come from the layouts before the mends, so their sign-off runs were not run at this commit. Each of those
-releases is rebuilt as signed off from the commit that identifies it, and run rebuild-3 rebuilt all five byte for byte
-from one checkout at 585fdbf. Their flows, the scripts of the 1.1 ECO and the 1.2 recovery among them, stay in the
-tree and out of CI from this change on (run ci-7). They run as signed off at 81519a3, the last commit before the
-mends, since nothing that builds them changed between 585fdbf and 81519a3 but CI's make lines. The 3.0 layout
-needs no script of an earlier ECO.
+Those layouts of 1.0 to 2.1 carry the ALIGN and dropped-UE faults (integration notes, Known limits and open items).
+The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2), d20-4 (2.0) and g21-11 (2.1),
+each signed off by the run in the table above.
 
 ## Open items
 
-- The layouts of releases 1.0 to 2.1 carry the two faults of R30-12 and R30-13, and their views cover the functional
-  mode only; mending them needs a new layout and sign-off for each (section Releases).
+- The views of 1.0 to 2.1 cover the functional mode only; the SoC times their scan boundary from netlist and SPEF.
+- The 1.1 ECO's patch names 1.0 nets by their drivers in the current 1.0 layout, and sign-off's crossing entry of 1.1
+  and 1.2 names the spare flops that the ECO takes. A new 1.0 layout needs `make eco-anchors` (which calls z3 for
+  register decodes) and those names again (integration notes, Release 1.1).
+- 1.0's outline is now kept as numbers in `flow/settings_1_0.tcl`, as 2.0's is; a netlist that outgrew it would show
+  only in the floorplan check's utilization.
 - 3.0's SRAM clock buffers now stand between the two rails' stacks, and VSS keeps 0.55% to the 3% limit at the
   top row of the channel store's second channel (R30-8; Power grid, section Release 3.0).
 - The four macros of the channel store's second channel at its north level take their clock 28.4 ps after the
@@ -94,22 +102,21 @@ needs no script of an earlier ECO.
   the nets that test_mode alone drives escape the flow's timer, and puts 108 drivers of long nets at SLVT (g30-5).
 - The figures of 3.0's power and drop rest on the SRAM estimates and the macros' typical-only views, so they are
   estimates; power rises against 2.0 with no goal, since 3.0 has three more macros (R30-2).
-- Sign-off's drc draws part of the die's windows a run; the ten draws on 2.0 checked 246 of 345 (`runs/drc-3.rst`),
-  the ten on 2.1 248 of 345 (`runs/drc-4.rst`) and the ten on g30-5 270 of 360 (`runs/drc-6.rst`), all passing. The
-  windows never drawn lie mostly over the macro columns.
+- Sign-off's drc draws part of the die's windows a run. The ten draws on g30-5 checked 270 of 360
+  (`runs/drc-6.rst`), all passing, the windows never drawn lying mostly over the macro columns. The layouts of 1.0
+  to 2.1 of this commit had the default draw of their sign-off run alone (80 of 400 and 69 of 345 windows).
 - The 3.0 shift views give test_mode no arc, because it is held at 1 in both test modes.
 - The gate reports count the timer's constraint warnings, but a constraint that matches nothing is only a warning
   there and is not counted.
 - The stores' unread flags have no output but the stores' assertions, and the unit testbenches' own mutant probe left
   two survivors that change only an illegal access or read data while no read is valid (R30-9).
-- Release 2.1 keeps 1.7 ps over its setup goal at a scheduler input (+11.7 ps against 10), whose pin registers are
-  placed away from the pins (design review, S21-8); 3.0 holds its scheduler pin registers at the pins.
-- With the SRAM power scaled by 952/870 the 2.1 drop is 2.96% on VDD, 0.04% under the limit, at a clock buffer
-  (Power grid, section Release 2.1).
-- 2.1's clock insertion rests on root and first-level sizes chosen by trial on an extracted layout; any change ahead
-  of its clock tree must run `make root-trial-2.1` again (S21-7), the mended sources included.
-- The threshold recovery spends setup slack down to its guard (30 ps in 2.0 and 3.0, 15 ps in 2.1), so the SoC must
-  time the block with its own release's views (design review, E2-1).
+@@SETUP21@@
+- 2.1's clock insertion rests on the tree stage taking out the lone repeater under each root and on root and
+  first-level sizes chosen by trial on an extracted layout (g21-10); any change ahead of its clock tree must run
+  `make root-trial-2.1` again (S21-7).
+- The threshold recovery spends setup slack down to its guard (38 ps in 2.0, 30 ps in 1.2 and 3.0, 15 ps in 2.1), so
+  the SoC must time the block with its own release's views (design review, E2-1). Sign-off read 7 ps less than the
+  flow's timer at 2.0's worst path (d20-3).
 - The two reset synchronizers' first stages stay out of the chains, as in 1.0, so that no chain crosses a clock
   there (design review, D20-5).
 - The rtl check leaves 1,618 of 42,637 points in the lanes' projection to simulation in 3.0 (1,455 in 2.1).
@@ -121,8 +128,10 @@ needs no script of an earlier ECO.
 - The bench cannot see at the ports that the core uses the default rank limit between a core reset and its first
   pull. The rtl check proves the reset value.
 - A make started by hand beside another make, or beside a running sign-off run, can restage the sources that the
-  other reads, and two makes can race on the same stamp (design review, D20-9); two makes started together once
-  stopped on a missing stamp file and were run again one at a time. Run such makes in a separate clone.
+  other reads, and two makes can race on the same stamp (design review, D20-9). Run such makes in a separate clone.
+- A change to any file that the 1.1 sources are copied from (rtl, tests, scripts, flow, the Makefile) restages them,
+  and 2.0's stages then run again from the floorplan on, since they name the synthesized netlist by date; the
+  result is the same layout, at the cost of a run.
 - The open items of the earlier releases are listed in the release notes.
 
 ## Build and test
@@ -132,13 +141,13 @@ The flow needs the `signoff` command, which is the project's sign-off, and OpenR
 The synthesis, layout, simulation and equivalence tools, and which of them runs each step, are in `tools/README.rst`.
 `build/` may be a link to a cache folder, since every result rebuilds from the committed files.
 
-- Test command (CI): `make ci`; it lays out 3.0 alone, needs 20 GB free where `build/` lies and checks that first
+- Test command (CI): `make ci`; it lays out every release, needs 20 GB free where `build/` lies and checks that first
   (`make ci-disk`, `CI_DISK_GB`)
-- Sign-off of 3.0 from a clean checkout to GDS, with the project's checks, views and the whole sign-off run:
-  `make signoff-3.0`; `make signoff-2.1`, `make signoff-2.0`, `make signoff`,
-  `make signoff-1.1` and `make signoff-1.2` for the earlier releases (steps in the release notes), whose signed-off
-  layouts the commit that identifies each release rebuilds (section Releases); add `SIGNOFF_FLAGS=--release` for a
-  release run
+- Sign-off of every release from a clean checkout to GDS, with the project's checks, views and the whole sign-off
+  run of each, one release at a time: `make signoff`; one release: `make signoff-1.0`, `make signoff-1.1`,
+  `make signoff-1.2`, `make signoff-2.0`, `make signoff-2.1` or `make signoff-3.0` (steps in the release notes); add
+  `SIGNOFF_FLAGS=--release` for release runs
+- The 1.1 ECO's anchors carried to a new 1.0 layout: `make eco-anchors ECO_ANCHORS_FROM=<1.0 netlist they name>`
 - The 3.0 flow by stage: `make setup-3.0 src-3.0 synth-3.0 floorplan-3.0 pdn-3.0 place-3.0 cts-3.0 route-3.0
   routed-3.0 recover-3.0 final-3.0`, with its settings in `flow/settings_3_0.tcl` and its macros and regions in
   `flow/macros_3_0.tcl`; timing records before detailed routing: `make record-3.0`; sign-off's power and drop
