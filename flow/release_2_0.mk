@@ -25,10 +25,10 @@ D20_BACKEND_TCL := flow/corners.tcl flow/layers.tcl flow/settings.tcl $(D20_SETT
 D20_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(D20_SETTINGS) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(D20_SHIFT_SDC) \
     THREADS=$(THREADS)
 
-# Threshold recovery on the routed 2.0 database, with the port buffers kept at their threshold too. The guard
-# is 38 ps on the flow's timer: sign-off read 7 ps less than the flow at the worst path of the layout of the
-# mended sources (+23.0 against +30.0 ps at SS, run d20-3), and 2.0's goal is +25 ps.
-D20_SETUP_GUARD := 38
+# Threshold recovery on the routed 2.0 database, with the port buffers kept at their threshold too. On the
+# mended sources a guard of 30 ps left sign-off's setup at +23.0 ps against 2.0's goal of +25 (d20-3), and 38 ps
+# put the leakage at TT 0.004 mW over 1.2's (d20-4); at 33 ps sign-off reads +33.6 ps and 2.729 mW (d20-5).
+D20_SETUP_GUARD := 33
 
 .PHONY: flow-2.0 floorplan-2.0 pdn-2.0 place-2.0 cts-2.0 route-2.0 routed-2.0 recover-2.0 final-2.0 gds-2.0 \
     views-2.0 views-2.0-commit checks-2.0 final-checks-2.0 equiv-2.0 picture-2.0 power-sources-2.0 \
