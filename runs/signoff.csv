@@ -38,21 +38,21 @@ sunshiner_srs_1_1,wire_length_um,718265
 sunshiner_srs_1_2,bench_lanes,2
 sunshiner_srs_1_2,bench_search_cycles,15966
 sunshiner_srs_1_2,bench_stream_cycles,15964
-sunshiner_srs_1_2,cell_area_um2,15658.9
+sunshiner_srs_1_2,cell_area_um2,15645.1
 sunshiner_srs_1_2,core_area_um2,34643.9
 sunshiner_srs_1_2,die_area_um2,36317.5
 sunshiner_srs_1_2,excepted_endpoints,354
 sunshiner_srs_1_2,exceptions,13
-sunshiner_srs_1_2,hold_slack_ns,0.007497
+sunshiner_srs_1_2,hold_slack_ns,0.01001
 sunshiner_srs_1_2,lane_search_cycles,31932
 sunshiner_srs_1_2,lane_stream_cycles,31928
 sunshiner_srs_1_2,max_delays_ns,0.952
 sunshiner_srs_1_2,period_ns,0.952
-sunshiner_srs_1_2,power_mw,165.623
-sunshiner_srs_1_2,setup_slack_ns,0.027965
-sunshiner_srs_1_2,synth_cells,99481
-sunshiner_srs_1_2,timed_endpoints,58630
-sunshiner_srs_1_2,wire_length_um,711428
+sunshiner_srs_1_2,power_mw,165.848
+sunshiner_srs_1_2,setup_slack_ns,0.032753
+sunshiner_srs_1_2,synth_cells,100529
+sunshiner_srs_1_2,timed_endpoints,59018
+sunshiner_srs_1_2,wire_length_um,718265
 sunshiner_srs_2_0,bench_lanes,2
 sunshiner_srs_2_0,bench_search_cycles,15966
 sunshiner_srs_2_0,bench_stream_cycles,15964
