@@ -26,4 +26,4 @@ Rebuilt at 62d6290, after the changes to the tree and scan stages (off for 2.0),
 the final netlist were byte-identical with d20-3's.
 
 Sign-off's setup of +23.0 ps is under 2.0's goal of +25 ps, 7 ps below the flow's +30.0 ps at the same layout.
-d20-4 raises the recovery's guard to 38 ps (commit on top of fe3906b, ``flow/release_2_0.mk``).
+d20-4 and d20-5 try other guards of the recovery (``runs/d20-5.rst``).
