@@ -15,21 +15,24 @@ set settings(setup_margin_place) 10
 # the port buffer drove 15 fF of wire to its pin register with a 96 ps slew, which cost 44 ps in the buffer
 # and 35 ps of setup time at the register.
 set settings(port_buffer_cell) BUFx6f_ASAP7_75t_L
+# The flops behind the scheduler pins stay in a strip along the east core edge, as in 3.0: on the mended
+# sources sign-off read +0.2 ps from sch_req_subset[1] to u_sched.pin_request[3] at SS (g21-11).
+set settings(pin_register_strip_east) 6.0
 set settings(setup_margin_cts) 20
 set settings(setup_margin_route) 20
 set settings(hold_margin) 20
 
 # Clock insertion
 # The SoC's tree is balanced to 2.0's mean arrival at the registers (speed/clock_arrivals_2_0.rpt, 2.0's final
-# layout). The tree builder puts a lone repeater between each root and its first level here, which 2.0's
-# trees lack, so the tree stage takes it out. With that, the trial on the extracted layout of run g21-10
-# (make root-trial-2.1) chose BUFx12f for both of core_clk's levels, and BUFx12f at ring_clk's root over a
-# first level of BUFx12: 234.5 and 150.6 ps for core_clk, 91.6 and 62.0 ps for ring_clk, at SS and FF,
-# against 2.0's 232.0, 140.5, 87.9 and 50.5 ps. No size brings the FF means nearer.
+# layout). On the mended sources the tree builder put a lone repeater between each root and its first level,
+# which 2.0's trees lack (g21-9), so the tree stage takes such a repeater out. With the scheduler's pin strip the
+# trees came out without one (g21-12), and the trial on that extracted layout (make root-trial-2.1) chose BUFx10
+# over BUFx24 for core_clk and BUFx16f over BUFx12 for ring_clk: 233.1 and 141.2 ps, 87.7 and 50.6 ps at SS and
+# FF, against 2.0's 232.0, 140.5, 87.9 and 50.5 ps.
 set settings(clock_root_drives_first_level) 1
-set settings(clock_root_core_clk) BUFx12f_ASAP7_75t_L
-set settings(clock_first_level_core_clk) BUFx12f_ASAP7_75t_L
-set settings(clock_root_ring_clk) BUFx12f_ASAP7_75t_L
+set settings(clock_root_core_clk) BUFx10_ASAP7_75t_L
+set settings(clock_first_level_core_clk) BUFx24_ASAP7_75t_L
+set settings(clock_root_ring_clk) BUFx16f_ASAP7_75t_L
 set settings(clock_first_level_ring_clk) BUFx12_ASAP7_75t_L
 
 # Power grid

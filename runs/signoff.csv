@@ -56,21 +56,21 @@ sunshiner_srs_1_2,wire_length_um,718265
 sunshiner_srs_2_0,bench_lanes,2
 sunshiner_srs_2_0,bench_search_cycles,15966
 sunshiner_srs_2_0,bench_stream_cycles,15964
-sunshiner_srs_2_0,cell_area_um2,16175.4
+sunshiner_srs_2_0,cell_area_um2,16254.1
 sunshiner_srs_2_0,core_area_um2,31055.1
 sunshiner_srs_2_0,die_area_um2,32640.7
 sunshiner_srs_2_0,excepted_endpoints,354
 sunshiner_srs_2_0,exceptions,12
-sunshiner_srs_2_0,hold_slack_ns,0.009054
+sunshiner_srs_2_0,hold_slack_ns,0.017215
 sunshiner_srs_2_0,lane_search_cycles,31932
 sunshiner_srs_2_0,lane_stream_cycles,31928
 sunshiner_srs_2_0,max_delays_ns,0.952
 sunshiner_srs_2_0,period_ns,0.952
-sunshiner_srs_2_0,power_mw,165.62
-sunshiner_srs_2_0,setup_slack_ns,0.034966
-sunshiner_srs_2_0,synth_cells,99481
-sunshiner_srs_2_0,timed_endpoints,72570
-sunshiner_srs_2_0,wire_length_um,672362
+sunshiner_srs_2_0,power_mw,165.84
+sunshiner_srs_2_0,setup_slack_ns,0.033581
+sunshiner_srs_2_0,synth_cells,100529
+sunshiner_srs_2_0,timed_endpoints,73055
+sunshiner_srs_2_0,wire_length_um,696577
 sunshiner_srs_2_1,bench_lanes,2
 sunshiner_srs_2_1,bench_search_cycles,15966
 sunshiner_srs_2_1,bench_stream_cycles,15964
