@@ -684,8 +684,9 @@ one change to the 3.0 layout, and row R30-16 a fault that the layout of that cha
        stood 20 ps (core_clk) and 14 ps (ring_clk) after 2.0's at SS; no root or first-level size could take that
        back.
      - The tree stage takes out such a repeater where a release asks (``settings(clock_root_drives_first_level)``),
-       before the sizes of the trial. At FF 2.1 stays 7.8 and 10.7 ps after 2.0, listed as misses.
-     - g21-9, g21-10, g21-11; ``make dropin-2.1``
+       before the sizes of the trial; 2.1 also keeps the scheduler's pin registers in a strip by their pins, and its
+       means are within 0.6 ps of 2.0's at SS and FF.
+     - g21-9 to g21-13; ``make dropin-2.1``
    * - R36-5
      - medium
      - Sign-off read 2.0's worst setup 7 ps below the flow's timer after the threshold recovery (+23.0 against

@@ -27,7 +27,10 @@ margin of 2.16 um (eight rows) around the core for the pins, so its height h sol
 (1.6 h - 4.32)(h - 4.32) = 34,617 um2, which gives h = 150.6 um. Rounded to whole rows of 0.27 um and sites of
 0.054 um, the core is 542 rows of 4,384 sites, 236.736 x 146.34 um (34,643.9 um2), and the die is
 241.056 x 150.66 um (36,317 um2). The utilization comes out at 62.95%. The outline was fixed at RTL freeze, and the
-die may not grow past 36,320 um2.
+die may not grow past 36,320 um2. ``flow/settings_1_0.tcl`` keeps it as these numbers (542 rows, 4,384 sites), and
+takes every pin from 1.0's committed abstract, since a later netlist of 1.0 would size a different die: the sources
+with the two RTL mends have 14,547.7 um2 of cells and would give 541 rows of 4,376 sites. On them the utilization at
+the first placement is 64.39% (pd-8).
 
 Macros
 ------
@@ -606,6 +609,39 @@ times every register's clock pin at each corner in a session of its own. On g21-
 A smaller first level loads the root less but adds its own delay. The spread of core_clk's registers at SS is 29 ps
 (216.3 to 245.4 ps), and the port registers lie from -5.3 to +11.9 ps of the mean (30 ps allowed). The SRAM clocks are
 then hung on the tree as in 2.0, 50 ps ahead of the register mean.
+
+On the mended sources
+~~~~~~~~~~~~~~~~~~~~~
+
+The 870 ps netlist of the mended sources has 15,307.6 um2 of cells at the first placement, 72.52% of the outline
+against the 70% +-2 that sized it, a listed miss (``signoff/pending``). Its first layout (g21-9) had a lone buffer
+between each clock root and the rest of the tree, 20 ps of core_clk insertion over 2.0's, and read +0.2 ps of setup
+at SS from sch_req_subset[1] to its pin register. 2.1 now keeps the flops behind the scheduler pins in a 6 um strip
+along the east core edge, as 3.0 does (``pin_register_strip_east``), and the tree stage takes out a lone repeater
+under a root (``clock_root_drives_first_level``). With the strip the trees came out without one, and the trial on
+g21-12 chose the sizes of g21-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - root
+     - first level
+     - mean at SS / FF, trial on g21-12 (ps)
+     - final, g21-13 (ps)
+     - 2.0 (ps)
+   * - core_clk
+     - BUFx10
+     - BUFx24 (3 buffers)
+     - 233.1 / 141.2
+     - 232.6 / 140.9
+     - 232.0 / 140.5
+   * - ring_clk
+     - BUFx16f, as built
+     - BUFx12 (9 buffers)
+     - 87.7 / 50.6
+     - 87.7 / 50.6
+     - 87.9 / 50.5
 
 Release 3.0
 -----------

@@ -731,8 +731,8 @@ release's first sign-off) carry both faults:
 
 The layouts of the mended sources keep each release's outline, pins and bumps, but their timing views, clock
 insertion and drop are new, so the SoC re-times each block with the views of the layout it takes in. 2.0's mean
-clock arrival moved by up to +5.1 ps against its first layout (ring_clk at SS, run d20-3), and 2.1 no longer matches
-2.0's at FF (section Release 2.1).
+clock arrival moved by up to +5.1 ps against its first layout (ring_clk at SS, run d20-3), and 2.1 follows 2.0's
+current layout within 1 ps (section Release 2.1).
 
 Open for the integration:
 
@@ -1010,12 +1010,10 @@ of its 381 pins, VDD and VSS included, by name, direction, layer and shape, and 
 ``doc/pins_2_0.rst`` hold for 2.1 too. The bump sources are 2.0's (``signoff/power_sources_2_0.toml``), and the final
 DEF gives the same list.
 
-Each clock's mean arrival at its registers, from which every port budget counts, stays within 3 ps of 2.0's at SS.
-At FF, core_clk arrives 7.8 ps and ring_clk 10.7 ps later than in 2.0, over the drop-in's 3 ps; both are listed as
-misses (``signoff/pending``). An SoC tree balanced to 2.0 sees 2.1's registers that much later at FF, which costs
-hold at the block's inputs and eases it at its outputs by as much: time 2.1's ports with its own views.
+Each clock's mean arrival at its registers, from which every port budget counts, stays within 3 ps of 2.0's at SS
+and FF, so the SoC's tree needs no change:
 
-.. list-table:: Clock insertion at the registers (g21-11 against d20-4, final stage)
+.. list-table:: Clock insertion at the registers (g21-13 against 2.0's d20-5, final stage)
    :header-rows: 1
 
    * - clock
@@ -1025,24 +1023,24 @@ hold at the block's inputs and eases it at its outputs by as much: time 2.1's po
      - port registers against the mean, 2.1 (ps)
    * - core_clk
      - SS
-     - 232.1
+     - 232.6
      - 232.0
-     - -5.2 to +8.7
+     - -2.8 to +8.6
    * - core_clk
      - FF
-     - 148.3
+     - 140.9
      - 140.5
-     - -4.5 to +8.1
+     - -2.4 to +9.0
    * - ring_clk
      - SS
-     - 90.7
+     - 87.7
      - 87.9
-     - -16.3 to +2.4
+     - -1.1 to +0.3
    * - ring_clk
      - FF
-     - 61.2
+     - 50.6
      - 50.5
-     - -15.3 to +1.8
+     - -2.2 to +0.4
 
 The check is ``scripts/check_clock_arrival.py`` against 2.0's clock report (``speed/clock_arrivals_2_0.rpt``), run by
 ``make dropin-2.1``. The Floorplan document tells how the roots were sized (section Release 2.1).

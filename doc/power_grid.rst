@@ -166,6 +166,46 @@ layout (signoff-5, pd-6, with spare cells and more hold buffers) measured:
 
 The hand calculation thus comes out low by about a factor of two, most of it from the power.
 
+Layouts of the mended sources
+-----------------------------
+
+Every release is laid out again from the sources with the two RTL mends, on its own outline and bumps. On 1.0's
+first such layout (pd-7) sign-off read 3.47% of VSS drop at a core_clk tree buffer at a row end in the strip between
+the stores, and 3.43% at the root next to it (signoff-17), the cause that 2.1 met in signoff-9. 1.0 therefore takes
+2.1's M7 landing straps in every slot from the channel store to the covariance column
+(``settings(landing_straps_to_covariance)``), and 1.1 and 1.2 keep 1.0's grid. Sign-off's drop of each release
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layout, run
+     - VDD
+     - VSS
+   * - 1.0
+     - pd-8, signoff-18
+     - 2.62% at channel-store SRAM 3
+     - 2.67% at sram_clock_buffer_5
+   * - 1.1
+     - eco-3, signoff-19
+     - 2.62%, same place
+     - 2.67%, same place
+   * - 1.2
+     - recover-3, signoff-20
+     - 2.62%, same place
+     - 2.64%, same place
+   * - 2.0
+     - d20-5, signoff-21
+     - 2.62% at channel-store SRAM 3
+     - 2.90% at clkbuf_2_1__f__015273_
+   * - 2.1
+     - g21-13, signoff-22
+     - @@V21@@
+     - @@S21@@
+
+@@SCALED21@@
+
 Release 2.0
 -----------
 

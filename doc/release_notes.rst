@@ -35,15 +35,21 @@ What each layout needed:
   carry by simulation alone took wrong nets for those four, and the equivalence check refused the result (eco-2).
   The ECO takes other spare flops than in eco-1, and sign-off's crossing entry names them.
 - 1.2 (recover-3). The swap as before, on eco-3. Its leakage target is 60% of 1.1's standard-cell leakage at SS on
-  eco-3 (power-2, 2.756 mW); @@RN12@@
-- 2.0 (d20-4). The pins come from 2.0's committed abstract. The mended sources place 15,224 um2 of cells on the
+  eco-3 (power-2, 2.756 mW); recover-3 reads 1.317 mW there, 47.8% (55.3% of 1.1's first layout's). Its power
+  and leakage goals stay those of its first sign-off, and it meets them.
+- 2.0 (d20-5). The pins come from 2.0's committed abstract. The mended sources place 15,224 um2 of cells on the
   fixed outline, 72.25% at first placement against the 70% +-2 that sized it, a listed miss. The recovery's guard is
-  38 ps, since sign-off read 7 ps less than the flow at the worst path of d20-3 (+23.0 against 2.0's goal of 25 ps).
-  @@RN20@@
-- 2.1 (g21-11). The tree builder put a lone repeater under each root, 20 ps of insertion over 2.0's; the tree stage
-  now takes it out (``settings(clock_root_drives_first_level)``), and the root and first-level sizes are the trial's
-  on g21-10. Against 2.0's current layout the mean arrival is within 3 ps at SS, and 7.8 ps (core_clk) and 10.7 ps
-  (ring_clk) later at FF, listed misses. The 870 ps netlist fills the outline to 72.47%, a listed miss. @@RN21@@
+  33 ps: at 30 sign-off read +23.0 ps against 2.0's goal of 25 (d20-3), and at 38 the leakage at TT went over 1.2's
+  (d20-4). On d20-5 sign-off reads +33.6 ps, leakage 2.729 mW against 2.7325 and 1.144 mW at SS against 1.157, but
+  power 165.84 mW against the goal's 165.62 mW, the power of 1.2's first layout that the derivative's specification
+  names; no guard brings it lower. The goal is listed open, signoff-21 ends SIGNOFF OPEN, and 2.0 is not signed off
+  at this commit. 1.2's layout of this commit reads 165.85 mW.
+- 2.1 (g21-13). The first layout (g21-9) had a lone repeater under each clock root, 20 ps of insertion over 2.0's,
+  and read +0.2 ps of setup at a scheduler input and 3.38% of VSS drop at an SRAM clock buffer (g21-11, partial
+  sign-off run). The tree stage can now take such a repeater out, 2.1 keeps the scheduler's pin registers in a strip
+  by their pins as 3.0 does, and the root and first-level sizes are the trial's on g21-12: every clock's mean
+  arrival is within 0.6 ps of 2.0's current layout at SS and FF. The 870 ps netlist fills the outline to 72.52%, a
+  listed miss. @@RN21@@
 - 3.0 (g30-5). Unchanged: CI's 3.0 layout gives all seven committed views byte for byte (ci-9), and signoff-16
   stands.
 

@@ -62,9 +62,10 @@ own in this checkout, and CI rebuilt every layout from a clean clone byte for by
 @@RELEASE_TABLE@@
 
 Listed misses (`signoff/pending`, each check printing MISS with its figure): 2.0 and 2.1 fill 2.0's fixed outline to
-72.25% and 72.47% at first placement against the 70% +-2 that sized it, and 2.1's mean clock arrival at FF is 7.8 ps
-(core_clk) and 10.7 ps (ring_clk) later than 2.0's, against the drop-in's 3 ps (it is within 3 ps at SS).
-@@MISSES@@
+72.25% and 72.52% at first placement against the 70% +-2 that sized it, and 2.0's power at TT is 165.84 mW against
+its goal of 165.62 mW, the power of 1.2's first layout that the derivative's specification names (1.2's layout of
+this commit reads 165.85 mW). With that goal open, 2.0's sign-off run ends SIGNOFF OPEN, and **2.0 is not signed
+off** at this commit.
 
 ## Releases
 
@@ -82,7 +83,7 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   them (signoff-13, release-9).
 
 Those layouts of 1.0 to 2.1 carry the ALIGN and dropped-UE faults (integration notes, Known limits and open items).
-The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2), d20-4 (2.0) and g21-11 (2.1),
+The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2), d20-5 (2.0) and g21-13 (2.1),
 each signed off by the run in the table above.
 
 ## Open items
