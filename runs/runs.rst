@@ -17,7 +17,8 @@ g21-8), signoff-11 (the whole 3.0 sign-off run on g30-1), drc-5 (drc draws on th
 ir checks tried again on g30-1) built no layout and have no row. signoff-13, the whole 3.0 sign-off run on 3.0's own
 limits file, built no layout either, but has a row, with sign-off's figures, as the run that signs 3.0 off, and so
 have signoff-14, signoff-15 and signoff-16, the whole sign-off runs on g30-3, g30-4 and g30-5. unit-4 (the front unit bench on the two RTL mends,
-``runs/unit-4.rst``) and drc-6 (drc draws on g30-5, ``runs/drc-6.rst``) built no layout and have no row.
+``runs/unit-4.rst``) and drc-6 (drc draws on g30-5, ``runs/drc-6.rst``) built no layout and have no row, nor does
+power-2 (1.1's leakage on eco-3, ``runs/power-2.rst``).
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold
@@ -596,4 +597,103 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 23,618 (76%)
+   * - recover-3 (1.2 release layout: the swap on eco-3; ``runs/recover-3.rst``)
+     - 62d6290
+     - GDS, views, project's checks, equivalence with the patched RTL
+     - (see signoff-20)
+     - 0
+     - (see signoff-20)
+     - 0
+     - 0
+     - 23,020 (66%)
+   * - ci-9 (CI from a clean clone, every release laid out; ``runs/ci-9.rst``)
+     - 0802ee6
+     - every step passed in 27 min 44 s; every layout byte-identical with its release layout
+     - (as the release layouts)
+     - 0
+     - (as the release layouts)
+     - 0
+     - 0
+     - (as the release layouts)
+   * - signoff-20 (1.2 whole sign-off run on recover-3; ``runs/signoff-20.rst``)
+     - d3abe2a layout, e7e1aa2 recorded
+     - whole sign-off run SIGNOFF PASS (30 checks), leakage at SS 47.8% of 1.1's
+     - +32.8 (sign-off, SS)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 23,020 (66%)
+   * - d20-4 (2.0: d20-3 with the recovery's guard at 38 ps; ``runs/d20-5.rst``)
+     - fe3906b + guard
+     - recovery and final stage; sign-off power 165.87 mW, leakage 2.7367 mW (goals 165.62, 2.7325)
+     - +38.0
+     - 0
+     - +18.5 (FF)
+     - 0
+     - 0
+     - 23,618 (76%)
+   * - d20-5 (2.0 layout: guard 33 ps; ``runs/d20-5.rst``)
+     - cbf3051
+     - recovery, final stage, views, checks (utilization 72.25%, listed)
+     - +33.0
+     - 0
+     - +18.5 (FF)
+     - 0
+     - 0
+     - 23,618 (76%)
+   * - signoff-21 (2.0 whole sign-off run on d20-5; ``runs/signoff-21.rst``)
+     - e03e411 recorded
+     - whole sign-off run SIGNOFF OPEN (28 checks passed; power 165.84 mW against 165.62, listed); not signed off
+     - +33.6 (sign-off, SS)
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 23,618 (76%)
+   * - g21-9 (2.1 on the mended sources, 2b86472's clock sizes; ``runs/g21-13.rst``)
+     - 79e3980
+     - GDS; clock means 20 ps (core_clk) and 14 ps (ring_clk) over 2.0's at SS
+     - (not read)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - (not read)
+   * - g21-10 (2.1: lone repeaters out; ``runs/g21-13.rst``)
+     - feed863
+     - GDS, root trial
+     - (not read)
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0
+     - (not read)
+   * - g21-11 (2.1: sizes of the trial on g21-10; ``runs/g21-13.rst``)
+     - f0c8226
+     - GDS, views, checks; partial sign-off: setup +0.2 ps at SS, VSS drop 3.38%
+     - (not read)
+     - 0
+     - +17.5 (FF)
+     - 0
+     - 0
+     - 23,853 (77%)
+   * - g21-12 (2.1: g21-11 with the scheduler's pin strip; ``runs/g21-13.rst``)
+     - e03e411 (settings not committed)
+     - GDS, root trial; clock means 10 ps early for core_clk
+     - (not read)
+     - 0
+     - (not read)
+     - 0
+     - 0
+     - (not read)
+   * - g21-13 (2.1 release layout: pin strip, sizes of the trial on g21-12; ``runs/g21-13.rst``)
+     - e03e411
+     - GDS, views, checks (utilization 72.52%, listed), drop-in within 0.6 ps
+     - +15.0
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 23,838 (77%)
 @@MOREROWS@@
