@@ -59,7 +59,14 @@ built from the sources with the two RTL mends, on its release's signed-off outli
 `make signoff` was not run in one go from a clean clone (about four hours); each release's target was run on its
 own in this checkout, and CI rebuilt every layout from a clean clone byte for byte (ci-9).
 
-@@RELEASE_TABLE@@
+| release | layout | sign-off run | verdict | setup / hold | drop VDD / VSS | power, leakage (TT) |
+|---|---|---|---|---|---|---|
+| 1.0 | pd-8 | signoff-18 | **SIGNOFF PASS** (29 checks) | +33.3 / +9.4 ps | 2.62% / 2.67% | 167.3 mW, 2.976 mW |
+| 1.1 | eco-3 (ECO on pd-8) | signoff-19 | **SIGNOFF PASS** (30 checks) | +33.3 / +9.4 ps | 2.62% / 2.67% | 167.3 mW, 2.976 mW |
+| 1.2 | recover-3 (swap on eco-3) | signoff-20 | **SIGNOFF PASS** (30 checks); leakage at SS 47.8% of 1.1's | +32.8 / +10.0 ps | 2.62% / 2.64% | 165.85 mW, 2.760 mW |
+| 2.0 | d20-5 | signoff-21 | SIGNOFF OPEN (28 checks passed; power goal listed open): not signed off | +33.6 / +17.2 ps | 2.62% / 2.90% | 165.84 mW (goal 165.62), 2.729 mW |
+@@ROW21@@
+| 3.0 | g30-5 | signoff-16 | **SIGNOFF PASS** (29 checks), release-10 | +34.0 / +13.6 ps | 2.23% / 2.45% | 174.3 mW, 3.127 mW |
 
 Listed misses (`signoff/pending`, each check printing MISS with its figure): 2.0 and 2.1 fill 2.0's fixed outline to
 72.25% and 72.52% at first placement against the 70% +-2 that sized it, and 2.0's power at TT is 165.84 mW against
@@ -137,7 +144,8 @@ each signed off by the run in the table above.
 
 ## Build and test
 
-The flow needs the `signoff` command, which is the project's sign-off, and OpenROAD, Verilator, Yosys and KLayout.
+The flow needs the `signoff` command, which is the project's sign-off, and OpenROAD, Verilator, Yosys and KLayout;
+`make eco-anchors` also needs z3.
 `FLOW_HOME` must name the OpenROAD-flow-scripts installation, whose ASAP7 platform the set-up steps copy.
 The synthesis, layout, simulation and equivalence tools, and which of them runs each step, are in `tools/README.rst`.
 `build/` may be a link to a cache folder, since every result rebuilds from the committed files.
