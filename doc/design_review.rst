@@ -691,8 +691,16 @@ one change to the 3.0 layout, and row R30-16 a fault that the layout of that cha
      - medium
      - Sign-off read 2.0's worst setup 7 ps below the flow's timer after the threshold recovery (+23.0 against
        +30.0 ps), so a recovery to the 30 ps guard missed 2.0's 25 ps goal.
-     - 2.0's recovery guard is 38 ps.
-     - d20-3, d20-4, signoff-21
+     - 2.0's recovery guard is 33 ps, between +23.0 ps of setup at 30 and a leakage over 1.2's at 38.
+     - d20-3, d20-4, d20-5, signoff-21
+   * - R36-6
+     - high
+     - 2.1's layout of the mended sources draws 3.61% of VSS drop at a buffer of the alignment engine's clock gate
+       branch in the strip west of the channel store, where the M7 landing straps do not reach (2.90% in 2.0). Open:
+       2.1 is not signed off.
+     - Not made: landing straps over the west strip, or that branch's buffers held on a strap, with another layout
+       and sign-off run. Listed in ``signoff/pending``.
+     - signoff-22 (fail)
 
 Changes from the plan made in the specification
 -----------------------------------------------

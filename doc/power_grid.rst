@@ -201,10 +201,15 @@ layout:
      - 2.90% at clkbuf_2_1__f__015273_
    * - 2.1
      - g21-13, signoff-22
-     - @@V21@@
-     - @@S21@@
+     - 2.73% at channel-store SRAM 3
+     - **3.61%** at clkbuf_2_1__f__015273_, over the limit
 
-@@SCALED21@@
+2.1's VSS drop is over the 3% limit at a buffer of the alignment engine's clock gate branch, at (15.6, 69.7) um in
+the strip west of the channel store, where 2.0 reads 2.90% at the same buffer; it is a listed miss, and 2.1 is not
+signed off. The landing straps start at the channel store, so that strip has the rails' stacks only under the mesh's
+straps; landing straps over it, or the branch's buffers held on a strap, are the next step, and need another layout
+and sign-off run. The drop with the SRAM power scaled by 952/870 (``make ir-scaled-2.1``) runs after a passing 2.1
+sign-off and was not run on g21-13.
 
 Release 2.0
 -----------

@@ -21,7 +21,48 @@ clock insertion and drop are new.
      - setup / hold
      - drop VDD / VSS
      - power, leakage (TT)
-@@RN_ROWS@@
+   * - 1.0
+     - pd-8
+     - signoff-18
+     - SIGNOFF PASS, 29 checks
+     - +33.3 / +9.4 ps
+     - 2.62% / 2.67%
+     - 167.3 mW, 2.976 mW
+   * - 1.1
+     - eco-3
+     - signoff-19
+     - SIGNOFF PASS, 30 checks
+     - +33.3 / +9.4 ps
+     - 2.62% / 2.67%
+     - 167.3 mW, 2.976 mW
+   * - 1.2
+     - recover-3
+     - signoff-20
+     - SIGNOFF PASS, 30 checks
+     - +32.8 / +10.0 ps
+     - 2.62% / 2.64%
+     - 165.85 mW, 2.760 mW
+   * - 2.0
+     - d20-5
+     - signoff-21
+     - SIGNOFF OPEN (power goal listed): not signed off
+     - +33.6 / +17.2 ps
+     - 2.62% / 2.90%
+     - 165.84 mW, 2.729 mW
+   * - 2.1
+     - g21-13
+     - signoff-22
+     - SIGNOFF FAIL on VSS drop (listed): not signed off
+     - +18.7 / +18.4 ps
+     - 2.73% / 3.61%
+     - 175.1 mW, 2.783 mW
+   * - 3.0
+     - g30-5
+     - signoff-16, release-10
+     - SIGNOFF PASS, 29 checks
+     - +34.0 / +13.6 ps
+     - 2.23% / 2.45%
+     - 174.3 mW, 3.127 mW
 
 What each layout needed:
 
@@ -49,7 +90,9 @@ What each layout needed:
   sign-off run). The tree stage can now take such a repeater out, 2.1 keeps the scheduler's pin registers in a strip
   by their pins as 3.0 does, and the root and first-level sizes are the trial's on g21-12: every clock's mean
   arrival is within 0.6 ps of 2.0's current layout at SS and FF. The 870 ps netlist fills the outline to 72.52%, a
-  listed miss. @@RN21@@
+  listed miss. signoff-22 passed 28 checks, the goals among them (setup +18.7 ps against 10), and failed the VSS drop:
+  3.61% at clkbuf_2_1__f__015273_, a buffer of a clock gate's branch in the strip west of the channel store (2.0
+  reads 2.90% there). It is listed as pending, and 2.1 is not signed off at this commit.
 - 3.0 (g30-5). Unchanged: CI's 3.0 layout gives all seven committed views byte for byte (ci-9), and signoff-16
   stands.
 

@@ -696,4 +696,21 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - 23,838 (77%)
-@@MOREROWS@@
+   * - signoff-22 (2.1 whole sign-off run on g21-13; ``runs/signoff-22.rst``)
+     - 53b9127 layout, d7ce18b recorded
+     - whole sign-off run SIGNOFF FAIL on ir (VSS 3.611%), 28 checks passed; listed; not signed off
+     - +18.7 (sign-off, SS)
+     - 0
+     - +18.4
+     - 0
+     - 0
+     - 23,838 (77%)
+   * - ci-10 (CI from a clean clone at the release layouts of 2.0 and 2.1; ``runs/ci-10.rst``)
+     - db32da5
+     - every step passed in 24 min 41 s; every layout byte-identical with the signed-off ones
+     - (as the release layouts)
+     - 0
+     - (as the release layouts)
+     - 0
+     - 0
+     - (as the release layouts)

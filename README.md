@@ -57,7 +57,7 @@ layout at 0802ee6 gives all seven committed views byte for byte (ci-9), so 3.0's
 2.1 and 3.0, each by its own target (`make signoff-1.0` and so on), and ends with each one's verdict. Every layout is
 built from the sources with the two RTL mends, on its release's signed-off outline, pins and bumps. The whole
 `make signoff` was not run in one go from a clean clone (about four hours); each release's target was run on its
-own in this checkout, and CI rebuilt every layout from a clean clone byte for byte (ci-9).
+own in this checkout, and CI rebuilt every layout from a clean clone byte for byte (ci-9, ci-10).
 
 | release | layout | sign-off run | verdict | setup / hold | drop VDD / VSS | power, leakage (TT) |
 |---|---|---|---|---|---|---|
@@ -65,14 +65,19 @@ own in this checkout, and CI rebuilt every layout from a clean clone byte for by
 | 1.1 | eco-3 (ECO on pd-8) | signoff-19 | **SIGNOFF PASS** (30 checks) | +33.3 / +9.4 ps | 2.62% / 2.67% | 167.3 mW, 2.976 mW |
 | 1.2 | recover-3 (swap on eco-3) | signoff-20 | **SIGNOFF PASS** (30 checks); leakage at SS 47.8% of 1.1's | +32.8 / +10.0 ps | 2.62% / 2.64% | 165.85 mW, 2.760 mW |
 | 2.0 | d20-5 | signoff-21 | SIGNOFF OPEN (28 checks passed; power goal listed open): not signed off | +33.6 / +17.2 ps | 2.62% / 2.90% | 165.84 mW (goal 165.62), 2.729 mW |
-@@ROW21@@
+| 2.1 | g21-13 | signoff-22 | SIGNOFF FAIL on VSS drop (28 checks passed; ir listed open): not signed off | +18.7 / +18.4 ps | 2.73% / **3.61%** | 175.1 mW, 2.783 mW |
 | 3.0 | g30-5 | signoff-16 | **SIGNOFF PASS** (29 checks), release-10 | +34.0 / +13.6 ps | 2.23% / 2.45% | 174.3 mW, 3.127 mW |
 
 Listed misses (`signoff/pending`, each check printing MISS with its figure): 2.0 and 2.1 fill 2.0's fixed outline to
 72.25% and 72.52% at first placement against the 70% +-2 that sized it, and 2.0's power at TT is 165.84 mW against
 its goal of 165.62 mW, the power of 1.2's first layout that the derivative's specification names (1.2's layout of
 this commit reads 165.85 mW). With that goal open, 2.0's sign-off run ends SIGNOFF OPEN, and **2.0 is not signed
-off** at this commit.
+off** at this commit. 2.1's VSS drop is 3.61% at a buffer of a clock gate's branch in the strip west of the channel
+store (signoff-22), over the 3% limit, and is listed too: **2.1 is not signed off**. Its other 28 checks passed, the
+goals among them (setup +18.7 ps against 10), and its clock means are within 0.6 ps of 2.0's at SS and FF. The
+same buffer reads 2.90% in 2.0. Landing straps over that strip, or that branch's buffers kept on a strap, would
+need another 2.1 layout and sign-off run, which were not made. `make ir-scaled-2.1`, which runs after a passing
+2.1 sign-off, did not run.
 
 ## Releases
 
@@ -118,7 +123,8 @@ each signed off by the run in the table above.
   there and is not counted.
 - The stores' unread flags have no output but the stores' assertions, and the unit testbenches' own mutant probe left
   two survivors that change only an illegal access or read data while no read is valid (R30-9).
-@@SETUP21@@
+- 2.1 keeps 8.7 ps over its setup goal of 10 ps (+18.7 ps at SS, in a lane's projection), and its scheduler pin
+  registers now stand in the east strip (design review, S21-8).
 - 2.1's clock insertion rests on the tree stage taking out the lone repeater under each root and on root and
   first-level sizes chosen by trial on an extracted layout (g21-10); any change ahead of its clock tree must run
   `make root-trial-2.1` again (S21-7).
