@@ -95,8 +95,9 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   them (signoff-13, release-9).
 
 Those layouts of 1.0 to 2.1 carry the ALIGN and dropped-UE faults (integration notes, Known limits and open items).
-The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2), d20-5 (2.0) and g21-13 (2.1),
-each signed off by the run in the table above.
+The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2), d20-5 (2.0) and g21-13 (2.1).
+1.0, 1.1 and 1.2 are signed off on them by the runs in the table above; 2.0 and 2.1 are not, so at this commit
+`make signoff` cannot end with every release signed off, and its last lines give each release's verdict.
 
 ## Open items
 
