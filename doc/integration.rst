@@ -960,10 +960,12 @@ a four-resource, four-port search comes back in 13.9 us instead of 15.2 us (15,9
 drop-in for 2.0. The outline, every pin, the M9 supply pins, the bump sources and the mean clock arrival at the
 registers are 2.0's, so the SoC takes the new abstract, Liberty, SDC and GDS without touching its floorplan or its
 clock tree. The RTL, bench and model are 1.1's, synthesized again at 870 ps; ``speed/`` holds no RTL patch, since no
-path asked for one (run record g21-1). The layout is that of run g21-8 (commit 2b86472), built by ``make flow-2.1``
-under ``build/release_2.1``, and its LEF, Liberty and SDC views are committed in ``views/release_2.1`` (commit
-ddff9d6). ``make signoff-2.1`` runs the sign-off of ``signoff/sunshiner_srs_2_1.toml``; run signoff-10 is its whole
-run on g21-8.
+path asked for one (run record g21-1). The layout of this commit is that of run g21-13 (commit e03e411), built by
+``make flow-2.1`` under ``build/release_2.1`` from the sources with the two RTL mends, and its LEF, Liberty and SDC
+views are committed in ``views/release_2.1`` (commit 53b9127). ``make signoff-2.1`` runs the sign-off of
+``signoff/sunshiner_srs_2_1.toml``; run signoff-22 is its whole run on g21-13, which failed on the VSS drop (3.61%),
+so 2.1 is not signed off at this commit (release notes, section The layouts of this commit). 2.1's first layout,
+g21-8, was signed off by signoff-10.
 
 Re-timing at 870 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -976,10 +978,10 @@ ring\_ 1.8 ns), so the block's own share of each core_clk port path shrinks by t
 bounded crossings and the reset arrivals, which are held to one core period, are now held to 870 ps.
 
 The block gives the SoC less setup margin than before. 1.1 to 2.0 kept at least 25 ps at SS; 2.1 keeps at least
-10 ps, a goal of its sign-off configuration, and signoff-10 read +11.7 ps at a scheduler input (sch_req_tag[0] to
-its pin register). Hold stays at least 6 ps, and signoff-10 read +13.9 ps at FF.
+10 ps, a goal of its sign-off configuration, and signoff-22 read +18.7 ps in a lane's projection. Hold stays at
+least 6 ps, and signoff-22 read +18.4 ps.
 
-.. list-table:: Sign-off of 2.1 (signoff-10) against 2.0 (signoff-8)
+.. list-table:: Sign-off of 2.1 (signoff-22 on g21-13) against 2.0 (signoff-21 on d20-5)
    :header-rows: 1
 
    * - figure
@@ -989,17 +991,17 @@ its pin register). Hold stays at least 6 ps, and signoff-10 read +13.9 ps at FF.
      - 952 ps
      - 870 ps
    * - worst setup at SS, func and shift
-     - +35.0 ps
-     - +11.7 ps
-   * - worst hold at FF, func and shift
-     - +9.1 ps
-     - +13.9 ps
+     - +33.6 ps
+     - +18.7 ps
+   * - worst hold, func and shift
+     - +17.2 ps
+     - +18.4 ps
    * - power at TT on the workload, leakage
-     - 165.6 mW, 2.730 mW
-     - 174.8 mW, 2.778 mW
+     - 165.8 mW, 2.729 mW
+     - 175.1 mW, 2.783 mW
    * - static drop VDD, VSS
-     - 2.63%, 2.52%
-     - 2.89%, 2.87%
+     - 2.62%, 2.90%
+     - 2.73%, 3.61% (over the 3% limit)
 
 Outline, pins, bumps and clock insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1051,10 +1053,10 @@ Ports, power and test
 Every port now meets a BUFx6f inside the block rather than a BUFx2, and the threshold recovery leaves the port
 buffers at their threshold, as in 2.0. The outputs drive the budgets' 5 fF more strongly than before. The power
 and leakage figures above are estimates, since they rest on the specification's SRAM power, which was given at
-1.05 GHz (Power grid document, section Release 2.1). Scan is as in 2.0: 13,921 flops in 24 chains of 580 to 581 with
+1.05 GHz (Power grid document, section Release 2.1). Scan is as in 2.0: 14,018 flops in 24 chains of 584 to 585 with
 one lockup latch, the seven rank-limit flops included, scan_en timed in shift mode, and the reset synchronizers' first
 stages and the 141 spare flops out of the chains with tied scan inputs. ``make final-checks-2.1`` traced the chains
-in the final DEF and shifted every chain on the final netlist of g21-8.
+in the final DEF and shifted every chain on the final netlist of g21-13.
 
 What stays
 ~~~~~~~~~~

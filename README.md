@@ -49,7 +49,7 @@ layout at 0802ee6 gives all seven committed views byte for byte (ci-9), so 3.0's
 | routing, DRC, LVS | clean | 0 router violations, 0 unrouted or open nets; drc (ten draws, 270 of 360 windows) and lvs pass | signoff-16, drc-6, g30-5 gates |
 | pins of 3.0's slot | as in g30-1 | every pin from g30-1's abstract; the abstract written from g30-5 is byte-identical | g30-4, signoff-16 rebuilt |
 | release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, record 20 of 20, 33 min 42 s from an empty build; layout byte-identical with g30-5 | release-10 |
-| CI (`.ci/run`) | about 30 minutes | 27 min 44 s, every step passed; lays out every release, each layout byte-identical with its release layout, and 3.0's views equal those signed off on g30-5 | ci-9 |
+| CI (`.ci/run`) | about 30 minutes | 24 min 41 s, every step passed; lays out every release, each layout byte-identical with the one its sign-off run read; 3.0's views equal those signed off on g30-5 (ci-9) | ci-10, ci-9 |
 
 ## Every release at this commit
 
