@@ -94,7 +94,16 @@ set landing_to_x $store_to_x
 if {[setting landing_straps_to_covariance 0]} {
     set landing_to_x [expr {$sram_x1 - $core_x0}]
 }
-add_mesh_layer M7 $landing_width $core_width $store_from_x $landing_to_x
+# A grade may also land the rails in every slot from the west core edge to the store. Without that, the rows
+# west of the channel store reach the mesh through one landing strap of each net, both within 7.4 um of the
+# core edge (Power grid document, section Release 2.1). The strip's straps keep the slots that each net has
+# over the store, so the first is the slot of the store's parity nearest the edge.
+set landing_from_x $store_from_x
+if {[setting landing_straps_from_west_edge 0]} {
+    set store_first_slot [expr {max(0, int(floor(($store_from_x - $first_slot) / $slot)))}]
+    set landing_from_x [expr {$first_slot + ($store_first_slot % 2 + 0.5) * $slot}]
+}
+add_mesh_layer M7 $landing_width $core_width $landing_from_x $landing_to_x
 add_mesh_layer M8 $strap_width $core_height [expr {$store_y0 - $core_y0}] [expr {$store_y1 - $core_y0}]
 # On a die whose edge cuts a row of bumps, the M9 straps run through the pin margin to the die edges, so
 # that the bumps that overlap the die still feed them.

@@ -24,13 +24,13 @@ set settings(hold_margin) 20
 
 # Clock insertion
 # The SoC's tree is balanced to 2.0's mean arrival at the registers (speed/clock_arrivals_2_0.rpt, 2.0's final
-# layout). On the mended sources the tree builder put a lone repeater between each root and its first level,
-# which 2.0's trees lack (g21-9), so the tree stage takes such a repeater out. With the scheduler's pin strip the
-# trees came out without one (g21-12), and the trial on that extracted layout (make root-trial-2.1) chose BUFx10
-# over BUFx24 for core_clk and BUFx16f over BUFx12 for ring_clk: 233.1 and 141.2 ps, 87.7 and 50.6 ps at SS and
-# FF, against 2.0's 232.0, 140.5, 87.9 and 50.5 ps.
+# layout). On the mended sources the tree builder may put a lone repeater between a root and its first level,
+# which 2.0's trees lack (g21-9), so the tree stage takes such a repeater out. The root sizes come from the trial
+# on the extracted layout with the west landing straps (make root-trial-2.1 on g21-14, whose core_clk root drives
+# four first-level buffers): BUFx16f over BUFx24 for core_clk and BUFx16f over BUFx12 for ring_clk, 233.5 and
+# 140.2 ps, 89.2 and 51.4 ps at SS and FF, against 2.0's 232.0, 140.5, 87.9 and 50.5 ps.
 set settings(clock_root_drives_first_level) 1
-set settings(clock_root_core_clk) BUFx10_ASAP7_75t_L
+set settings(clock_root_core_clk) BUFx16f_ASAP7_75t_L
 set settings(clock_first_level_core_clk) BUFx24_ASAP7_75t_L
 set settings(clock_root_ring_clk) BUFx16f_ASAP7_75t_L
 set settings(clock_first_level_ring_clk) BUFx12_ASAP7_75t_L
@@ -39,3 +39,5 @@ set settings(clock_first_level_ring_clk) BUFx12_ASAP7_75t_L
 # M7 landing straps in every slot from the channel store to the covariance column (Power grid document,
 # section Release 2.1)
 set settings(landing_straps_to_covariance) 1
+# and in every slot from the west core edge to the channel store (same section)
+set settings(landing_straps_from_west_edge) 1
