@@ -74,21 +74,21 @@ sunshiner_srs_2_0,wire_length_um,696577
 sunshiner_srs_2_1,bench_lanes,2
 sunshiner_srs_2_1,bench_search_cycles,15966
 sunshiner_srs_2_1,bench_stream_cycles,15964
-sunshiner_srs_2_1,cell_area_um2,16474.4
+sunshiner_srs_2_1,cell_area_um2,16351.2
 sunshiner_srs_2_1,core_area_um2,31055.1
 sunshiner_srs_2_1,die_area_um2,32640.7
 sunshiner_srs_2_1,excepted_endpoints,354
 sunshiner_srs_2_1,exceptions,12
-sunshiner_srs_2_1,hold_slack_ns,0.018423
+sunshiner_srs_2_1,hold_slack_ns,0.018222
 sunshiner_srs_2_1,lane_search_cycles,31932
 sunshiner_srs_2_1,lane_stream_cycles,31928
 sunshiner_srs_2_1,max_delays_ns,0.87
 sunshiner_srs_2_1,period_ns,0.87
-sunshiner_srs_2_1,power_mw,175.088
-sunshiner_srs_2_1,setup_slack_ns,0.018712
+sunshiner_srs_2_1,power_mw,174.273
+sunshiner_srs_2_1,setup_slack_ns,0.014782
 sunshiner_srs_2_1,synth_cells,100336
 sunshiner_srs_2_1,timed_endpoints,73055
-sunshiner_srs_2_1,wire_length_um,687117
+sunshiner_srs_2_1,wire_length_um,683660
 sunshiner_srs_3_0,bench_lanes,2
 sunshiner_srs_3_0,bench_search_cycles,15966
 sunshiner_srs_3_0,bench_stream_cycles,15964
