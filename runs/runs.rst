@@ -18,7 +18,8 @@ ir checks tried again on g30-1) built no layout and have no row. signoff-13, the
 limits file, built no layout either, but has a row, with sign-off's figures, as the run that signs 3.0 off, and so
 have signoff-14, signoff-15 and signoff-16, the whole sign-off runs on g30-3, g30-4 and g30-5. unit-4 (the front unit bench on the two RTL mends,
 ``runs/unit-4.rst``) and drc-6 (drc draws on g30-5, ``runs/drc-6.rst``) built no layout and have no row, nor does
-power-2 (1.1's leakage on eco-3, ``runs/power-2.rst``).
+power-2 (1.1's leakage on eco-3, ``runs/power-2.rst``), nor does signoff-23 (2.1's power and ir checks alone on
+g21-13 and g21-14, ``runs/signoff-23.rst``).
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold
@@ -708,6 +709,42 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
    * - ci-10 (CI from a clean clone at the release layouts of 2.0 and 2.1; ``runs/ci-10.rst``)
      - db32da5
      - every step passed in 24 min 41 s; every layout byte-identical with the signed-off ones
+     - (as the release layouts)
+     - 0
+     - (as the release layouts)
+     - 0
+     - 0
+     - (as the release layouts)
+   * - g21-14 (2.1: M7 landing straps from the west core edge; ``runs/g21-15.rst``)
+     - c7286a0 less the root size
+     - GDS; drop passes (signoff-23); core_clk mean 9.0 ps after 2.0's at SS, drop-in fails
+     - +15.0
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 0
+     - 23,714 (76%)
+   * - g21-15 (2.1 release layout: west landing straps, core_clk root BUFx16f; ``runs/g21-15.rst``)
+     - c7286a0
+     - GDS, views, checks (utilization 72.52%, listed), drop-in within 0.9 ps
+     - +15.0
+     - 0
+     - +18.6 (FF)
+     - 0
+     - 0
+     - 23,715 (76%)
+   * - signoff-24 (2.1 whole sign-off run and scaled drop on g21-15; ``runs/signoff-24.rst``)
+     - a35263b
+     - whole sign-off run SIGNOFF PASS, 29 checks; scaled drop VDD 2.85%, VSS 2.76%
+     - +14.8 (sign-off, SS)
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 23,715 (76%)
+   * - ci-11 (CI from a clean clone at 2.1's layout with the west landing straps; ``runs/ci-11.rst``)
+     - a35263b
+     - every step passed in 19 min 23 s; every layout byte-identical with the signed-off ones
      - (as the release layouts)
      - 0
      - (as the release layouts)
