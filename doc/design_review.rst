@@ -695,12 +695,12 @@ one change to the 3.0 layout, and row R30-16 a fault that the layout of that cha
      - d20-3, d20-4, d20-5, signoff-21
    * - R36-6
      - high
-     - 2.1's layout of the mended sources draws 3.61% of VSS drop at a buffer of the alignment engine's clock gate
-       branch in the strip west of the channel store, where the M7 landing straps do not reach (2.90% in 2.0). Open:
-       2.1 is not signed off.
-     - Not made: landing straps over the west strip, or that branch's buffers held on a strap, with another layout
-       and sign-off run. Listed in ``signoff/pending``.
-     - signoff-22 (fail)
+     - 2.1's layout of the mended sources drew 3.61% of VSS drop (3.66% with the SRAM power scaled) at a buffer of the
+       alignment engine's clock gate branch in the strip west of the channel store, whose rows had one M7 landing
+       strap of each net (2.90% in 2.0).
+     - 2.1 lands the rails in every slot from the west core edge (``settings(landing_straps_from_west_edge)``), and
+       its core_clk root size was chosen again by trial on that layout: VSS 2.74%, 2.76% scaled.
+     - signoff-22 and signoff-23 (fail), g21-15, signoff-24 (pass in both configurations)
 
 Changes from the plan made in the specification
 -----------------------------------------------

@@ -566,9 +566,9 @@ of the design.
 Power grid
 ~~~~~~~~~~
 
-The M7 landing straps stand in every slot from the channel store to the covariance column
-(``landing_straps_to_covariance``), rather than over the channel store only. The Power grid document gives the reason
-in its section Release 2.1.
+The M7 landing straps stand in every slot from the west core edge to the covariance column
+(``landing_straps_from_west_edge`` and ``landing_straps_to_covariance``), rather than over the channel store only.
+The Power grid document gives the reasons in its section Release 2.1.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -618,8 +618,10 @@ against the 70% +-2 that sized it, a listed miss (``signoff/pending``). Its firs
 between each clock root and the rest of the tree, 20 ps of core_clk insertion over 2.0's, and read +0.2 ps of setup
 at SS from sch_req_subset[1] to its pin register. 2.1 now keeps the flops behind the scheduler pins in a 6 um strip
 along the east core edge, as 3.0 does (``pin_register_strip_east``), and the tree stage takes out a lone repeater
-under a root (``clock_root_drives_first_level``). With the strip the trees came out without one, and the trial on
-g21-12 chose the sizes of g21-13:
+under a root (``clock_root_drives_first_level``). With the strip the trees came out without one. The landing
+straps over the strip west of the channel store then changed the placement enough for the core_clk root to drive
+four first-level buffers instead of three (g21-14, 241.0 ps at SS), and the trial on g21-14 chose the sizes of
+g21-15:
 
 .. list-table::
    :header-rows: 1
@@ -627,20 +629,20 @@ g21-12 chose the sizes of g21-13:
    * - clock
      - root
      - first level
-     - mean at SS / FF, trial on g21-12 (ps)
-     - final, g21-13 (ps)
+     - mean at SS / FF, trial on g21-14 (ps)
+     - final, g21-15 (ps)
      - 2.0 (ps)
    * - core_clk
-     - BUFx10
-     - BUFx24 (3 buffers)
-     - 233.1 / 141.2
-     - 232.6 / 140.9
+     - BUFx16f, as built
+     - BUFx24 (4 buffers)
+     - 233.5 / 140.2
+     - 232.5 / 139.6
      - 232.0 / 140.5
    * - ring_clk
      - BUFx16f, as built
-     - BUFx12 (9 buffers)
-     - 87.7 / 50.6
-     - 87.7 / 50.6
+     - BUFx12 (8 buffers)
+     - 89.2 / 51.4
+     - 88.7 / 51.1
      - 87.9 / 50.5
 
 Release 3.0

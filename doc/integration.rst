@@ -960,12 +960,12 @@ a four-resource, four-port search comes back in 13.9 us instead of 15.2 us (15,9
 drop-in for 2.0. The outline, every pin, the M9 supply pins, the bump sources and the mean clock arrival at the
 registers are 2.0's, so the SoC takes the new abstract, Liberty, SDC and GDS without touching its floorplan or its
 clock tree. The RTL, bench and model are 1.1's, synthesized again at 870 ps; ``speed/`` holds no RTL patch, since no
-path asked for one (run record g21-1). The layout of this commit is that of run g21-13 (commit e03e411), built by
+path asked for one (run record g21-1). The layout of this commit is that of run g21-15 (commit c7286a0), built by
 ``make flow-2.1`` under ``build/release_2.1`` from the sources with the two RTL mends, and its LEF, Liberty and SDC
-views are committed in ``views/release_2.1`` (commit 53b9127). ``make signoff-2.1`` runs the sign-off of
-``signoff/sunshiner_srs_2_1.toml``; run signoff-22 is its whole run on g21-13, which failed on the VSS drop (3.61%),
-so 2.1 is not signed off at this commit (release notes, section The layouts of this commit). 2.1's first layout,
-g21-8, was signed off by signoff-10.
+views are committed in ``views/release_2.1`` (commit a562529). ``make signoff-2.1`` runs the sign-off of
+``signoff/sunshiner_srs_2_1.toml`` and then the drop with the SRAM power scaled; run signoff-24 is both on g21-15,
+and **2.1 is signed off** on it (release notes, section The layouts of this commit). 2.1's first layout, g21-8, was
+signed off by signoff-10.
 
 Re-timing at 870 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -978,10 +978,10 @@ ring\_ 1.8 ns), so the block's own share of each core_clk port path shrinks by t
 bounded crossings and the reset arrivals, which are held to one core period, are now held to 870 ps.
 
 The block gives the SoC less setup margin than before. 1.1 to 2.0 kept at least 25 ps at SS; 2.1 keeps at least
-10 ps, a goal of its sign-off configuration, and signoff-22 read +18.7 ps in a lane's projection. Hold stays at
-least 6 ps, and signoff-22 read +18.4 ps.
+10 ps, a goal of its sign-off configuration, and signoff-24 read +14.8 ps at a scheduler input. Hold stays at
+least 6 ps, and signoff-24 read +18.2 ps.
 
-.. list-table:: Sign-off of 2.1 (signoff-22 on g21-13) against 2.0 (signoff-21 on d20-5)
+.. list-table:: Sign-off of 2.1 (signoff-24 on g21-15) against 2.0 (signoff-21 on d20-5)
    :header-rows: 1
 
    * - figure
@@ -992,16 +992,16 @@ least 6 ps, and signoff-22 read +18.4 ps.
      - 870 ps
    * - worst setup at SS, func and shift
      - +33.6 ps
-     - +18.7 ps
+     - +14.8 ps
    * - worst hold, func and shift
      - +17.2 ps
-     - +18.4 ps
+     - +18.2 ps
    * - power at TT on the workload, leakage
      - 165.8 mW, 2.729 mW
-     - 175.1 mW, 2.783 mW
+     - 174.3 mW, 2.783 mW
    * - static drop VDD, VSS
      - 2.62%, 2.90%
-     - 2.73%, 3.61% (over the 3% limit)
+     - 2.72%, 2.74% (2.85%, 2.76% with the SRAM power scaled by 952/870)
 
 Outline, pins, bumps and clock insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1015,7 +1015,7 @@ DEF gives the same list.
 Each clock's mean arrival at its registers, from which every port budget counts, stays within 3 ps of 2.0's at SS
 and FF, so the SoC's tree needs no change:
 
-.. list-table:: Clock insertion at the registers (g21-13 against 2.0's d20-5, final stage)
+.. list-table:: Clock insertion at the registers (g21-15 against 2.0's d20-5, final stage)
    :header-rows: 1
 
    * - clock
@@ -1025,24 +1025,24 @@ and FF, so the SoC's tree needs no change:
      - port registers against the mean, 2.1 (ps)
    * - core_clk
      - SS
-     - 232.6
+     - 232.5
      - 232.0
-     - -2.8 to +8.6
+     - -8.6 to +3.2
    * - core_clk
      - FF
-     - 140.9
+     - 139.6
      - 140.5
-     - -2.4 to +9.0
+     - -5.4 to +3.3
    * - ring_clk
      - SS
-     - 87.7
+     - 88.7
      - 87.9
-     - -1.1 to +0.3
+     - -0.9 to +0.6
    * - ring_clk
      - FF
-     - 50.6
+     - 51.1
      - 50.5
-     - -2.2 to +0.4
+     - -1.0 to +0.5
 
 The check is ``scripts/check_clock_arrival.py`` against 2.0's clock report (``speed/clock_arrivals_2_0.rpt``), run by
 ``make dropin-2.1``. The Floorplan document tells how the roots were sized (section Release 2.1).
@@ -1056,7 +1056,7 @@ and leakage figures above are estimates, since they rest on the specification's 
 1.05 GHz (Power grid document, section Release 2.1). Scan is as in 2.0: 14,018 flops in 24 chains of 584 to 585 with
 one lockup latch, the seven rank-limit flops included, scan_en timed in shift mode, and the reset synchronizers' first
 stages and the 141 spare flops out of the chains with tied scan inputs. ``make final-checks-2.1`` traced the chains
-in the final DEF and shifted every chain on the final netlist of g21-13.
+in the final DEF and shifted every chain on the final netlist of g21-15.
 
 What stays
 ~~~~~~~~~~

@@ -200,16 +200,12 @@ layout:
      - 2.62% at channel-store SRAM 3
      - 2.90% at clkbuf_2_1__f__015273_
    * - 2.1
-     - g21-13, signoff-22
-     - 2.73% at channel-store SRAM 3
-     - **3.61%** at clkbuf_2_1__f__015273_, over the limit
+     - g21-15, signoff-24
+     - 2.72% at channel-store SRAM 3
+     - 2.74% at sram_clock_buffer_6
 
-2.1's VSS drop is over the 3% limit at a buffer of the alignment engine's clock gate branch, at (15.6, 69.7) um in
-the strip west of the channel store, where 2.0 reads 2.90% at the same buffer; it is a listed miss, and 2.1 is not
-signed off. The landing straps start at the channel store, so that strip has the rails' stacks only under the mesh's
-straps; landing straps over it, or the branch's buffers held on a strap, are the next step, and need another layout
-and sign-off run. The drop with the SRAM power scaled by 952/870 (``make ir-scaled-2.1``) runs after a passing 2.1
-sign-off and was not run on g21-13.
+2.1 also has landing straps over the strip west of the channel store (section Release 2.1, Strip west of the
+channel store).
 
 Release 2.0
 -----------
@@ -307,8 +303,8 @@ Release 2.1
 Release 2.1 runs core_clk at 870 ps on 2.0's die, bumps and M9 straps, which are its supply pins and may not move.
 The logic and the clock tree switch 9.4% more often, and the specification's SRAM power (3.5 mW per 128x64 and 3 mW
 per 256x32 macro) was given at 1.05 GHz. One thing changes in the grid, set in ``flow/settings_2_1.tcl`` and read by
-``flow/pdn.tcl``: the M7 landing straps stand in every slot from the channel store to the covariance column, not over
-the channel store only.
+``flow/pdn.tcl``: the M7 landing straps stand in every slot from the west core edge to the covariance column, not over
+the channel store only (``landing_straps_from_west_edge`` and ``landing_straps_to_covariance``).
 
 Strip between the stores
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,38 +317,51 @@ dropped 3.113% (21.8 mV) there, over the limit; the row 5 um away read 11 to 13 
 strip has VSS stacks at 120.26, 125.66 and 131.06 um and VDD stacks at 117.56, 122.96 and 128.36 um. Each stack
 closes M4 and M6 tracks in its column, which the global route absorbed with no overflow.
 
+Strip west of the channel store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows between the west core edge (x = 2.16 um) and the channel store's halo (16.16 um) carry the alignment
+engine's clock-gate branch, among other logic. With 2.0's landing straps they had one M7 strap of each net, VSS at
+4.16 um and VDD at 9.56 um, and on 2.1's layout g21-13 a buffer of that branch at x = 15.55 um drew its VSS current
+11.4 um along the rails: 3.61% of drop with the specification's SRAM power and 3.66% with it scaled (signoff-22,
+signoff-23), where 2.0 reads 2.90% at the same buffer. The strip now has a strap in every slot of the store's parity,
+VSS at 6.86 and 12.26 um and VDD at 9.56 and 14.96 um. Every cell of the strip is then within 4.7 um of rail of a VSS
+strap (3.3 um where the buffer stood), and the first VDD strap is 2.0's, 7.4 um from the core edge. The extra stacks
+closed no route (no overflow in g21-14 and g21-15), but they changed the placement enough for the core_clk root to
+drive four first-level buffers instead of three, and the root size was chosen again by trial (Floorplan, section
+Release 2.1).
+
 Drop of the 2.1 layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off measured the drop of g21-8 at the specification's SRAM power (signoff-10), and the same analysis ran again
-with the SRAM power scaled by 952/870, to 3.830 mW per 128x64 and 3.283 mW per 256x32 macro, as an estimate of the
-SRAMs at 1.15 GHz (``make ir-scaled-2.1``, with its own configuration
-``signoff/sunshiner_srs_2_1_sram_scaled.toml``, with the same bump sources, corner, workload and 3% limit; it cannot
-include the locked limits, whose SRAM figures it replaces). Both rest on
-the SRAMs' estimated power, so both are estimates.
+Sign-off measures the drop of 2.1 at the specification's SRAM power, and the same analysis runs again with the SRAM
+power scaled by 952/870, to 3.830 mW per 128x64 and 3.283 mW per 256x32 macro, as an estimate of the SRAMs at
+1.15 GHz (``make ir-scaled-2.1``, with its own configuration ``signoff/sunshiner_srs_2_1_sram_scaled.toml``, with the
+same bump sources, corner, workload and 3% limit; it cannot include the locked limits, whose SRAM figures it
+replaces). ``make signoff-2.1`` runs both. Both rest on the SRAMs' estimated power, so both are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - 2.0, measured (signoff-8)
-     - 2.1, the specification's SRAM power (signoff-10)
-     - 2.1, SRAM power scaled by 952/870 (ir-scaled-2.1 on g21-8)
+     - 2.0 (signoff-21, d20-5)
+     - 2.1, the specification's SRAM power (signoff-24, g21-15)
+     - 2.1, SRAM power scaled by 952/870 (signoff-24, g21-15)
    * - total power at TT
-     - 165.6 mW
-     - 174.8 mW
-     - 181.4 mW
+     - 165.8 mW
+     - 174.3 mW
+     - 180.8 mW
    * - VDD
-     - 2.63% (18.4 mV)
-     - 2.89% (20.3 mV at clkbuf_leaf_14_core_clk)
-     - 2.96% (20.7 mV, same place)
+     - 2.62% (18.3 mV at channel-store SRAM 3)
+     - 2.72% (19.0 mV at channel-store SRAM 3)
+     - 2.85% (19.9 mV, same place)
    * - VSS
-     - 2.52% (17.7 mV)
-     - 2.87% (20.1 mV at sram_clock_buffer_6)
-     - 2.89% (20.2 mV, same place)
+     - 2.90% (20.3 mV at clkbuf_2_1__f__015273_)
+     - 2.74% (19.2 mV at sram_clock_buffer_6)
+     - 2.76% (19.3 mV, same place)
 
-Both are within 3% per rail, but the scaled estimate leaves 0.04% on VDD, and the worst points are now clock buffers
-rather than SRAMs. How the 3% is split between the SoC above the bumps and the block is still open, as for 1.0.
+Both are within 3% per rail. The scaled estimate leaves 0.15% on VDD at the channel store. How the 3% is split
+between the SoC above the bumps and the block is still open, as for 1.0.
 
 Release 3.0
 -----------

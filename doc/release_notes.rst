@@ -50,12 +50,12 @@ clock insertion and drop are new.
      - 2.62% / 2.90%
      - 165.84 mW, 2.729 mW
    * - 2.1
-     - g21-13
-     - signoff-22
-     - SIGNOFF FAIL on VSS drop (listed): not signed off
-     - +18.7 / +18.4 ps
-     - 2.73% / 3.61%
-     - 175.1 mW, 2.783 mW
+     - g21-15
+     - signoff-24
+     - SIGNOFF PASS, 29 checks
+     - +14.8 / +18.2 ps
+     - 2.72% / 2.74%
+     - 174.3 mW, 2.783 mW
    * - 3.0
      - g30-5
      - signoff-16, release-10
@@ -85,18 +85,20 @@ What each layout needed:
   power 165.84 mW against the goal's 165.62 mW, the power of 1.2's first layout that the derivative's specification
   names; no guard brings it lower. The goal is listed open, signoff-21 ends SIGNOFF OPEN, and 2.0 is not signed off
   at this commit. 1.2's layout of this commit reads 165.85 mW.
-- 2.1 (g21-13). The first layout (g21-9) had a lone repeater under each clock root, 20 ps of insertion over 2.0's,
+- 2.1 (g21-15). The first layout (g21-9) had a lone repeater under each clock root, 20 ps of insertion over 2.0's,
   and read +0.2 ps of setup at a scheduler input and 3.38% of VSS drop at an SRAM clock buffer (g21-11, partial
-  sign-off run). The tree stage can now take such a repeater out, 2.1 keeps the scheduler's pin registers in a strip
-  by their pins as 3.0 does, and the root and first-level sizes are the trial's on g21-12: every clock's mean
-  arrival is within 0.6 ps of 2.0's current layout at SS and FF. The 870 ps netlist fills the outline to 72.52%, a
-  listed miss. signoff-22 passed 28 checks, the goals among them (setup +18.7 ps against 10), and failed the VSS drop:
-  3.61% at clkbuf_2_1__f__015273_, a buffer of a clock gate's branch in the strip west of the channel store (2.0
-  reads 2.90% there). It is listed as pending, and 2.1 is not signed off at this commit.
+  sign-off run). The tree stage can now take such a repeater out, and 2.1 keeps the scheduler's pin registers in a
+  strip by their pins as 3.0 does. The next layout, g21-13, failed the VSS drop at a clock-gate branch buffer in the
+  strip west of the channel store (3.61%, and 3.66% with the SRAM power scaled), where the rows had one M7 landing
+  strap of each net; 2.1's landing straps now start at the west core edge. The root and first-level sizes are those
+  of the trial on the layout with those straps (g21-14), and every clock's mean arrival is within 0.9 ps of 2.0's
+  current layout at SS and FF. The 870 ps netlist fills the outline to 72.52%, a listed miss. signoff-24 passed
+  29 checks, the goals among them (setup +14.8 ps against 10), and the drop with the SRAM power scaled passed too
+  (VDD 2.85%, VSS 2.76%).
 - 3.0 (g30-5). Unchanged: CI's 3.0 layout gives all seven committed views byte for byte (ci-9), and signoff-16
   stands.
 
-CI (ci-9) lays out every release from a clean clone in 28 minutes, each layout byte-identical with the one signed
+CI (ci-11) lays out every release from a clean clone in 19 minutes, each layout byte-identical with the one signed
 off here. The whole ``make signoff`` was not run in one go from a clean clone; each release's target ran on its own.
 
 Release 3.0

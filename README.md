@@ -49,7 +49,7 @@ layout at 0802ee6 gives all seven committed views byte for byte (ci-9), so 3.0's
 | routing, DRC, LVS | clean | 0 router violations, 0 unrouted or open nets; drc (ten draws, 270 of 360 windows) and lvs pass | signoff-16, drc-6, g30-5 gates |
 | pins of 3.0's slot | as in g30-1 | every pin from g30-1's abstract; the abstract written from g30-5 is byte-identical | g30-4, signoff-16 rebuilt |
 | release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, record 20 of 20, 33 min 42 s from an empty build; layout byte-identical with g30-5 | release-10 |
-| CI (`.ci/run`) | about 30 minutes | 24 min 41 s, every step passed; lays out every release, each layout byte-identical with the one its sign-off run read; 3.0's views equal those signed off on g30-5 (ci-9) | ci-10, ci-9 |
+| CI (`.ci/run`) | about 30 minutes | 19 min 23 s, every step passed; lays out every release, each layout byte-identical with the one its sign-off run read; 3.0's views equal those signed off on g30-5 | ci-11 |
 
 ## Every release at this commit
 
@@ -57,7 +57,7 @@ layout at 0802ee6 gives all seven committed views byte for byte (ci-9), so 3.0's
 2.1 and 3.0, each by its own target (`make signoff-1.0` and so on), and ends with each one's verdict. Every layout is
 built from the sources with the two RTL mends, on its release's signed-off outline, pins and bumps. The whole
 `make signoff` was not run in one go from a clean clone (about four hours); each release's target was run on its
-own in this checkout, and CI rebuilt every layout from a clean clone byte for byte (ci-9, ci-10).
+own in this checkout, and CI rebuilt every layout from a clean clone byte for byte (ci-11).
 
 | release | layout | sign-off run | verdict | setup / hold | drop VDD / VSS | power, leakage (TT) |
 |---|---|---|---|---|---|---|
@@ -65,19 +65,17 @@ own in this checkout, and CI rebuilt every layout from a clean clone byte for by
 | 1.1 | eco-3 (ECO on pd-8) | signoff-19 | **SIGNOFF PASS** (30 checks) | +33.3 / +9.4 ps | 2.62% / 2.67% | 167.3 mW, 2.976 mW |
 | 1.2 | recover-3 (swap on eco-3) | signoff-20 | **SIGNOFF PASS** (30 checks); leakage at SS 47.8% of 1.1's | +32.8 / +10.0 ps | 2.62% / 2.64% | 165.85 mW, 2.760 mW |
 | 2.0 | d20-5 | signoff-21 | SIGNOFF OPEN (28 checks passed; power goal listed open): not signed off | +33.6 / +17.2 ps | 2.62% / 2.90% | 165.84 mW (goal 165.62), 2.729 mW |
-| 2.1 | g21-13 | signoff-22 | SIGNOFF FAIL on VSS drop (28 checks passed; ir listed open): not signed off | +18.7 / +18.4 ps | 2.73% / **3.61%** | 175.1 mW, 2.783 mW |
+| 2.1 | g21-15 | signoff-24 | **SIGNOFF PASS** (29 checks); drop with the SRAM power scaled passes too | +14.8 / +18.2 ps | 2.72% / 2.74% | 174.3 mW, 2.783 mW |
 | 3.0 | g30-5 | signoff-16 | **SIGNOFF PASS** (29 checks), release-10 | +34.0 / +13.6 ps | 2.23% / 2.45% | 174.3 mW, 3.127 mW |
 
 Listed misses (`signoff/pending`, each check printing MISS with its figure): 2.0 and 2.1 fill 2.0's fixed outline to
 72.25% and 72.52% at first placement against the 70% +-2 that sized it, and 2.0's power at TT is 165.84 mW against
 its goal of 165.62 mW, the power of 1.2's first layout that the derivative's specification names (1.2's layout of
 this commit reads 165.85 mW). With that goal open, 2.0's sign-off run ends SIGNOFF OPEN, and **2.0 is not signed
-off** at this commit. 2.1's VSS drop is 3.61% at a buffer of a clock gate's branch in the strip west of the channel
-store (signoff-22), over the 3% limit, and is listed too: **2.1 is not signed off**. Its other 28 checks passed, the
-goals among them (setup +18.7 ps against 10), and its clock means are within 0.6 ps of 2.0's at SS and FF. The
-same buffer reads 2.90% in 2.0. Landing straps over that strip, or that branch's buffers kept on a strap, would
-need another 2.1 layout and sign-off run, which were not made. `make ir-scaled-2.1`, which runs after a passing
-2.1 sign-off, did not run.
+off** at this commit. 2.1 has M7 landing straps in every slot from the west core edge to the covariance column, and
+its VSS drop is 2.74% with the specification's SRAM power and 2.76% with the SRAM power scaled by 952/870
+(`make ir-scaled-2.1`, which `make signoff-2.1` runs after the whole run); its clock means are within 0.9 ps of
+2.0's at SS and FF. **2.1 is signed off** on g21-15 by signoff-24, run at commit a35263b.
 
 ## Releases
 
@@ -95,8 +93,8 @@ Each release is identified by a commit, with no tag. Its targets, runs, views an
   them (signoff-13, release-9).
 
 Those layouts of 1.0 to 2.1 carry the ALIGN and dropped-UE faults (integration notes, Known limits and open items).
-The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2), d20-5 (2.0) and g21-13 (2.1).
-1.0, 1.1 and 1.2 are signed off on them by the runs in the table above; 2.0 and 2.1 are not, so at this commit
+The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2), d20-5 (2.0) and g21-15 (2.1).
+1.0, 1.1, 1.2 and 2.1 are signed off on them by the runs in the table above; 2.0 is not, so at this commit
 `make signoff` cannot end with every release signed off, and its last lines give each release's verdict.
 
 ## Open items
@@ -124,11 +122,13 @@ The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2
   there and is not counted.
 - The stores' unread flags have no output but the stores' assertions, and the unit testbenches' own mutant probe left
   two survivors that change only an illegal access or read data while no read is valid (R30-9).
-- 2.1 keeps 8.7 ps over its setup goal of 10 ps (+18.7 ps at SS, in a lane's projection), and its scheduler pin
-  registers now stand in the east strip (design review, S21-8).
+- 2.1 keeps 4.8 ps over its setup goal of 10 ps (+14.8 ps at SS, from sch_req_subset[1] to its pin register in
+  the east strip; design review, S21-8).
 - 2.1's clock insertion rests on the tree stage taking out the lone repeater under each root and on root and
-  first-level sizes chosen by trial on an extracted layout (g21-10); any change ahead of its clock tree must run
+  first-level sizes chosen by trial on an extracted layout (g21-14); any change ahead of its clock tree must run
   `make root-trial-2.1` again (S21-7).
+- 2.1's drop with the SRAM power scaled by 952/870 leaves 0.15% on VDD at the channel store (Power grid, section
+  Release 2.1).
 - The threshold recovery spends setup slack down to its guard (38 ps in 2.0, 30 ps in 1.2 and 3.0, 15 ps in 2.1), so
   the SoC must time the block with its own release's views (design review, E2-1). Sign-off read 7 ps less than the
   flow's timer at 2.0's worst path (d20-3).
