@@ -19,7 +19,7 @@ limits file, built no layout either, but has a row, with sign-off's figures, as 
 have signoff-14, signoff-15 and signoff-16, the whole sign-off runs on g30-3, g30-4 and g30-5. unit-4 (the front unit bench on the two RTL mends,
 ``runs/unit-4.rst``) and drc-6 (drc draws on g30-5, ``runs/drc-6.rst``) built no layout and have no row, nor does
 power-2 (1.1's leakage on eco-3, ``runs/power-2.rst``), nor does signoff-23 (2.1's power and ir checks alone on
-g21-13 and g21-14, ``runs/signoff-23.rst``).
+g21-13 and g21-14, ``runs/signoff-23.rst``) or drc-7 (drc draws on g21-15, ``runs/drc-7.rst``).
 
 The rows of release 2.0 (fp-1, d20-1 and d20-2) and of release 2.1 (g21-1 to g21-8) give the area as a share of
 the 2.0 core of 31,055 um2. The 2.1 rows give the final stage's setup at SS and hold at FF, after the threshold

@@ -116,7 +116,9 @@ The layouts of this commit replace them: pd-8 (1.0), eco-3 (1.1), recover-3 (1.2
   estimates; power rises against 2.0 with no goal, since 3.0 has three more macros (R30-2).
 - Sign-off's drc draws part of the die's windows a run. The ten draws on g30-5 checked 270 of 360
   (`runs/drc-6.rst`), all passing, the windows never drawn lying mostly over the macro columns. The layouts of 1.0
-  to 2.1 of this commit had the default draw of their sign-off run alone (80 of 400 and 69 of 345 windows).
+  to 2.0 of this commit had the default draw of their sign-off run alone (80 of 400 and 69 of 345 windows); four
+  draws on 2.1's g21-15 checked 176 of 345, all passing, 10 of the 30 windows over the new west straps never drawn
+  (`runs/drc-7.rst`).
 - The 3.0 shift views give test_mode no arc, because it is held at 1 in both test modes.
 - The gate reports count the timer's constraint warnings, but a constraint that matches nothing is only a warning
   there and is not counted.
