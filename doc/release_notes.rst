@@ -94,7 +94,8 @@ What each layout needed:
   of the trial on the layout with those straps (g21-14), and every clock's mean arrival is within 0.9 ps of 2.0's
   current layout at SS and FF. The 870 ps netlist fills the outline to 72.52%, a listed miss. signoff-24 passed
   29 checks, the goals among them (setup +14.8 ps against 10), and the drop with the SRAM power scaled passed too
-  (VDD 2.85%, VSS 2.76%).
+  (VDD 2.85%, VSS 2.76%). ``make signoff-2.1`` from a clean clone built the same layout and passed with record 20 of
+  20 (signoff-25).
 - 3.0 (g30-5). Unchanged: CI's 3.0 layout gives all seven committed views byte for byte (ci-9), and signoff-16
   stands.
 

@@ -751,3 +751,12 @@ recovery. The 3.0 rows (g30-1 and its release run) do the same, with the area as
      - 0
      - 0
      - (as the release layouts)
+   * - signoff-25 (make signoff-2.1 from a clean clone of a639f6c; ``runs/signoff-25.rst``)
+     - a639f6c
+     - built from an empty build, layout byte-identical with g21-15; SIGNOFF PASS, 30 checks, record 20 of 20; scaled drop passes
+     - +14.8 (sign-off, SS)
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 23,715 (76%)

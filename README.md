@@ -75,7 +75,8 @@ this commit reads 165.85 mW). With that goal open, 2.0's sign-off run ends SIGNO
 off** at this commit. 2.1 has M7 landing straps in every slot from the west core edge to the covariance column, and
 its VSS drop is 2.74% with the specification's SRAM power and 2.76% with the SRAM power scaled by 952/870
 (`make ir-scaled-2.1`, which `make signoff-2.1` runs after the whole run); its clock means are within 0.9 ps of
-2.0's at SS and FF. **2.1 is signed off** on g21-15 by signoff-24, run at commit a35263b.
+2.0's at SS and FF. **2.1 is signed off** on g21-15 by signoff-24, run at commit a35263b, and `make signoff-2.1`
+from a clean clone of a639f6c gave the same layout and SIGNOFF PASS with record 20 of 20 (signoff-25).
 
 ## Releases
 
